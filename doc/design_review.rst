@@ -1,0 +1,186 @@
+=======================
+Greiz-CDP design review
+=======================
+
+1 Scope
+=======
+
+Before design work started, the architecture of Greiz-CDP was reviewed
+against its requirements alone, independently of its authors. Concrete cases
+were worked through it and its budgets were recomputed, and each fault below
+was shown with a failing case (R1 to R12). The architecture was then fixed. A
+second review of the fixed architecture found five more cases, S1 to S5. The
+fixes are part of the block specification and of the clocking and floorplan
+documents.
+
+2 Findings
+==========
+
+The following table lists each finding with its failing case, its severity,
+the fix, and the test or run that covers it. Bench runs are named by their
+plusargs. A test or run that has not yet been built or made is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At LANES = 6 a partition makes 3 pixels a cycle into a two-pixel port,
+       so a line's last pixel is about 170 cycles late. At LANES = 3 lane
+       columns 256 to 341 alias onto histogram words 0 to 85, and at
+       LANES = 6 columns 1024 and 1025 wrap onto bank addresses of columns 0
+       and 1.
+     - serious
+     - SLOTS = ceil(LANES/2) pixel slots with a valid each. Columns of 1024
+       and above are ignored. The histogram covers a 256-column window from
+       CAL_BASE.
+     - Bench run test=workload at the chosen LANES, and test=calibration
+       with a nonzero CAL_BASE (open). LANES 3, 5 and 6 only in the reference
+       model, since the bench does not override LANES (open).
+   * - R2
+     - Fast mode, bypass, pedestal 16, black 4: signal 1039 and reset 8 give
+       D = 1027, and 4 x 1027 = 4108 wraps to 12 in 12 bits. The pedestal
+       was also scaled in fast mode only.
+     - serious
+     - D is scaled first, the pedestal in 12-bit units is added, and the
+       result is clamped once to 0 to 4095. Over-range gives 4095.
+     - Bench run test=scaling, expecting 4095 in both modes (open).
+   * - R3
+     - Loading P0 lane 0 released the bypass for the whole partition, so
+       lanes 1 to 3 read unwritten words. From an all-ones memory, gain
+       16'hFFFF gave 384 where 336 was due.
+     - serious
+     - A TABLE_VALID bit per lane, set by LANE_VALID and cleared by rst_n.
+     - Bench run test=bypass, and the same run in the all-ones gate
+       simulation (open).
+   * - R4
+     - Fine 3, gain 1.5, offset +0.25: the product truncated to 4 before the
+       offset gave 4 where the exact 4.75 rounds to 5. The error differs
+       between reset and signal and does not cancel in CDS.
+     - minor
+     - The product keeps all 14 fractional bits, the offset is added and the
+       sum is rounded once, half up.
+     - Reference model sweep over all fine codes at several gains and
+       offsets, within 0.5 LSB, and the bench runs against the model
+       (open).
+   * - R5
+     - A partition learnt of a frame's end only from the next frame start,
+       thousands of cycles late, and never for the last frame.
+     - minor
+     - LINES register and line count. isp_frame_end comes with the line end
+       of line LINES.
+     - Bench run test=frames, 8 lines and long blanking (open).
+   * - R6
+     - With registers copied in both domains, ring_rst_n alone switched the
+       muxes back to clk_fast mid-line or loaded reset values into the core.
+       rst_n alone left the ring copies reporting a mode the core had lost.
+     - serious
+     - Each register exists once, in the core domain, reached by a request
+       and acknowledge handshake. Each side sees the other's reset through a
+       synchronizer, drops a transfer in flight and realigns, and the frame
+       returns with error.
+     - Bench runs test=ring_reset (after one write, after two, and in each
+       core cycle of a write) and test=core_reset (standard mode, then a
+       read-back) (open).
+   * - R7
+     - Only the PLL trunks had equal-delay taps, so scan_clk reached P3 about
+       220 ps after the top. Ring and core trees were built apart in shift,
+       and the top's chains had no lockup latch, missing shift hold at FF by
+       about 50 ps into P0.
+     - serious
+     - All four trunks get equal-delay taps. Each ring tree is built to its
+       core tree's latency. The chains of each level end on a lockup latch.
+     - The project's skew script in mode shift on the flat routed design,
+       and flat shift hold at FF across the top-to-P0 hop (open).
+   * - R8
+     - scan_en on the mux's own gates opened both PLL inputs at once, giving
+       a 50 ps low phase. A plain scan_mode mux raised in a high phase gave a
+       200 ps pulse.
+     - serious
+     - Three-input glitch-free mux with scan_clk as a synchronized input.
+       The mux gates' test inputs are tied low. scan_mode changes only under
+       rst_n.
+     - Switch simulation through scan entry, capture and exit, with scan_en
+       and scan_mode offset by one cycle either way (open).
+   * - R9
+     - The kit's only flop with an asynchronous clear, DFFASRHQNx1, has no
+       scan version. The reset synchronizers would fail a full-scan check.
+     - minor
+     - They stay DFFASRHQNx1, bypassed by scan_mode, and are listed with the
+       mux synchronizers as the only non-scan flops.
+     - The project's scan check on the placed netlist and the scan shift
+       simulation through each chain (open).
+   * - R10
+     - Taps matched to P3 cost about 230 ps of trunk in SLVT. With the mux and
+       a stock leaf tree, insertion was about 780 ps in RVT and 960 ps stock,
+       against 600 ps.
+     - serious
+     - Budget of trunk 200, mux 110, leaf 260 and reserve 30 ps at SS. SLVT
+       clock cells, double-width M6 trunk, leaf trees estimated with M5 wire
+       resistance, mux at the centre of each level.
+     - runs/ record of the trunk trial, clk_fast to P3 with one partition's
+       tree, report_clock_latency at SS in mode fast (open).
+   * - R11
+     - The second pixel cycle of a step leaves at 9 cycles, which leaves
+       one cycle of reserve, not two. Combine and CDS in one stage might not
+       close at 1 GHz.
+     - minor
+     - The latency table states 9 cycles with 1 in reserve. An extra stage
+       is found by placed timing.
+     - latency_cycles of bench run test=workload, and the runs/ record of
+       placed timing of the correction and CDS units (open).
+   * - R12
+     - Turned R90, the 256x128 macros' M4 straps run parallel to M5, so vias
+       form only where an M5 strap happens to lie on an M4 strap.
+     - minor
+     - Horizontal M6 straps over each turned macro, joined to its M4 straps
+       by stacked vias.
+     - runs/ record of the placement run with check_power_grid, the
+       sign-off macros check and an IR run on the top (open).
+   * - S1
+     - rst_n cleared all three mux enables, so the core clock stopped during reset
+       and no synchronous reset could act. A level running on a stopped
+       clk_std stayed without a clock.
+     - serious
+     - rst_n forces the select to clk_fast (scan_clk in scan_mode) and clears
+       only the other two enables.
+     - Switch simulation with rst_n on clk_std and clk_std stopped, and bench
+       run test=core_reset (open).
+   * - S2
+     - The ring had no flow control. A second frame meeting a busy node was
+       lost or overwrote the held one, and a core that never acknowledged
+       hung its node.
+     - serious
+     - One frame outstanding. A frame for a busy node returns with error. A
+       64-cycle timeout returns the held frame with error.
+     - Bench run test=ring (open).
+   * - S3
+     - Clamping corrected codes before CDS: a dark column with corrected
+       reset -14 and signal -10 gives D = 0 instead of 4, an offset that CDS
+       no longer removes.
+     - serious
+     - Corrected codes stay signed and unclamped through CDS. Only the pixel
+       is clamped.
+     - Bench run test=scaling and the reference model (open).
+   * - S4
+     - The black level came from optically black columns, which a partition
+       away from the array's edge does not have, so it averaged image columns
+       as black.
+     - serious
+     - OB_COUNT per partition. At 0 the black level is BLACK_MANUAL,
+       otherwise the average of the first OB_COUNT columns, used from the
+       next line.
+     - Bench run test=black (open).
+   * - S5
+     - Stuck-at capture clocks a level's ring and core flops on scan_clk, and
+       no sign-off mode times those paths, so hold between them at FF is
+       unchecked.
+     - serious
+     - A capture constraint set, checked at SS and FF by the project's own
+       timing script.
+     - Open until that script exists.
