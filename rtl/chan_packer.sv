@@ -82,22 +82,20 @@ module chan_packer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      isp_pixel       <= '0;
       isp_valid       <= '0;
       isp_line_start  <= 1'b0;
       isp_line_end    <= 1'b0;
       isp_frame_start <= 1'b0;
       isp_frame_end   <= 1'b0;
     end else begin
+      isp_pixel       <= pixel_next;
       isp_valid       <= valid_next;
       isp_line_start  <= step_line_start;
       isp_line_end    <= line_end_next;
       isp_frame_start <= step_frame_start;
       isp_frame_end   <= frame_end_next;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    isp_pixel <= pixel_next;
   end
 
 endmodule

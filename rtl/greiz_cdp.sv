@@ -5,7 +5,7 @@
 module greiz_cdp
   import cdp_pkg::*;
 #(
-  parameter  int LANES = 4,
+  parameter  int LANES = 6,
   localparam int SLOTS = (LANES + 1) / 2
 )(
   // clocks, resets and test
