@@ -1,0 +1,248 @@
+============================
+Greiz-CDP timing constraints
+============================
+
+The design is constrained in three sign-off modes, ``fast``, ``standard`` and
+``shift``, at both levels. The top ``greiz_cdp`` and the channel partition
+``cdp_channel`` share one set of clock, mode, derate and crossing files, and
+each level has its own port budgets. All figures are in ps and fF, as the SDC
+writes them.
+
+1 Clocks
+========
+
+Every mode defines the four clocks on their ports, because the enable
+synchronizers of the clock mux keep running on clk_fast and clk_std in every
+mode. The clocks and their uncertainties are listed below.
+
+============ ======== ================= ================
+Clock        Period   Setup uncertainty Hold uncertainty
+============ ======== ================= ================
+clk_fast     1000     30                8
+clk_std      1250     37.5              8
+ring_clk     10000    300               8
+scan_clk     10000    300               8
+============ ======== ================= ================
+
+Clocks are ideal until the tree is built. A session that sets
+``::clock_tree_built`` to 1 before reading the SDC gets every clock
+propagated, and the port budgets then count from the mean arrival at the port
+registers through ``at_mean_arrival``.
+
+On-chip variation is 5% early and late on every cell and net. The SRAM macros
+(fakeram7_256x32 in the partition, fakeram_256x128 at the top) have a typical
+view only and carry 10% on their delays and a late 10% on their checks. An
+early check derate is left out, because it would shorten their hold
+requirement.
+
+2 Modes
+=======
+
+Each level has one ``cdp_clock_mux``. A mode closes the clock gates of the two
+inputs that the mux does not pass by case analysis on their ENA pins, and
+holds the test controls. The enable of the selected input is never held,
+because an ICG whose ENA is held at 1 passes no rising edge in OpenSTA. The
+settings of each mode are listed below.
+
+=========== =========================================== ========= =======
+Mode        ENA held at 0 (u_clock_mux/...)             scan_mode scan_en
+=========== =========================================== ========= =======
+fast        u_gate_std/u_cell, u_gate_scan/u_cell       0         0
+standard    u_gate_fast/u_cell, u_gate_scan/u_cell      0         0
+shift       u_gate_fast/u_cell, u_gate_std/u_cell       1         1
+flow        u_gate_std/u_cell, u_gate_scan/u_cell       0         free
+views       none                                        free      free
+=========== =========================================== ========= =======
+
+The ``flow`` mode is read by placement, the clock tree and timing repair. It
+is the fast mode with scan_en free, so that the shift paths get hold repair on
+the one tree. The fast and standard modes are read for the placement reports.
+The ``views`` mode writes the partition's timing model and holds nothing, so
+the model has arcs from all four clock pins. It leaves out the uncertainty,
+which the top applies itself, and must be read with ``::clock_tree_built``
+set on the routed partition, so that the arcs carry the partition's own
+tree. One view is written for each corner, each in a session of its own.
+
+At the top, the partitions' own muxes run in the top's mode, but their views
+cover every mode. The top therefore holds, by case analysis, the clock pins of
+``u_channel*`` whose clocks the partitions' muxes do not pass in that mode
+(clk_std and scan_clk in fast, clk_fast and scan_clk in standard, clk_fast,
+clk_std and ring_clk in shift). Without them, a trial timing run of the top
+(OpenSTA at SS with ideal clocks, a Yosys netlist of the top and a partition
+view written from these constraints) timed the column bus from clk_fast into
+the partition's clk_std arcs and reported a false setup miss of 303 ps on
+u_channel0/col_code[0] in fast mode. With them the path is timed on clk_fast
+alone.
+
+3 Port environment
+==================
+
+Every input, clocks included, is driven by BUFx4_ASAP7_75t_R. Every output
+drives 5 fF at the partition (the channel wire and the neighbour's input) and
+10 fF at the top. Timing views are written without a driving cell, either in
+the views mode or with SDC_NO_DRIVER set to 1, because write_timing_model
+would add the driver's delay to every arc.
+
+4 Top-level port budgets
+========================
+
+The top's budgets are the specification's and are listed below. Each counts
+from the mean clock arrival at the top's port registers. Minimum delays are 0.
+
+======================= ============ ========== ========== ==========
+Ports                   Clock        fast       standard   shift
+======================= ============ ========== ========== ==========
+col_* in                core clock   500        600        500
+isp_* out               core clock   450        560        450
+ring_in_* in            ring side    4000       4000       4000
+ring_out_* out          ring side    4000       4000       4000
+scan_in* in             core clock   200        250        4000
+scan_out* out           core clock   200 or     250 or     4000
+                                     bounded    bounded
+scan_en, scan_mode in   core clock   200        250        2000
+======================= ============ ========== ========== ==========
+
+The core clock is clk_fast in fast, clk_std in standard and scan_clk in
+shift. The ring side runs on ring_clk, and on scan_clk in shift. In shift the
+column, ISP and ring ports carry no data and keep the fast figures on
+scan_clk. In the functional modes scan_in takes a fifth of the core period. So does
+scan_out while the chains are not stitched and the RTL ties it low. Once the
+netlist has lockup latches (``scan_lockup_*``), scan_out is bounded by one
+core period like an asynchronous output, because the chain ends toggle with
+core and ring data while nobody samples them.
+
+5 Partition port budgets
+========================
+
+5.1 Column bus and ISP
+----------------------
+
+The column and ISP ports of the top wire straight to the partition's pins, so
+the partition's budget is the top's budget plus an allowance for the top's
+wiring between its port and the partition's pin. The allowance is 60 ps,
+which covers the port buffer and the wire across the top's margin and the
+north band at SS. The column bus therefore arrives at 560 ps in fast and
+660 ps in standard, and the ISP outputs must leave 510 ps and 620 ps before
+the next edge. Minimum delays stay at 0, which is the safe side of the wire's
+own delay.
+
+The budgets count from each level's own mean clock arrival. The trunks give
+every level the same insertion, and the top is timed by the partition's
+view, which carries the partition's own latency, so a difference in mean
+arrival between the levels shows at the top and not here.
+
+5.2 Neighbour chains
+--------------------
+
+The load, tap, ring and scan chains hop from a register of one partition to a
+register of its neighbour across a channel of at most 12 um. The hop's period
+is shared between the two partitions as follows:
+
+* The sender must reach its pin 300 ps after its mean clock arrival. That
+  covers clock-to-output, the port buffer and the route to the edge.
+* The receiver takes the word 400 ps after its own mean arrival. That adds
+  20 ps for the channel wire and 80 ps for the difference between the two
+  partitions' mean arrivals to the sender's 300 ps.
+* The sender holds the word for 80 ps after its mean arrival, so the receiver
+  can take a minimum input delay of 0 with the same 80 ps of skew.
+
+The sender's output delay is the period less the setup uncertainty less
+300 ps. In shift each chain ends on a lockup latch that opens at the falling
+edge of scan_clk, so the scan ports count the same shares from half a
+period: scan_out leaves 5000 - 300 - 300 = 4400 ps before the edge and scan_in
+arrives at 5000 + 400 = 5400 ps. The resulting budgets are listed below.
+
+======================= ============ ============= ============= =============
+Ports                   Clock        fast          standard      shift
+======================= ============ ============= ============= =============
+col_* in                core clock   560 / 0       660 / 0       560 / 0
+isp_* out               core clock   510 / 0       620 / 0       510 / 0
+load_in_*, tap_in_*     core clock   400 / 0       400 / 0       400 / 0
+load_out_*, tap_out_*   core clock   670 / -80     912.5 / -80   9400 / -80
+ring_in_*               ring side    400 / 0       400 / 0       400 / 0
+ring_out_*              ring side    9400 / -80    9400 / -80    9400 / -80
+scan_in*                core clock   200 / 0       250 / 0       5400 / 0
+scan_out*               core clock   200 / 0 or    250 / 0 or    4400 / -80
+                                     bounded       bounded
+scan_en, scan_mode      core clock   200 / 0       250 / 0       2000 / 0
+======================= ============ ============= ============= =============
+
+Each entry gives the maximum and minimum delay. The partition's sign-off
+configuration holds the same figures under ``[[timing.port]]``.
+
+6 Exceptions
+============
+
+Every crossing between clocks and every asynchronous input is bounded by
+``set_max_delay -ignore_clock_latency`` of one core period (1000, 1250 or
+10000 ps by mode), with its hold check removed by ``set_false_path -hold``.
+No exception covers a path within one clock, and none names a whole clock
+pair. The exceptions are listed below.
+
+================ ====================================== ============== ==========================================
+Crossing         Paths                                  Modes          Reason
+================ ====================================== ============== ==========================================
+mux enables      foreign clocks to                      all            each first stage samples the other inputs'
+                 u_clock_mux/u_sync_*/u_stage1/D                       enables, the scan gate's copy latch and
+                                                                       the select, all from foreign clocks
+ring request     ring clock to u_ring_node/u_sync_req   fast, standard the request and the ring side's reset
+                 and u_sync_ring_reset first stages                    enter core synchronizers
+ring acknowledge core clock to u_ring_node/u_sync_ack   fast, standard the acknowledge and the core reset enter
+                 and u_sync_core_reset first stages                    ring synchronizers
+request fields   ring clock to u_ring_node/reg_write,   fast, standard held by the ring side and loaded by the
+                 reg_addr, reg_wdata                                   core only after the synchronized request
+read data        core clock to u_ring_node/hold_data    fast, standard held by the core and taken by the ring side
+                                                                       only after the synchronized acknowledge
+resets           from rst_n and ring_rst_n              all            asserted without a clock, released through
+                                                                       the reset synchronizers, and passed
+                                                                       straight to the registers in shift
+scan output      to scan_out*, once the chains are      fast, standard the chain ends are not sampled
+                 stitched
+================ ====================================== ============== ==========================================
+
+In shift the ring side and the core both run on scan_clk, so the ring node's
+paths are timed as ordinary ones and carry no exception there.
+
+7 Files
+=======
+
+The constraint files are listed below. Each mode file sets the mode and
+sources its level's file, which sources the rest in order.
+
+============================== =================================================
+File                           Contents
+============================== =================================================
+<level>_<mode>.sdc             mode name, for fast, standard, shift and flow
+cdp_channel_views.sdc          partition timing views
+cdp_channel.tcl, greiz_cdp.tcl level's macro list and load, source order
+cdp_helpers.tcl                mode clocks, pin lookup, budget procedures
+cdp_clocks.tcl                 clocks, uncertainty, propagation
+cdp_modes.tcl                  clock mux case analysis and test controls
+greiz_cdp_partitions.tcl       partition clock pins held at the top
+cdp_environment.tcl            drivers and loads
+cdp_derates.tcl                on-chip variation
+cdp_channel_ports.tcl          partition port budgets
+greiz_cdp_ports.tcl            top port budgets
+cdp_crossings.tcl              crossings and asynchronous resets
+============================== =================================================
+
+The SDC names ports and leaf pins only. A module path is accepted with
+slashes, as a hierarchical netlist gives it, or with dots, as a flattened one
+gives it, and a path that matches neither stops the read. The crossing
+exceptions rely on these names: u_clock_mux/u_sync_*/u_stage1,
+u_gate_*/u_cell, u_ring_node/u_sync_*/g_bit[0].u_stage1 and the ring node's
+registers reg_write, reg_addr, reg_wdata and hold_data.
+
+8 Checks of the constraints
+===========================
+
+The early sign-off run (``signoff run signoff/LEVEL.toml --early``) reads
+every mode's SDC and judges the budgets, derates, drivers, loads, exception
+reasons and unconstrained endpoints. It has been run on the partition's
+synthesized netlist (build/cdp_channel/1_synth.v) and on its placed database
+with stitched chains (build/cdp_channel/9_place.odb), and on a Yosys netlist
+of the top with the partition as a black box. Each gave SIGNOFF PARTIAL with
+no failure in all three modes. The crossings check passed on a copy of the
+placed partition. Slack, clock latencies and the reference pins of the
+budgets are judged only by a whole run on the routed layout, which has not
+been made yet.

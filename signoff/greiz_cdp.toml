@@ -1,0 +1,171 @@
+# ============================================================================
+# greiz_cdp.toml : top-level sign-off configuration
+# ============================================================================
+
+include  = "signoff/greiz_cdp.limits.toml"
+design   = "designs/greiz_cdp.json"
+patience = 4
+
+[files]
+synth = "build/greiz_cdp/1_synth.v"
+odb   = "build/greiz_cdp/final.odb"
+gds   = "build/greiz_cdp/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "fast"
+sdc  = ["constraints/greiz_cdp_fast.sdc"]
+
+[[mode]]
+name = "standard"
+sdc  = ["constraints/greiz_cdp_standard.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/greiz_cdp_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "cdp_channel"
+lef  = "build/cdp_channel/views/cdp_channel.lef"
+gds  = "build/cdp_channel/final.gds"
+lib  = { slow = "build/cdp_channel/views/cdp_channel_slow.lib", typical = "build/cdp_channel/views/cdp_channel_typical.lib", fast = "build/cdp_channel/views/cdp_channel_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Drivers and loads of every port, clocks included
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Column bus, ISP and ring in shift: the fast figures on scan_clk
+[[timing.port]]
+name     = "col_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "isp_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Scan: the tester gets 4 ns each way in shift
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Scan ports in the functional modes, and the test controls: a fifth of the
+# core period
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["fast", "standard"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["fast", "standard"]
+output_pct = [0.0, 20.0]
+optional   = true
+
+[[timing.port]]
+name      = "scan_en"
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name      = "scan_mode"
+input_pct = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clock_mux.u_sync_fast.u_stage2", "u_clock_mux.u_sync_std.u_stage2", "u_clock_mux.u_open_scan", "u_cal_regs.mode_std"]
+gated_by = ["u_clock_mux.u_sync_fast.u_stage2", "u_clock_mux.u_sync_std.u_stage2", "u_clock_mux.u_open_scan", "u_cal_regs.mode_std"]
+reason   = "each mux input is enabled only after the other enables are seen low in its own clock, and the clock select gates the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req", "u_ring_node.ack"]
+reason = "four-phase handshake between the ring side and the core register bus"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.u_stage2", "u_ring_reset.u_stage2"]
+reason = "each side of the ring node sees the other side's synchronized reset, to drop a transfer in flight"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.hold_write", "u_ring_node.hold_addr", "u_ring_node.hold_data"]
+reason = "request fields are held by the ring side while req is high and loaded by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.read_data"]
+reason = "read data is held by the core while ack is high and taken by the ring side after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["fast", "standard"]
+reason = "asynchronous resets, asserted without a clock and released through the reset synchronizers and the mux enable clears"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed, so the reset ports drive the registers' synchronous resets directly, and they stay released while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops, clock gates take scan_en and the chains are stitched after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*", "u_clock_mux.u_open_scan"]
+reason = "each chain ends on a DLLx1 lockup latch and has one wherever it changes clock root, and u_open_scan copies the scan clock gate's latch in the clock mux"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
