@@ -338,7 +338,8 @@ completed command sets CAL_STATUS.DONE. The commands are as follows:
   are no longer counted. It waits for frame starts on the tap, so it is ended
   by ABORT if no frames come.
 * DERIVE_LOAD derives and loads the coefficients of the window's columns, as
-  described below, and then sends LANE_VALID.
+  described below, and then sends LANE_VALID when the window reaches the
+  lane's last column.
 * ABORT stops the running command at once. No DONE is given, the histogram
   keeps what it had counted, and a DERIVE_LOAD that is aborted sends no
   LANE_VALID.
@@ -378,7 +379,10 @@ lo = 6 and hi = 25 the span is 40 codes, the gain is floor(524288 / 40) =
 Each column's coefficients leave as a WRITE_COEF word for column c with the
 hop count of the selected partition, and the partition writes them to bank
 c mod 4 at address c div 4. After the last column a LANE_VALID word
-sets the lane's TABLE_VALID bit, and DONE is set. Load words leave the top at
+sets the lane's TABLE_VALID bit, and DONE is set. LANE_VALID is sent only when
+the window reaches the lane's last column, so a lane of more than 256 columns
+(LANES = 3) becomes valid after its second pass and never reads a word that
+has not been loaded. Load words leave the top at
 one per cycle at most.
 
 7.5 Calibration sequence

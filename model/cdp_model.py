@@ -578,8 +578,13 @@ class Calibration:
             hop = (partition - channel.index) & 7
             for column, word, _ in loads:
                 channel.load(hop, CMD_WRITE_COEF, column, word)
-            channel.load(hop, CMD_LANE_VALID, 0, lane)
+            if self.window_reaches_end(lane):
+                channel.load(hop, CMD_LANE_VALID, 0, lane)
         return loads
+
+    def window_reaches_end(self, lane):
+        """True when the window holds the lane's last column, so LANE_VALID follows."""
+        return self.lanes * (self.base + HIST_COLUMNS) + lane >= COLUMNS
 
 
 # -----------------------------------------------------------------------------

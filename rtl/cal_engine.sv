@@ -70,6 +70,7 @@ module cal_engine
   logic [12:0] column;
   logic [8:0]  address;
   logic        column_end;
+  logic        lane_complete;
 
   // --------------------------------------------------------------------------
   // Command acceptance
@@ -92,6 +93,10 @@ module cal_engine
 
   assign column_start = (cal_base[15:10] != 6'd0) ? 13'h1000 : 13'(LANES * cal_base[9:0]) + 13'(select_lane);
   assign column_end   = address[8] | (column[12:10] != 3'd0);
+
+  // A lane longer than the window (LANES = 3) is valid only after the pass
+  // whose window reaches its last column, so no column reads an unloaded word.
+  assign lane_complete = column[12:10] != 3'd0;
 
   // --------------------------------------------------------------------------
   // Bin search
@@ -236,8 +241,10 @@ module cal_engine
           end
         end
         COLUMN: begin
-          if (column_end) begin
+          if (lane_complete) begin
             state <= LANE_VALID;
+          end else if (column_end) begin
+            state <= IDLE;
           end else begin
             state <= READ;
           end
@@ -314,7 +321,7 @@ module cal_engine
 
   assign clear_finished      = (state == CLEAR) & clear_done;
   assign accumulate_finished = (state == ACCUMULATE) & accumulate_done;
-  assign derive_finished     = (state == LANE_VALID) & engine_word_taken;
+  assign derive_finished     = ((state == LANE_VALID) & engine_word_taken) | ((state == COLUMN) & column_end & ~lane_complete);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -5,7 +5,7 @@
 module cdp_channel
   import cdp_pkg::*;
 #(
-  parameter  int LANES = 6,
+  parameter  int LANES = cdp_pkg::LANES,
   localparam int SLOTS = (LANES + 1) / 2
 ) (
   // Clocks, resets and test

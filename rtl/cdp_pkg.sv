@@ -7,6 +7,9 @@ package cdp_pkg;
   // ------------------------------------------------------------------------
   // Line geometry
   // ------------------------------------------------------------------------
+  // Lanes per partition, 3 to 6. Both levels take it from here, so the four
+  // hardened partitions are instantiated without a parameter override.
+  localparam int LANES        = 6;
   localparam int COLUMNS      = 1024;
   localparam int HIST_COLUMNS = 256;
   localparam int HIST_BINS    = 32;

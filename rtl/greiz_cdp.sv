@@ -5,7 +5,7 @@
 module greiz_cdp
   import cdp_pkg::*;
 #(
-  parameter  int LANES = 6,
+  parameter  int LANES = cdp_pkg::LANES,
   localparam int SLOTS = (LANES + 1) / 2
 )(
   // clocks, resets and test
@@ -300,9 +300,7 @@ module greiz_cdp
   assign scan_chain[0]                   = scan_in;
   assign scan_out                        = scan_chain[PARTITIONS];
 
-  cdp_channel #(
-    .LANES (LANES)
-  ) u_channel0 (
+  cdp_channel u_channel0 (
     .clk_fast        (clk_fast),
     .clk_std         (clk_std),
     .ring_clk        (ring_clk),
@@ -338,9 +336,7 @@ module greiz_cdp
     .tap_out_data    (tap_chain_data[0])
   );
 
-  cdp_channel #(
-    .LANES (LANES)
-  ) u_channel1 (
+  cdp_channel u_channel1 (
     .clk_fast        (clk_fast),
     .clk_std         (clk_std),
     .ring_clk        (ring_clk),
@@ -376,9 +372,7 @@ module greiz_cdp
     .tap_out_data    (tap_chain_data[1])
   );
 
-  cdp_channel #(
-    .LANES (LANES)
-  ) u_channel2 (
+  cdp_channel u_channel2 (
     .clk_fast        (clk_fast),
     .clk_std         (clk_std),
     .ring_clk        (ring_clk),
@@ -414,9 +408,7 @@ module greiz_cdp
     .tap_out_data    (tap_chain_data[2])
   );
 
-  cdp_channel #(
-    .LANES (LANES)
-  ) u_channel3 (
+  cdp_channel u_channel3 (
     .clk_fast        (clk_fast),
     .clk_std         (clk_std),
     .ring_clk        (ring_clk),
