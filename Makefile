@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile : synthesis, floorplan and placement of both levels
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -euo pipefail -c
+
+LEVEL     ?= cdp_channel
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+
+PROJECT := $(CURDIR)
+BUILD   ?= build/$(LEVEL)
+B       := $(abspath $(BUILD))
+H       := $(B)/stamps
+
+RTL_FILES ?= $(abspath rtl/cdp_pkg.sv $(filter-out rtl/cdp_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+SDC_DIR   ?= $(PROJECT)/constraints
+
+PARTITION_BUILD ?= $(abspath build/cdp_channel)
+PARTITION_VIEWS ?= $(PARTITION_BUILD)/views
+
+# Placement and timing read the constraints of each mode, LEVEL_MODE.sdc.
+SDC_FILES = $(wildcard $(SDC_DIR)/$(LEVEL)_*.sdc $(SDC_DIR)/*.tcl)
+
+STAMP = $(PROJECT)/flow/scripts/stamp.sh
+LEVEL_FILES = $(PROJECT)/flow/scripts/common.tcl $(wildcard $(PROJECT)/flow/$(LEVEL)/*.tcl)
+
+.PHONY: all synth floorplan place views reports ci-place check-floorplan clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# DONT_USE_CELLS goes on the command line, because the platform overwrites it.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The top reads the partition's views, so the partition is brought up to
+# date first. Its own stamps decide whether anything reruns there.
+ifeq ($(LEVEL),greiz_cdp)
+SYNTH_VIEWS = $(PARTITION_VIEWS)/cdp_channel.lef $(PARTITION_VIEWS)/cdp_channel.lib
+
+$(SYNTH_VIEWS) &: FORCE
+	$(MAKE) --no-print-directory LEVEL=cdp_channel BUILD=$(PARTITION_BUILD) \
+	  NUM_CORES=$(NUM_CORES) SDC_DIR=$(SDC_DIR) views
+endif
+
+# Yosys calls ABC from TMPDIR, which hangs on a long path without a terminal.
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/$(LEVEL)/config.mk \
+  WORK_HOME=$(B)/orfs \
+  PROJECT=$(PROJECT) \
+  NUM_CORES=$(NUM_CORES) \
+  RTL_FILES="$(RTL_FILES)" \
+  PARTITION_VIEWS=$(PARTITION_VIEWS) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+ORFS_RESULTS = $(B)/orfs/results/asap7/$(LEVEL)/base
+
+$(H)/synth.sha: FORCE $(SYNTH_VIEWS)
+	@$(STAMP) $@ "DONT_USE=$(DONT_USE)" $(RTL_FILES) \
+	  $(PROJECT)/flow/$(LEVEL)/config.mk $(PROJECT)/flow/scripts/synth.tcl \
+	  $(PROJECT)/flow/scripts/synth.sdc $(SYNTH_VIEWS)
+
+$(B)/1_synth.v: $(H)/synth.sha
+	mkdir -p $(B)/logs $(B)/reports
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) synth 2>&1 | tee $(B)/logs/1_synth.log > /dev/null
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(B)/orfs/reports/asap7/$(LEVEL)/base/synth_stat.txt $(B)/reports/synth_stat.txt
+
+synth: $(B)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Own stages
+# ----------------------------------------------------------------------------
+
+# Every stage reads the database before it and writes its own. A stage is
+# redone when the content of its scripts, settings or constraints changes,
+# or when the stage before it was redone.
+RUN = LEVEL=$(LEVEL) BUILD=$(B) FLOW_HOME=$(FLOW_HOME) SDC_DIR=$(SDC_DIR) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+define stage
+$(H)/$(2).sha: FORCE
+	@$$(STAMP) $$@ "NUM_CORES=$(NUM_CORES)" \
+	  $(PROJECT)/flow/scripts/$(3).tcl $(LEVEL_FILES) $(4)
+
+$(B)/$(1).odb: $(H)/$(2).sha $(B)/$(5)
+	mkdir -p $(B)/logs
+	$$(RUN) $(PROJECT)/flow/scripts/$(3).tcl 2>&1 | tee $(B)/logs/$(1).log
+endef
+
+$(eval $(call stage,2_floorplan,floorplan,floorplan,,1_synth.v))
+$(eval $(call stage,3_macros,macros,macros,,2_floorplan.odb))
+$(eval $(call stage,4_pins,pins,pins,,3_macros.odb))
+$(eval $(call stage,5_pdn,pdn,pdn,,4_pins.odb))
+$(eval $(call stage,6_scan,scan,scan,,5_pdn.odb))
+$(eval $(call stage,7_global_place,global_place,global_place,$(SDC_FILES),6_scan.odb))
+$(eval $(call stage,8_chains,chains,chains,,7_global_place.odb))
+$(eval $(call stage,9_place,place,place,$(SDC_FILES),8_chains.odb))
+
+floorplan: $(B)/5_pdn.odb
+place: $(B)/9_place.odb
+
+# ----------------------------------------------------------------------------
+# Reports at placement
+# ----------------------------------------------------------------------------
+
+# One session per mode, so the two mode files never meet in one timer.
+$(B)/reports/place_fast.rpt $(B)/reports/place_standard.rpt: $(B)/reports/place_%.rpt: $(B)/9_place.odb $(SDC_FILES) $(PROJECT)/flow/scripts/report.tcl
+	mkdir -p $(B)/reports
+	MODE=$* $(RUN) $(PROJECT)/flow/scripts/report.tcl 2>&1 | tee $(B)/logs/report_$*.log
+
+reports: $(B)/reports/place_fast.rpt $(B)/reports/place_standard.rpt
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+$(B)/views/cdp_channel.lef $(B)/views/cdp_channel.lib &: $(B)/9_place.odb $(SDC_FILES) $(PROJECT)/flow/scripts/views.tcl
+	mkdir -p $(B)/views
+	$(RUN) $(PROJECT)/flow/scripts/views.tcl 2>&1 | tee $(B)/logs/views.log
+
+views: $(B)/views/cdp_channel.lef
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# CI runs the partition through stitched global placement and stops on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply.
+ci-place: $(B)/8_chains.odb
+	$(RUN) $(PROJECT)/flow/scripts/ci_checks.tcl 2>&1 | tee $(B)/logs/ci_checks.log
+
+check-floorplan: $(B)/9_place.odb
+	$(RUN) $(PROJECT)/scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log
+
+clean:
+	rm -rf $(B)
+
+FORCE:

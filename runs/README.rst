@@ -1,0 +1,185 @@
+.. ============================================================================
+.. README.rst : table of implementation runs
+.. ============================================================================
+
+Implementation runs
+===================
+
+1. Table of runs
+----------------
+
+Each row is one run of the flow in ``Makefile`` at the slow corner (SS,
+0.63 V, 100 C) with placement parasitics and ideal clocks. WNS counts every
+endpoint of the mode's constraints, and the functional column leaves out the
+shift paths (scan inputs, lockup latches and the partitions' scan pins).
+Overflow and DRC need global and detailed routing, which these runs do not
+reach, so those columns read "not run". Area is the die. The record named in
+the last column holds the tool lines and the diagnosis. LANES was set to 6
+after run S1, so the rows at LANES = 4 are kept for their findings only.
+Rows P3 and T7 describe the databases now in ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - LANES
+     - stage
+     - WNS fast (ps)
+     - WNS standard (ps)
+     - functional fast / standard (ps)
+     - TNS fast (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - cdp_channel
+     - 3, 4, 5, 6
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - see record
+     - first_synthesis.rst
+   * - P1
+     - cdp_channel
+     - 4
+     - detailed placement
+     - 0.0
+     - 0.0
+     - +10.8 / +10.8
+     - 0.0
+     - +11.8
+     - not run
+     - not run
+     - 5276
+     - partition_place.rst
+   * - P2
+     - cdp_channel
+     - 4
+     - detailed placement
+     - 0.0
+     - 0.0
+     - +34.0 / +34.0
+     - 0.0
+     - +11.0
+     - not run
+     - not run
+     - 5280
+     - partition_place.rst
+   * - T1
+     - greiz_cdp
+     - 4
+     - detailed placement
+     - -222.0
+     - -97.0
+     - +123.1 / +373.1
+     - -267.0
+     - +18.7
+     - not run
+     - not run
+     - 40614
+     - top_place.rst
+   * - P3
+     - cdp_channel
+     - 6
+     - detailed placement
+     - 0.0
+     - 0.0
+     - +16.4 / +16.4
+     - 0.0
+     - +6.7
+     - not run
+     - not run
+     - 6125
+     - lanes6_place.rst
+   * - T2
+     - greiz_cdp
+     - 6
+     - detailed placement
+     - -242.5
+     - -117.5
+     - -39.8 / +210.2
+     - -520.8
+     - +18.7
+     - not run
+     - not run
+     - 44475
+     - lanes6_place.rst
+   * - T3
+     - greiz_cdp
+     - 6
+     - detailed placement
+     - -349.6
+     - -224.6
+     - +11.4 / +261.4
+     - -664.5
+     - +18.8
+     - not run
+     - not run
+     - 44475
+     - lanes6_place.rst
+   * - T4
+     - greiz_cdp
+     - 6
+     - detailed placement
+     - -314.5
+     - -189.5
+     - +38.9 / +288.9
+     - -397.1
+     - +18.8
+     - not run
+     - not run
+     - 44475
+     - lanes6_place.rst
+   * - T5
+     - greiz_cdp
+     - 6
+     - detailed placement
+     - -83.8
+     - 0.0
+     - +33.3 / +283.3
+     - -202.8
+     - +18.7
+     - not run
+     - not run
+     - 44475
+     - lanes6_place.rst
+   * - T6
+     - greiz_cdp
+     - 6
+     - detailed placement
+     - -35.7
+     - 0.0
+     - +42.5 / +292.5
+     - -35.7
+     - +18.7
+     - not run
+     - not run
+     - 44475
+     - lanes6_place.rst
+   * - T7
+     - greiz_cdp
+     - 6
+     - detailed placement
+     - 0.0
+     - 0.0
+     - +42.5 / +292.5
+     - 0.0
+     - +18.7
+     - not run
+     - not run
+     - 44475
+     - lanes6_place.rst
+
+2. Other records
+----------------
+
+``flow_checks.rst`` (C1) shows the floorplan check and the placement gate
+failing on deliberately broken copies of the placed partition.
