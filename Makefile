@@ -142,4 +142,44 @@ check-floorplan: $(B)/9_place.odb
 clean:
 	rm -rf $(B)
 
+# ----------------------------------------------------------------------------
+# Own simulations
+# ----------------------------------------------------------------------------
+
+.PHONY: sweep xcheck switch-sim function early ci
+sweep:
+	python3 model/sweep_r4.py
+
+xcheck:
+	scripts/run_xcheck.sh
+
+switch-sim:
+	scripts/run_switch_sim.sh --bench all
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+# Function checks of both levels, each in its own sign-off folder, beside the
+# partition's flow through placement.
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
+function:
+	signoff run signoff/greiz_cdp.toml --only $(FUNCTION_CHECKS)
+	signoff run signoff/cdp_channel.toml --only $(FUNCTION_CHECKS)
+
+early:
+	signoff run signoff/cdp_channel.toml --early build/cdp_channel/9_place.odb
+	signoff run signoff/greiz_cdp.toml --early build/greiz_cdp/9_place.odb
+
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory sweep xcheck
+	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory LEVEL=cdp_channel ci-place place views check-floorplan; \
+	$(MAKE) --no-print-directory LEVEL=greiz_cdp place check-floorplan; \
+	$(MAKE) --no-print-directory early; \
+	wait $$function_job || { cat build/ci_function.log; exit 1; }; \
+	cat build/ci_function.log
+
 FORCE:
