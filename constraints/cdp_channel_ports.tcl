@@ -20,7 +20,7 @@ set ring_out [expr {[clock_period $ring] - [dict get $::sdc_setup_uncertainty $r
 # ----------------------------------------------------------------------------
 
 # The top's figures plus 60 ps for its wiring between the ports and the
-# partition's pins. Shift reuses the fast figures on scan_clk.
+# partition's pins. Shift and capture reuse the fast figures on scan_clk.
 switch $::sdc_mode {
     standard { set column_max 660 ; set isp_max 620 }
     default  { set column_max 560 ; set isp_max 510 }
@@ -48,10 +48,11 @@ output_budget $ring $ring_out -$hold [get_ports ring_out_*]
 # ----------------------------------------------------------------------------
 
 # In shift every chain ends on a lockup latch that opens at the falling
-# edge, so the sender's and receiver's shares count from half a period. In
-# the functional modes the scan ports carry no test data.
+# edge, so the sender's and receiver's shares count from half a period.
+# Capture keeps these figures. In the functional modes the scan ports carry
+# no test data.
 set fifth [expr {[clock_period $core] / 5}]
-if {$::sdc_mode eq "shift"} {
+if {$::sdc_mode in {shift capture}} {
     set half [expr {[clock_period $core] / 2}]
     set scan_out [expr {$half - [dict get $::sdc_setup_uncertainty $core] - $sender}]
     input_budget  $core [expr {$half + $receiver}] 0      [get_ports scan_in*]

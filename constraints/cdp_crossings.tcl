@@ -34,8 +34,8 @@ set_false_path -hold                       -from [get_clocks {clk_fast clk_std}]
 # Ring node handshake
 # ----------------------------------------------------------------------------
 
-# In shift the ring side and the core both run on scan_clk, and these paths
-# are timed as ordinary ones.
+# In shift and capture the ring side and the core both run on scan_clk, and
+# these paths are timed as ordinary ones.
 set core $::sdc_core_clock
 set ring $::sdc_ring_clock
 
@@ -72,6 +72,7 @@ if {$core ne $ring} {
 # ----------------------------------------------------------------------------
 
 # rst_n and ring_rst_n assert without a clock and are released through
-# synchronizers. In shift the bypass passes them straight to the registers.
+# synchronizers. In shift and capture the bypass passes them straight to the
+# registers.
 set_max_delay -ignore_clock_latency $bound -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold                       -from [get_ports {rst_n ring_rst_n}]

@@ -10,6 +10,7 @@ switch $::sdc_mode {
     flow     { set ::sdc_core_clock clk_fast ; set ::sdc_ring_clock ring_clk }
     standard { set ::sdc_core_clock clk_std  ; set ::sdc_ring_clock ring_clk }
     shift    { set ::sdc_core_clock scan_clk ; set ::sdc_ring_clock scan_clk }
+    capture  { set ::sdc_core_clock scan_clk ; set ::sdc_ring_clock scan_clk }
     views    { set ::sdc_core_clock clk_fast ; set ::sdc_ring_clock ring_clk }
     default  { error "unknown constraint mode $::sdc_mode" }
 }
@@ -27,6 +28,21 @@ proc leaf_pins {path} {
         error "no pin matches $path"
     }
     return $pins
+}
+
+# Scan flops, once the case analysis is seen to hold every SE pin at 0
+proc idle_scan_flops {} {
+    set inputs [get_pins -quiet -of_objects [all_registers -cells] -filter "lib_pin_name == SI"]
+    if {![llength $inputs]} {
+        return {}
+    }
+    set flops [get_cells -of_objects $inputs]
+    foreach enable [get_pins -of_objects $flops -filter "lib_pin_name == SE"] {
+        if {[sta::pin_sim_logic_value $enable] ne "0"} {
+            error "[get_full_name $enable] is not held at 0"
+        }
+    }
+    return $flops
 }
 
 proc clock_period {clock} {

@@ -9,7 +9,7 @@ set ring $::sdc_ring_clock
 # Column bus and ISP
 # ----------------------------------------------------------------------------
 
-# Shift reuses the fast figures on scan_clk.
+# Shift and capture reuse the fast figures on scan_clk.
 switch $::sdc_mode {
     standard { set column_max 600 ; set isp_max 560 }
     default  { set column_max 500 ; set isp_max 450 }
@@ -29,10 +29,10 @@ output_budget $ring 4000 0 [get_ports ring_out_*]
 # Scan
 # ----------------------------------------------------------------------------
 
-# The tester gets the ring's 4 ns each way in shift. In the functional modes
-# the scan ports carry no test data.
+# The tester gets the ring's 4 ns each way in shift and capture. In the
+# functional modes the scan ports carry no test data.
 set fifth [expr {[clock_period $core] / 5}]
-if {$::sdc_mode eq "shift"} {
+if {$::sdc_mode in {shift capture}} {
     input_budget  $core 4000 0 [get_ports scan_in*]
     output_budget $core 4000 0 [get_ports scan_out*]
 } else {

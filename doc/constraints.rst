@@ -3,7 +3,8 @@ Greiz-CDP timing constraints
 ============================
 
 The design is constrained in three sign-off modes, ``fast``, ``standard`` and
-``shift``, at both levels. The top ``greiz_cdp`` and the channel partition
+``shift``, at both levels, and in a ``capture`` mode that is not signed off.
+The top ``greiz_cdp`` and the channel partition
 ``cdp_channel`` share one set of clock, mode, derate and crossing files, and
 each level has its own port budgets. All figures are in ps and fF, as the SDC
 writes them.
@@ -50,6 +51,7 @@ Mode        ENA held at 0 (u_clock_mux/...)             scan_mode scan_en
 fast        u_gate_std/u_cell, u_gate_scan/u_cell       0         0
 standard    u_gate_fast/u_cell, u_gate_scan/u_cell      0         0
 shift       u_gate_fast/u_cell, u_gate_std/u_cell       1         1
+capture     u_gate_fast/u_cell, u_gate_std/u_cell       1         0
 flow        u_gate_std/u_cell, u_gate_scan/u_cell       0         free
 views       none                                        free      free
 =========== =========================================== ========= =======
@@ -63,16 +65,74 @@ which the top applies itself, and must be read with ``::clock_tree_built``
 set on the routed partition, so that the arcs carry the partition's own
 tree. One view is written for each corner, each in a session of its own.
 
+The ``capture`` mode times stuck-at capture, in which scan_clk clocks the core
+and the ring side of a level and scan_en is 0. The paths between the ring
+side and the core, which are crossings in the functional modes, are then
+ordinary timed paths and carry no exception. Its port budgets are those of
+shift. It is read by the project's own timing script and is not a mode of the
+sign-off configurations.
+
 At the top, the partitions' own muxes run in the top's mode, but their views
 cover every mode. The top therefore holds, by case analysis, the clock pins of
 ``u_channel*`` whose clocks the partitions' muxes do not pass in that mode
 (clk_std and scan_clk in fast, clk_fast and scan_clk in standard, clk_fast,
-clk_std and ring_clk in shift). Without them, a trial timing run of the top
-(OpenSTA at SS with ideal clocks, a Yosys netlist of the top and a partition
-view written from these constraints) timed the column bus from clk_fast into
-the partition's clk_std arcs and reported a false setup miss of 303 ps on
-u_channel0/col_code[0] in fast mode. With them the path is timed on clk_fast
-alone.
+clk_std and ring_clk in shift and capture). Without them, a trial timing run
+of the top (OpenSTA at SS with ideal clocks, a Yosys netlist of the top and a
+partition view written from these constraints) timed the column bus from
+clk_fast into the partition's clk_std arcs and reported a false setup miss of
+303 ps on u_channel0/col_code[0] in fast mode. With them the path is timed on
+clk_fast alone.
+
+2.1 Clocks stopped at the mux
+-----------------------------
+
+OpenSTA stops the closed gates' clocks for timing, because their GCLK pins are
+constant under the case analysis. Its clock network, which check_setup reads,
+ignores constants, however. Before the change below, check_setup on the placed
+partition reported 1,596 register clock pins with multiple clocks in every
+mode (715 at the top), because clk_std and scan_clk still reached every
+register behind ``u_combine`` and scan_clk or ring_clk every register behind
+``u_ring_mux``. Each sign-off mode and the capture mode therefore also disable
+the inputs of these two cells that carry no clock in the mode. The inputs
+disabled are listed below.
+
+=========== ===================== =======================
+Mode        u_clock_mux/u_combine u_clock_mux/u_ring_mux
+=========== ===================== =======================
+fast        B, C                  A1 (scan_clk)
+standard    A, C                  A1 (scan_clk)
+shift       A, B                  B1 (ring_clk)
+capture     A, B                  B1 (ring_clk)
+=========== ===================== =======================
+
+The selected input keeps its path through its clock gate, and clk_fast and
+clk_std stay defined for the mux synchronizers. The flow mode, from which the
+tree is built, keeps the case analysis alone. check_setup now reports no
+register with multiple clocks at either level in any of the four modes.
+
+2.2 Scan inputs while scan_en is 0
+----------------------------------
+
+The kit's SDFH flops have setup and hold arcs on SI that are conditioned on SE
+and, beside them, a default arc that is not. With scan_en held at 0 the
+conditioned arcs drop out, but the default arc stays, so OpenSTA timed every
+chain hop in the functional modes. Where a hop passes from one clock root to
+the other (a lockup latch on the core clock into a ring flop, or scan_in into
+a ring flop), it was timed between unrelated clocks. On the placed top, with
+LANES at 6, this gave a setup miss of 35.7 ps in fast mode at
+ring_out_data[29] from scan_in[7], and the placement before it missed by
+83.8 ps at u_channel0/scan_in[1] from the lockup latch scan_lockup_1_end.
+
+In fast, standard and capture, every arc into the SI pin of a scan flop is
+therefore disabled (``set_disable_timing -to SI``). At the top, the arcs into
+the partitions' scan_in pins are disabled as well, since the partition's view
+knows nothing of scan_en. No scan flop selects SI while SE is 0, so no real
+path is lost. The proof is made at every read of the constraints: the SDC
+takes the scan flops as the registers that have an SI pin, checks that the
+timer's constant propagation gives 0 on every one of their SE pins and on
+every partition's scan_en pin, and stops with an error otherwise. Shift times
+every SI pin and every partition scan_in pin as before, and the flow mode
+leaves them timed, so that hold is repaired on the chain hops.
 
 3 Port environment
 ==================
@@ -177,7 +237,9 @@ Every crossing between clocks and every asynchronous input is bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period (1000, 1250 or
 10000 ps by mode), with its hold check removed by ``set_false_path -hold``.
 No exception covers a path within one clock, and none names a whole clock
-pair. The exceptions are listed below.
+pair. The disabled scan input checks of section 2.2 are not path exceptions,
+and those inside one clock rest on the proof given there. The exceptions are
+listed below.
 
 ================ ====================================== ============== ==========================================
 Crossing         Paths                                  Modes          Reason
@@ -195,13 +257,14 @@ read data        core clock to u_ring_node/hold_data    fast, standard held by t
                                                                        only after the synchronized acknowledge
 resets           from rst_n and ring_rst_n              all            asserted without a clock, released through
                                                                        the reset synchronizers, and passed
-                                                                       straight to the registers in shift
+                                                                       straight to the registers in shift and
+                                                                       capture
 scan output      to scan_out*, once the chains are      fast, standard the chain ends are not sampled
                  stitched
 ================ ====================================== ============== ==========================================
 
-In shift the ring side and the core both run on scan_clk, so the ring node's
-paths are timed as ordinary ones and carry no exception there.
+In shift and capture the ring side and the core both run on scan_clk, so the
+ring node's paths are timed as ordinary ones and carry no exception there.
 
 7 Files
 =======
@@ -212,13 +275,17 @@ sources its level's file, which sources the rest in order.
 ============================== =================================================
 File                           Contents
 ============================== =================================================
-<level>_<mode>.sdc             mode name, for fast, standard, shift and flow
+<level>_<mode>.sdc             mode name, for fast, standard, shift, capture
+                               and flow
 cdp_channel_views.sdc          partition timing views
 cdp_channel.tcl, greiz_cdp.tcl level's macro list and load, source order
-cdp_helpers.tcl                mode clocks, pin lookup, budget procedures
+cdp_helpers.tcl                mode clocks, pin lookup, scan flop check,
+                               budget procedures
 cdp_clocks.tcl                 clocks, uncertainty, propagation
-cdp_modes.tcl                  clock mux case analysis and test controls
-greiz_cdp_partitions.tcl       partition clock pins held at the top
+cdp_modes.tcl                  clock mux case analysis, stopped mux inputs,
+                               test controls, idle scan inputs
+greiz_cdp_partitions.tcl       partition clock pins and scan inputs held at
+                               the top
 cdp_environment.tcl            drivers and loads
 cdp_derates.tcl                on-chip variation
 cdp_channel_ports.tcl          partition port budgets
@@ -231,18 +298,80 @@ slashes, as a hierarchical netlist gives it, or with dots, as a flattened one
 gives it, and a path that matches neither stops the read. The crossing
 exceptions rely on these names: u_clock_mux/u_sync_*/u_stage1,
 u_gate_*/u_cell, u_ring_node/u_sync_*/g_bit[0].u_stage1 and the ring node's
-registers reg_write, reg_addr, reg_wdata and hold_data.
+registers reg_write, reg_addr, reg_wdata and hold_data. The mode settings
+also name u_clock_mux/u_combine, u_clock_mux/u_ring_mux and, at the top, the
+partitions' scan_en and scan_in pins. Scan flops are found as the registers
+that have an SI pin, whatever their cell.
 
 8 Checks of the constraints
 ===========================
 
 The early sign-off run (``signoff run signoff/LEVEL.toml --early``) reads
-every mode's SDC and judges the budgets, derates, drivers, loads, exception
-reasons and unconstrained endpoints. It has been run on the partition's
-synthesized netlist (build/cdp_channel/1_synth.v) and on its placed database
-with stitched chains (build/cdp_channel/9_place.odb), and on a Yosys netlist
-of the top with the partition as a black box. Each gave SIGNOFF PARTIAL with
-no failure in all three modes. The crossings check passed on a copy of the
-placed partition. Slack, clock latencies and the reference pins of the
-budgets are judged only by a whole run on the routed layout, which has not
-been made yet.
+every sign-off mode's SDC and judges the budgets, derates, drivers, loads,
+exception reasons and unconstrained endpoints. Slack, clock latencies and the
+reference pins of the budgets are judged only by a whole run on the routed
+layout, which has not been made yet. The top's configuration names the
+partition's views through ``partition_views``, which defaults to the flow's
+folder. The flow writes the SS view only, so an early run of the top judges
+the partition's paths only when ``-D partition_views=DIR`` points to a folder
+that also holds TT and FF views of the placed partition.
+
+The runs on the placed databases at LANES = 6 are listed below, before and
+after the changes of sections 2.1 and 2.2. The top's runs used TT and FF views
+written from the placed partition in sessions of one corner each.
+
+=============================== ================== ==================
+Run                             cdp_channel        greiz_cdp
+=============================== ================== ==================
+early run, before               PARTIAL, no fail   PARTIAL, no fail
+early run, after                PARTIAL, no fail   PARTIAL, no fail
+exceptions, before / after      28 / 37            35 / 45
+timed endpoints, before / after 10,598 / 7,446     9,191 / 7,739
+=============================== ================== ==================
+
+The figures of the project's own OpenSTA sessions on the same databases (SS,
+placement parasitics, ideal clocks) are listed below in ps. Each worst slack
+is over every endpoint of the mode, and the hold slack is the same before and
+after.
+
+==================== ============ =========== ====== ================
+Level and mode       Setup before Setup after Hold   Registers with
+                                                     several clocks,
+                                                     before / after
+==================== ============ =========== ====== ================
+cdp_channel fast     +16.4        +16.4       +6.7   1,596 / 0
+cdp_channel standard +16.4        +16.4       +6.7   1,596 / 0
+cdp_channel shift    +16.4        +16.4       +6.7   1,596 / 0
+greiz_cdp fast       -35.7        +42.5       +18.7  715 / 0
+greiz_cdp standard   +164.3       +292.5      +18.7  715 / 0
+greiz_cdp shift      +901.0       +901.0      +18.7  715 / 0
+==================== ============ =========== ====== ================
+
+The partition's worst setup in every mode is tap_out_data[7] against its
+300 ps share, and the worst SI setup in fast mode, +17.1 ps at
+u_ring_node/in_frame[15], is no longer timed there. In shift every SI pin is
+still timed, with the same slack as before (worst hold +25.0 ps in the
+partition and +28.7 ps at the top). check_setup still lists rst_n and
+ring_rst_n without an input delay, the stitched scan_out ports without an
+output delay in the functional modes, and the partitions' rst_n and
+ring_rst_n pins at the top as unconstrained, because they are bounded by
+set_max_delay alone. The sign-off run accepts these.
+
+The capture mode was read on both placed databases without a warning beyond
+those above. Its figures are listed below in ps, with ideal clocks. The
+registers of scan_clk are timed against each other, ring side and core
+together.
+
+=========== ============================== ================================
+Level       SS setup / hold                FF hold
+=========== ============================== ================================
+cdp_channel +16.4 (tap_out_data[7]) /      -39.2 (ring_out_data[11]),
+            +6.7 (ring_out_data[11])       +6.3 between registers
+greiz_cdp   +901.0 (u_sync_fast) /         +0.1 (u_bank3 ce_in)
+            +18.7 (u_sync_scan)
+=========== ============================== ================================
+
+The partition's misses at FF are its ring, tap and load outputs against the
+-80 ps hold share and the column inputs into u_lane_rx, which miss alike in
+fast and shift. They wait for hold repair at FF and are not a matter of the
+capture mode.

@@ -6,6 +6,10 @@ include  = "signoff/greiz_cdp.limits.toml"
 design   = "designs/greiz_cdp.json"
 patience = 4
 
+# Partition abstract and timing views, by default the flow's own
+[vars]
+partition_views = "build/cdp_channel/views"
+
 [files]
 synth = "build/greiz_cdp/1_synth.v"
 odb   = "build/greiz_cdp/final.odb"
@@ -39,9 +43,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "cdp_channel"
-lef  = "build/cdp_channel/views/cdp_channel.lef"
+lef  = "$partition_views/cdp_channel.lef"
 gds  = "build/cdp_channel/final.gds"
-lib  = { slow = "build/cdp_channel/views/cdp_channel_slow.lib", typical = "build/cdp_channel/views/cdp_channel_typical.lib", fast = "build/cdp_channel/views/cdp_channel_fast.lib" }
+lib  = { slow = "$partition_views/cdp_channel_slow.lib", typical = "$partition_views/cdp_channel_typical.lib", fast = "$partition_views/cdp_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets
