@@ -143,10 +143,24 @@ clean:
 	rm -rf $(B)
 
 # ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram7_256x32.lef) $(PARTITION_VIEWS)/cdp_channel.lef
+
+picture: $(B)/9_place.odb
+	echo "read_db $(B)/9_place.odb; write_def $(B)/picture.def" > $(B)/picture.tcl
+	$(OPENROAD) -no_init -no_splash -exit $(B)/picture.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(B)/picture.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd out=runs/$(LEVEL)_place.png -rd width=1600
+
+# ----------------------------------------------------------------------------
 # Own simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: sweep xcheck switch-sim function early ci
+.PHONY: picture sweep xcheck switch-sim function early ci
 sweep:
 	python3 model/sweep_r4.py
 
