@@ -160,7 +160,7 @@ picture: $(B)/9_place.odb
 # Own simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: picture sweep xcheck switch-sim function early ci
+.PHONY: picture sweep xcheck switch-sim bench-lanes4 function early ci
 sweep:
 	python3 model/sweep_r4.py
 
@@ -169,6 +169,10 @@ xcheck:
 
 switch-sim:
 	scripts/run_switch_sim.sh --bench all
+
+# The bench at the planned LANES = 4, beside the chosen LANES = 6
+bench-lanes4:
+	scripts/run_bench_lanes.sh 4
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -188,7 +192,7 @@ early:
 
 ci:
 	mkdir -p build
-	$(MAKE) --no-print-directory sweep xcheck
+	$(MAKE) --no-print-directory sweep xcheck bench-lanes4
 	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_job=$$!; \
 	$(MAKE) --no-print-directory LEVEL=cdp_channel ci-place place views check-floorplan; \
 	$(MAKE) --no-print-directory LEVEL=greiz_cdp place check-floorplan; \
