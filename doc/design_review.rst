@@ -39,9 +39,11 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - SLOTS = ceil(LANES/2) pixel slots with a valid each. Columns of 1024
        and above are ignored. The histogram covers a 256-column window from
        CAL_BASE.
-     - Bench run test=workload at the chosen LANES, and test=calibration
-       with a nonzero CAL_BASE (open). LANES 3, 5 and 6 only in the reference
-       model, since the bench does not override LANES (open).
+     - Bench run test=workload at LANES = 6 and, through
+       scripts/run_bench_lanes.sh, at LANES = 4 (1,024 pixels per line per
+       partition, latency at most 10). Bench run test=calibrate with two
+       windows on one lane. The LANES = 3 calibration of lane column 300 is
+       checked in the reference model only (model/gen_cases.py).
    * - R2
      - Fast mode, bypass, pedestal 16, black 4: signal 1039 and reset 8 give
        D = 1027, and 4 x 1027 = 4108 wraps to 12 in 12 bits. The pedestal
@@ -49,15 +51,18 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - serious
      - D is scaled first, the pedestal in 12-bit units is added, and the
        result is clamped once to 0 to 4095. Over-range gives 4095.
-     - Bench run test=scaling, expecting 4095 in both modes (open).
+     - Bench runs test=directed (fast) and test=modes (standard): the
+       review's values give 4060 and 1027, the highest corrected code and an
+       over-range code give 4095.
    * - R3
      - Loading P0 lane 0 released the bypass for the whole partition, so
        lanes 1 to 3 read unwritten words. From an all-ones memory, gain
        16'hFFFF gave 384 where 336 was due.
      - serious
      - A TABLE_VALID bit per lane, set by LANE_VALID and cleared by rst_n.
-     - Bench run test=bypass, and the same run in the all-ones gate
-       simulation (open).
+     - Bench run test=calibrate (one lane loaded, the others compared with
+       the bypassed result). The all-ones start of the gate simulation is
+       open until a final netlist exists.
    * - R4
      - Fine 3, gain 1.5, offset +0.25: the product truncated to 4 before the
        offset gave 4 where the exact 4.75 rounds to 5. The error differs
@@ -65,16 +70,16 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - minor
      - The product keeps all 14 fractional bits, the offset is added and the
        sum is rounded once, half up.
-     - Reference model sweep over all fine codes at several gains and
-       offsets, within 0.5 LSB, and the bench runs against the model
-       (open).
+     - model/sweep_r4.py (every fine code in both modes at 13 gains and 15
+       offsets, largest error 1/2 LSB, run by make ci) and bench run
+       test=tables against the model.
    * - R5
      - A partition learnt of a frame's end only from the next frame start,
        thousands of cycles late, and never for the last frame.
      - minor
      - LINES register and line count. isp_frame_end comes with the line end
        of line LINES.
-     - Bench run test=frames, 8 lines and long blanking (open).
+     - Bench run test=directed (8-line frame, then 6,000 idle cycles).
    * - R6
      - With registers copied in both domains, ring_rst_n alone switched the
        muxes back to clk_fast mid-line or loaded reset values into the core.
@@ -84,9 +89,10 @@ plusargs. A test or run that has not yet been built or made is marked open.
        and acknowledge handshake. Each side sees the other's reset through a
        synchronizer, drops a transfer in flight and realigns, and the frame
        returns with error.
-     - Bench runs test=ring_reset (after one write, after two, and in each
-       core cycle of a write) and test=core_reset (standard mode, then a
-       read-back) (open).
+     - Bench runs test=transfer (each reset in each of 32 ring cycles of a
+       write at all five levels), test=resets (each reset alone in
+       mid-traffic, from a random start) and test=modes (rst_n alone in
+       standard mode, then a read-back).
    * - R7
      - Only the PLL trunks had equal-delay taps, so scan_clk reached P3 about
        220 ps after the top. Ring and core trees were built apart in shift,
@@ -105,16 +111,20 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - Three-input glitch-free mux with scan_clk as a synchronized input.
        The mux gates' test inputs are tied low. scan_mode changes only under
        rst_n.
-     - Switch simulation through scan entry, capture and exit, with scan_en
-       and scan_mode offset by one cycle either way (open).
+     - Switch simulation (scripts/run_switch_sim.sh) through scan entry and
+       exit with scan_en and scan_mode offset by a cycle either way: no
+       phase under 500 ps at any core clock. It also shows the plain ring
+       scan mux glitching when scan_mode falls with ring_clk high, which
+       stays open in the pending list.
    * - R9
      - The kit's only flop with an asynchronous clear, DFFASRHQNx1, has no
        scan version. The reset synchronizers would fail a full-scan check.
      - minor
      - They stay DFFASRHQNx1, bypassed by scan_mode, and are listed with the
        mux synchronizers as the only non-scan flops.
-     - The project's scan check on the placed netlist and the scan shift
-       simulation through each chain (open).
+     - scripts/check_floorplan.tcl on the placed netlist (chains, lockup
+       latches, non-scan flops). The scan shift simulation through each chain
+       is open.
    * - R10
      - Taps matched to P3 cost about 230 ps of trunk in SLVT. With the mux and
        a stock leaf tree, insertion was about 780 ps in RVT and 960 ps stock,
@@ -132,8 +142,9 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - minor
      - The latency table states 9 cycles with 1 in reserve. An extra stage
        is found by placed timing.
-     - latency_cycles of bench run test=workload, and the runs/ record of
-       placed timing of the correction and CDS units (open).
+     - latency_cycles of bench run test=workload reads 10 at LANES 4 and 6,
+       which uses the reserve cycle. Placed timing at SS of the correction
+       and CDS units meets 1 GHz (runs/lanes6_place.rst).
    * - R12
      - Turned R90, the 256x128 macros' M4 straps run parallel to M5, so vias
        form only where an M5 strap happens to lie on an M4 strap.
@@ -149,8 +160,9 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - serious
      - rst_n forces the select to clk_fast (scan_clk in scan_mode) and clears
        only the other two enables.
-     - Switch simulation with rst_n on clk_std and clk_std stopped, and bench
-       run test=core_reset (open).
+     - Switch simulation with rst_n on a running and on a stopped clk_std
+       (clk_fast back within 5.6 ns), and bench run test=modes. A clk_std
+       stopped high still holds the core clock high and stays open.
    * - S2
      - The ring had no flow control. A second frame meeting a busy node was
        lost or overwrote the held one, and a core that never acknowledged
@@ -158,7 +170,8 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - serious
      - One frame outstanding. A frame for a busy node returns with error. A
        64-cycle timeout returns the held frame with error.
-     - Bench run test=ring (open).
+     - Bench run test=ring (overrun frames, a timeout at each level with
+       clk_fast held, frames during each reset).
    * - S3
      - Clamping corrected codes before CDS: a dark column with corrected
        reset -14 and signal -10 gives D = 0 instead of 4, an offset that CDS
@@ -166,7 +179,8 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - serious
      - Corrected codes stay signed and unclamped through CDS. Only the pixel
        is clamped.
-     - Bench run test=scaling and the reference model (open).
+     - Reference model and bench run test=tables, with fine codes near the
+       rounding steps and negative corrected reset codes.
    * - S4
      - The black level came from optically black columns, which a partition
        away from the array's edge does not have, so it averaged image columns
@@ -175,7 +189,8 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - OB_COUNT per partition. At 0 the black level is BLACK_MANUAL,
        otherwise the average of the first OB_COUNT columns, used from the
        next line.
-     - Bench run test=black (open).
+     - Bench run test=workload, whose partitions use OB_COUNT 8, 16 and 32
+       and BLACK_MANUAL, checked against the model.
    * - S5
      - Stuck-at capture clocks a level's ring and core flops on scan_clk, and
        no sign-off mode times those paths, so hold between them at FF is
@@ -183,4 +198,6 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - serious
      - A capture constraint set, checked at SS and FF by the project's own
        timing script.
-     - Open until that script exists.
+     - The capture constraint sets exist (constraints/<level>_capture.sdc)
+       and read cleanly on both placed levels. The check at SS and FF in the
+       project's own timing script is open.

@@ -9,6 +9,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import carry_save
 import cdp_model as m
 
 # -----------------------------------------------------------------------------
@@ -1207,6 +1208,35 @@ def rounding_edges(channel, column, scene):
     return reset, signal
 
 
+def tree_fault_line(run, trees, mode, seed):
+    """One line per partition. Each column's fine codes show the most faults of
+    its lane's product tree that earlier columns left hidden. Signal coarse
+    codes hold the pixels near mid-scale, and those of OB columns keep the
+    next black level low."""
+    rng = random.Random(seed)
+    step = m.step_size(mode)
+    fine_count = 128 if mode == m.STANDARD else 64
+    coarse_max = 63 if mode == m.STANDARD else 31
+    scale = 4 if mode == m.FAST else 1
+    parts = []
+    for p, channel in enumerate(run.block.channels):
+        ob_count = m.ob_columns(channel.black_ctrl)
+        black = channel.black_measured if ob_count else channel.black_manual
+        pairs = {}
+        for column in range(m.COLUMNS):
+            gain, offset = channel.lane_coefficients(column)
+            reset_fine, signal_fine = trees[p][column % run.lanes].pick(gain, offset, fine_count)
+            reset_coarse = rng.randint(0, 1)
+            reset = reset_coarse * step - step // 2 + m.correct_fine(reset_fine, gain, offset)
+            wanted = step if column < ob_count else black + (2048 - channel.pedestal) // scale
+            signal_term = m.correct_fine(signal_fine, gain, offset) - step // 2
+            signal_coarse = m.clamp(round((reset + wanted - signal_term) / step), 0, coarse_max)
+            pairs[column] = (m.make_code(reset_coarse, reset_fine, mode),
+                             m.make_code(signal_coarse, signal_fine, mode))
+        parts.append(Scene(run.lanes, mode, rng).line(pairs=pairs.get))
+    return parts
+
+
 def run_tables(run):
     """Every lane of every partition corrected with its own derived table."""
     run.watchdog(1500)
@@ -1215,6 +1245,17 @@ def run_tables(run):
     run.wait_ns(100)
     scene = run.scene(0)
     flat = FlatField(run.lanes, m.FAST, 606, 4)
+
+    # Two of every three steps span the bins whose coefficients let the most
+    # product tree faults show.
+    spans = carry_save.covering_spans(m.FAST)
+    width = m.bin_width(m.FAST)
+    for column in range(m.COLUMNS):
+        k = column // run.lanes
+        if k % 3:
+            first, count = spans[(k - k // 3 - 1) % len(spans)]
+            flat.ranges[column] = (first * width, (first + count) * width - 1)
+
     segment = run.segment(flat.cycles(scene), broadcast=True)
     run.closing = run.segment(scene.line(frame_start=True, steps=2), broadcast=True)
     run.write(0, m.REG_CAL_THRESHOLD, 1)
@@ -1239,6 +1280,14 @@ def run_tables(run):
                              rounding_edges(channel, column, scene))
         parts.append(cycles)
     run.play(run.segment(parts), label="every lane corrected")
+
+    # product tree faults, both modes
+    run.label("tree faults")
+    trees = [[carry_save.LaneTree() for _ in range(run.lanes)] for _ in range(m.PARTITIONS)]
+    run.play(run.segment(tree_fault_line(run, trees, m.FAST, 31)), label="tree faults, fast")
+    run.switch_mode(m.STANDARD)
+    run.play(run.segment(tree_fault_line(run, trees, m.STANDARD, 32)),
+             label="tree faults, standard")
     for level in range(1, 5):
         run.read(level, m.REG_TABLE_VALID)
         run.read(level, m.REG_BLACK_MEASURED)
