@@ -152,12 +152,44 @@ proc chain_source {chain} {
   return $net
 }
 
+# The RTL ties each partition scan output low. Once the port leaves that
+# net, the net and its buffer and tie cell are removed, or the netlist
+# writer would give the port a second driver under the net's name.
+proc remove_dead_cone {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_cone $input
+  }
+}
+
 proc connect_chain_sink {chain net} {
   global level
   if {$level eq "cdp_channel"} {
     set bterm [[block] findBTerm "scan_out\[$chain\]"]
+    set tied [$bterm getNet]
     $bterm disconnect
     $bterm connect $net
+    if {$tied ne "NULL"} {
+      remove_dead_cone $tied
+    }
   } else {
     set iterm [[[block] findInst u_channel0] findITerm "scan_in\[$chain\]"]
     $iterm disconnect
