@@ -177,6 +177,71 @@ Rows P3 and T7 describe the databases now in ``build/``.
      - not run
      - 44475
      - lanes6_place.rst
+   * - K1
+     - greiz_cdp
+     - 6
+     - clk_fast trunk (trial, no routing)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - 44475
+     - trial_trunk.rst
+   * - K2
+     - cdp_channel
+     - 6
+     - clock tree below the mux (trial)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - 6125
+     - trial_trunk.rst
+   * - M1
+     - greiz_cdp
+     - 6
+     - global route, detailed route stopped in pin access
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18
+     - not reached
+     - 44475
+     - trial_macro.rst
+   * - M2
+     - greiz_cdp
+     - 6
+     - as M1, banks moved and grid halo changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30
+     - not reached
+     - 44475
+     - trial_macro.rst
+   * - M3
+     - greiz_cdp
+     - 6
+     - detailed route, bank signal pins cut off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21
+     - 4
+     - 44475
+     - trial_macro.rst
 
 2. Other records
 ----------------
