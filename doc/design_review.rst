@@ -133,8 +133,9 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - Budget of trunk 200, mux 110, leaf 260 and reserve 30 ps at SS. SLVT
        clock cells, double-width M6 trunk, leaf trees estimated with M5 wire
        resistance, mux at the centre of each level.
-     - runs/ record of the trunk trial, clk_fast to P3 with one partition's
-       tree, report_clock_latency at SS in mode fast (open).
+     - Trunk trial K1 and K2 (runs/trial_trunk.rst): clk_fast to P3 with one
+       partition's tree, 480.1 ps of insertion and 62.9 ps of skew at SS in
+       mode fast, with placement parasitics. The routed figure is open.
    * - R11
      - The second pixel cycle of a step leaves at 9 cycles, which leaves
        one cycle of reserve, not two. Combine and CDS in one stage might not
@@ -151,8 +152,9 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - minor
      - Horizontal M6 straps over each turned macro, joined to its M4 straps
        by stacked vias.
-     - runs/ record of the placement run with check_power_grid, the
-       sign-off macros check and an IR run on the top (open).
+     - Macro trial M1 to M3 (runs/trial_macro.rst): check_power_grid passes,
+       but the router finds no access point on the turned macros' pins and
+       the drop as placed is 11.9% until the grid's halo is narrowed. Open.
    * - S1
      - rst_n cleared all three mux enables, so the core clock stopped during reset
        and no synchronous reset could act. A level running on a stopped
