@@ -8,6 +8,14 @@ HIST_BINS = 32
 GAIN_ONE = 16384
 PARTITIONS = 4
 
+# Pace of the RTL's load, in core cycles from the start of a play whose ring
+# frame follows 9.25 ns later. The specification leaves this pace free, so it
+# is taken from the RTL and serves only to place collisions under traffic.
+LOAD_FIRST      = 40
+LOAD_DIVIDED    = 31
+LOAD_FLAT       = 6
+LOAD_LANE_VALID = 2
+
 FAST = 0
 STANDARD = 1
 
@@ -191,6 +199,7 @@ class Channel:
         self.coef = [None] * COLUMNS
         self.tap_lane = 0
         self.tap_enable = False
+        self.timed = []
         self.reset()
 
     # rst_n: registers, pipeline and table-valid bits, SRAM kept
@@ -267,6 +276,26 @@ class Channel:
         elif command == CMD_LANE_VALID:
             self.table_valid |= 1 << (payload & 7)
 
+    # load words at known bus cycles, for a load that meets traffic
+    def load_at(self, cycle, hop, command, column, payload):
+        if hop == 0 and command in (CMD_WRITE_COEF, CMD_LANE_VALID):
+            self.timed.append((cycle, command, column, payload))
+
+    def settle(self, cycle):
+        """Performs the timed words of the cycles before this one."""
+        while self.timed and self.timed[0][0] < cycle:
+            _, command, column, payload = self.timed.pop(0)
+            self.load(0, command, column, payload)
+
+    def flush(self):
+        while self.timed:
+            _, command, column, payload = self.timed.pop(0)
+            self.load(0, command, column, payload)
+
+    def collision(self, column, cycle):
+        return any(when == cycle and command == CMD_WRITE_COEF and written % 4 == column % 4
+                   for when, command, written, _ in self.timed)
+
     def lane_coefficients(self, column):
         lane = column % self.lanes
         if not (self.table_valid >> lane) & 1:
@@ -340,7 +369,15 @@ class Channel:
                 continue
             reset_word = reset_words[lane]
             signal_word = signal_words[lane]
-            loaded = self.lane_coefficients(column)
+
+            # lanes 0 to 3 read in the cycle after the reset word, lanes 4 and 5 one later
+            read_cycle = index + (1 if lane >= 4 else 0)
+            self.settle(read_cycle)
+            if self.collision(column, read_cycle):
+                self.status |= STATUS_LOAD_COLLISION
+                loaded = (GAIN_ONE, 0)
+            else:
+                loaded = self.lane_coefficients(column)
             if loaded is None or black is None:
                 # a table-valid lane whose word was never written: unknown
                 pixels.append(UNKNOWN)
@@ -435,6 +472,7 @@ class Calibration:
         self.armed = False
         self.counting = False
         self.frames_left = 0
+        self.load_start = None
 
     def busy(self):
         return self.armed
@@ -511,7 +549,7 @@ class Calibration:
                 self.counting = False
                 self.frames_left = self.frames
             elif data & CAL_DERIVE_LOAD:
-                self.derive_load(channels)
+                self.derive_load(channels, self.load_start)
                 self.status |= CAL_DONE
         return words
 
@@ -567,7 +605,8 @@ class Calibration:
                 loads.append((column, coefficient_word(*result), True))
         return loads
 
-    def derive_load(self, channels):
+    def derive_load(self, channels, start=None):
+        """Loads at once, or from bus cycle start on at the RTL's pace."""
         partition = self.select & 3
         lane = (self.select >> 2) & 7
         loads = self.derive(lane)
@@ -576,10 +615,18 @@ class Calibration:
             self.status |= CAL_FLAT
         for channel in channels:
             hop = (partition - channel.index) & 7
-            for column, word, _ in loads:
-                channel.load(hop, CMD_WRITE_COEF, column, word)
+            if start is None:
+                for column, word, _ in loads:
+                    channel.load(hop, CMD_WRITE_COEF, column, word)
+                if self.window_reaches_end(lane):
+                    channel.load(hop, CMD_LANE_VALID, 0, lane)
+                continue
+            cycle = start + LOAD_FIRST + channel.index
+            for column, word, ok in loads:
+                cycle += LOAD_DIVIDED if ok else LOAD_FLAT
+                channel.load_at(cycle, hop, CMD_WRITE_COEF, column, word)
             if self.window_reaches_end(lane):
-                channel.load(hop, CMD_LANE_VALID, 0, lane)
+                channel.load_at(cycle + LOAD_LANE_VALID, hop, CMD_LANE_VALID, 0, lane)
         return loads
 
     def window_reaches_end(self, lane):

@@ -24,6 +24,7 @@ OP_RING_QUIET = 0x05
 OP_RING_POLL = 0x06
 OP_RING_FLUSH = 0x07
 OP_RING_COLLECT = 0x08
+OP_RING_SAME = 0x09
 OP_EXPECT = 0x10
 OP_PLAY = 0x11
 OP_PLAY_WAIT = 0x12
@@ -745,6 +746,7 @@ def run_ring(run):
         frame = ring_frame(0, hop, m.REG_ID)
         run.command(OP_RING, 0, frame, ring_frame(0, hop - 5, m.REG_ID), FRAME_ALL,
                     "frame for hop %d passes every node" % hop)
+    run.command(OP_RING_SAME, 0, text="keep the ring cycles of a passing frame")
     frame = ring_frame(1, 2, m.REG_SCRATCH, 0x5555, done=1)
     run.command(OP_RING, 0, frame, frame, FRAME_ALL, "done frame passes unchanged")
     run.read(2, m.REG_SCRATCH)
@@ -780,6 +782,54 @@ def run_ring(run):
         run.write(level, m.REG_SCRATCH, 0x1000 + level)
         run.read(level, m.REG_SCRATCH)
 
+    # clk_fast stops 125 ns after a STATUS write leaves for P3, after the
+    # RTL's core side has acknowledged it and before its request falls. The
+    # bad word left in the input register sets FORMAT again at the first edge
+    # after the restart, after the frame has returned, so the bit must stay
+    # set. The play starts 9.25 ns before the frame and ends at the stop.
+    run.label("ack held")
+    stop_ns = 125
+    bad = (m.make_code(1, 3, m.FAST) | 0x2000, m.make_code(20, 40, m.FAST) | 0x4000)
+    words = run.scene(90).line(frame_start=True, pairs=lambda column: bad)[:stop_ns + 9]
+    run.write(4, m.REG_SCRATCH, 0)
+    run.play(run.segment(words, broadcast=True), check=(), background=True,
+             label="bad words up to the stop")
+    frame = ring_frame(1, 4, m.REG_STATUS, 0xF)
+    run.command(OP_RING_SEND, 0, frame, text="write P3 STATUS = 000F")
+    run.wait_ns(stop_ns - 10)
+    run.command(OP_CLOCK_HOLD, 1, 1, text="stop clk_fast")
+    run.command(OP_RING_EXPECT, 400, 0, served(frame), FRAME_ALL, "STATUS write served")
+    run.wait_ring(10)
+    run.command(OP_CLOCK_HOLD, 1, 0, text="restart clk_fast")
+    run.play_wait()
+    run.read_value(4, m.REG_STATUS, m.STATUS_FORMAT, mask=m.STATUS_FORMAT,
+                   text="read P3 STATUS, FORMAT set after the restart")
+    run.write_partitions(m.REG_STATUS, 0xF)
+    run.read(4, m.REG_STATUS)
+
+    # A hardware set in the cycle of a clearing write wins. One bad word sets
+    # FORMAT in the cycle before, in and after the cycle in which the RTL
+    # performs a STATUS write to P3 whose frame leaves 9.25 ns after the play
+    # starts, which is cycle 117 of the play.
+    run.label("set wins")
+    write_cycle = 117
+    word = m.make_code(1, 3, m.FAST) | 0x2000
+    for offset in (-1, 0, 1):
+        run.write(4, m.REG_STATUS, 0xF)
+        cycles = idle(write_cycle - 1 + offset)
+        cycles.append((m.CTRL_VALID | m.CTRL_LINE_START, [word] * run.lanes))
+        run.play(run.segment(cycles, broadcast=True), check=(), background=True,
+                 label="FORMAT set in cycle %d" % (write_cycle + offset))
+        run.write(4, m.REG_STATUS, m.STATUS_FORMAT)
+        run.play_wait()
+        run.read_value(4, m.REG_STATUS, m.STATUS_FORMAT if offset >= 0 else 0,
+                       mask=m.STATUS_FORMAT,
+                       text="read P3 STATUS, FORMAT %s" % ("kept" if offset >= 0 else "cleared"))
+    run.write_partitions(m.REG_STATUS, 0xF)
+    for channel in run.block.channels:
+        channel.pending = None
+    run.read(4, m.REG_STATUS)
+
     run.label("during reset")
     run.reset_later(RESET_RING, 0, 200000)
     run.wait_ns(50)
@@ -807,6 +857,10 @@ def run_ring(run):
     for level in range(5):
         run.read(level, m.REG_SCRATCH)
         run.read(level, m.REG_MODE)
+    frame = ring_frame(0, 7, m.REG_ID)
+    run.command(OP_RING, 0, frame, ring_frame(0, 2, m.REG_ID), FRAME_ALL,
+                "frame for hop 7 passes every node on scan_clk")
+    run.command(OP_RING_SAME, 1, text="as many ring cycles as on ring_clk")
     run.block.reset()
     run.command(OP_SCAN_MODE, 0, text="scan_mode 0, changed under rst_n")
     run.wait_ns(200)
@@ -875,6 +929,22 @@ def run_resets(run):
     for level in range(1, 5):
         run.read(level, m.REG_STATUS)
         run.write(level, m.REG_STATUS, 0xF)
+
+    # rst_n a few cycles after the last step of a one-line frame, while its
+    # frame end mark is still in the pipeline
+    run.label("rst_n end")
+    run.write_partitions(m.REG_LINES, 1)
+    frame = run.scene(55).frame(1)
+    run.play(run.segment(frame, broadcast=True), check=(), background=True,
+             label="frame ending under rst_n")
+    run.wait_ns(len(frame) + 3)
+    run.reset(RESET_CORE, RESET_MIN_PS)
+    run.play_wait()
+    run.wait_ns(50)
+    for level in range(1, 5):
+        run.read(level, m.REG_LINES)
+    run.play(run.segment(run.scene(56).frame(1), broadcast=True), check=(1,),
+             label="after rst_n")
 
     # ring_rst_n alone in mid-traffic, with a frame in its first cycle
     run.label("ring mid")
@@ -1280,6 +1350,46 @@ def run_tables(run):
                              rounding_edges(channel, column, scene))
         parts.append(cycles)
     run.play(run.segment(parts), label="every lane corrected")
+
+    # The last lane is loaded again under traffic, with the same words. A
+    # column read in the cycle in which its bank is written takes the bypass
+    # coefficients, so the pixels show each collision.
+    run.label("load traffic")
+    lane = run.lanes - 1
+    top = run.block.top
+    run.write(0, m.REG_CAL_SELECT, 3 | (lane << 2))
+    loads = top.derive(lane)
+    length = m.LOAD_FIRST + m.PARTITIONS + m.LOAD_LANE_VALID
+    length += sum(m.LOAD_DIVIDED if ok else m.LOAD_FLAT for _, _, ok in loads)
+    lines = length // (2 * run.steps) + 2
+    parts = []
+    for p in range(4):
+        ob_count = m.ob_columns(run.block.channels[p].black_ctrl)
+        parts.append(run.scene(20 + p).frame(lines, ob_count=ob_count))
+    segment = run.segment(parts)
+
+    # The play starts 9.25 ns before the ring frame, as the status write ends
+    # on a falling ring_clk edge.
+    run.write_partitions(m.REG_STATUS, 0xF)
+    top.load_start = 0
+    top.write(m.REG_CAL_CTRL, m.CAL_DERIVE_LOAD, run.block.channels)
+    top.load_start = None
+    run.play(segment, background=True, label="traffic during the load")
+    if not run.block.channels[3].status & m.STATUS_LOAD_COLLISION:
+        raise ValueError("%s: the load under traffic meets no read" % run.name)
+    frame = ring_frame(1, 0, m.REG_CAL_CTRL, m.CAL_DERIVE_LOAD)
+    run.command(OP_RING, 0, frame, served(frame), FRAME_ALL, "write top CAL_CTRL = DERIVE_LOAD")
+    run.play_wait()
+    for channel in run.block.channels:
+        channel.flush()
+    run.poll_idle()
+    run.read(0, m.REG_CAL_STATUS)
+    run.read(0, m.REG_CAL_BAD_COLUMNS)
+    for level in range(1, 5):
+        run.read(level, m.REG_STATUS)
+        run.read(level, m.REG_TABLE_VALID)
+    run.write(0, m.REG_CAL_STATUS, 0x3E)
+    run.write_partitions(m.REG_STATUS, 0xF)
 
     # product tree faults, both modes
     run.label("tree faults")

@@ -19,7 +19,7 @@ module greiz_cdp_tb;
   localparam int BEAT_BITS  = 20 + 4 + 4 + MAX_SLOTS * 12;
   localparam int CMD_DEPTH  = 4096;
   localparam int IN_DEPTH   = 16384;
-  localparam int OUT_DEPTH  = 16384;
+  localparam int OUT_DEPTH  = 65536;
   localparam int MAX_ERRORS = 20;
 
   // Bench operations, as written by model/gen_cases.py
@@ -31,6 +31,7 @@ module greiz_cdp_tb;
   localparam logic [7:0] OP_RING_POLL    = 8'h06;
   localparam logic [7:0] OP_RING_FLUSH   = 8'h07;
   localparam logic [7:0] OP_RING_COLLECT = 8'h08;
+  localparam logic [7:0] OP_RING_SAME    = 8'h09;
   localparam logic [7:0] OP_EXPECT       = 8'h10;
   localparam logic [7:0] OP_PLAY         = 8'h11;
   localparam logic [7:0] OP_PLAY_WAIT    = 8'h12;
@@ -441,9 +442,25 @@ module greiz_cdp_tb;
 
   logic [31:0] returned [$];
   int          collect_state;
+  int          ring_cycles;
+  int          ring_cycles_saved;
 
   always @(negedge ring_clk) begin
     if (ring_out_valid) returned.push_back(ring_out_data);
+  end
+
+  // Ring outputs leave flops of the ring domain, whose clock is scan_clk in
+  // scan_mode, so they change only at its rising edges.
+  realtime ring_edge;
+  realtime scan_edge;
+
+  always @(posedge ring_clk) ring_edge = $realtime;
+  always @(posedge scan_clk) scan_edge = $realtime;
+
+  always @(ring_out_valid or ring_out_data) begin
+    if (monitor_on && $realtime != (scan_mode ? scan_edge : ring_edge))
+      fail($sformatf("ring output %b %h changed off a rising edge of the %s", ring_out_valid,
+                     ring_out_data, scan_mode ? "scan clock" : "ring clock"));
   end
 
   task automatic ring_send(input logic [31:0] frame, input logic now);
@@ -462,8 +479,18 @@ module greiz_cdp_tb;
       @(negedge ring_clk);
       waited++;
     end
-    received = returned.size() != 0;
-    frame    = received ? returned.pop_front() : '0;
+    received    = returned.size() != 0;
+    frame       = received ? returned.pop_front() : '0;
+    ring_cycles = waited;
+  endtask
+
+  // A frame that passes every node takes one ring cycle in each, on ring_clk
+  // or, in scan_mode, on scan_clk. The count of the last access is kept, or
+  // compared with the one kept.
+  task automatic ring_same(input logic compare);
+    if (!compare) ring_cycles_saved = ring_cycles;
+    else if (ring_cycles != ring_cycles_saved)
+      fail($sformatf("ring frame took %0d ring cycles, %0d before", ring_cycles, ring_cycles_saved));
   endtask
 
   function automatic int ring_timeout(input logic [23:0] a);
@@ -559,7 +586,10 @@ module greiz_cdp_tb;
 
   // The reset is asserted and released on falling edges of its reference
   // clock (the bench tick or ring_clk), so a transfer can start in the same
-  // step as the release.
+  // step as the release. On clk_fast the outputs are checked from the first
+  // core edge in reset. A reset in standard mode first moves the core clock
+  // to clk_fast, which stops it for a few cycles, so there the check waits
+  // 10 ns.
   task automatic reference_edge(input int reference);
     if (reference == 1) @(negedge ring_clk);
     else @(negedge tick_clk);
@@ -578,7 +608,7 @@ module greiz_cdp_tb;
     if (which[1]) ring_rst_n = 1'b0;
     for (int i = 0; i < edges; i++) begin
       reference_edge(reference);
-      quiet_check = which[0] && ($realtime - start >= 10.0) && i < edges - 1;
+      quiet_check = which[0] && ($realtime - start >= (tick_std ? 10.0 : fast_period)) && i < edges - 1;
     end
     if (which[0]) rst_n = 1'b1;
     if (which[1]) ring_rst_n = 1'b1;
@@ -713,6 +743,7 @@ module greiz_cdp_tb;
           collect_state = 0;
         end
         OP_RING_COLLECT: ring_collect(int'(a), c, d);
+        OP_RING_SAME:    ring_same(a[0]);
         OP_EXPECT: begin
           pending_check[a[1:0]] = 1'b1;
           pending_start[a[1:0]] = int'(b);
@@ -787,6 +818,7 @@ module greiz_cdp_tb;
     figure_pixels = 0;
     latency_max   = 0;
     collect_state = 0;
+    ring_cycles   = 0;
     for (int p = 0; p < 4; p++) begin
       pending_check[p] = 1'b0;
       check_on[p]      = 1'b0;
