@@ -16,7 +16,7 @@ Overflow and DRC need global and detailed routing, which these runs do not
 reach, so those columns read "not run". Area is the die. The record named in
 the last column holds the tool lines and the diagnosis. LANES was set to 6
 after run S1, so the rows at LANES = 4 are kept for their findings only.
-Rows P3 and T7 describe the databases now in ``build/``.
+Rows P3 and T8 describe the databases now in ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +242,71 @@ Rows P3 and T7 describe the databases now in ``build/``.
      - 4
      - 44475
      - trial_macro.rst
+   * - T8
+     - greiz_cdp
+     - 6
+     - detailed placement, banks on the tracks, grid halo 2 um, east margin
+     - 0.0
+     - 0.0
+     - +250.2 / +479.7
+     - 0.0
+     - +18.6
+     - not run
+     - not run
+     - 44765
+     - top_macro_access.rst
+   * - M4
+     - greiz_cdp
+     - 6
+     - global route, detailed route stopped in pin access
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not reached
+     - 44765
+     - top_macro_access.rst
+   * - M5
+     - greiz_cdp
+     - 6
+     - detailed route, bank signal pins cut off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 44765
+     - top_macro_access.rst
+   * - M6
+     - greiz_cdp
+     - 6
+     - pin access with the router's via-access options
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not reached
+     - 44765
+     - top_macro_access.rst
+   * - M7
+     - greiz_cdp
+     - 6
+     - pin access with a via turned across the pin edge
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not reached
+     - 44765
+     - top_macro_access.rst
 
 2. Other records
 ----------------

@@ -25,8 +25,12 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # Turned histogram SRAMs have their M4 straps upright, parallel to M5, so
 # they get horizontal M6 straps of their own, joined to the M4 straps by
 # stacked vias and to M7 above.
+#
+# pdngen turns the halo with the macro, so its x value would land on the
+# banks' long edges and keep the core M5 straps off the rows beside them.
+# The halo is therefore the rows' own cut, macro_halo_y, on every side.
 define_pdn_grid -name histogram -voltage_domains {CORE} -macro -cells $hist_master \
-  -orient {R90 R270 MXR90 MYR90} -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  -orient {R90 R270 MXR90 MYR90} -halo [lrepeat 4 $macro_halo_y]
 add_pdn_stripe -grid histogram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid histogram -layers {M4 M6}
 add_pdn_connect -grid histogram -layers {M6 M7} -cut_pitch $v6_cut_pitch

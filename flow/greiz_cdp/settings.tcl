@@ -18,6 +18,7 @@ set hist_gap    0.0
 
 set utilization   0.52
 set core_margin   1.08
+set east_margin   5.0
 set band_height   8.0
 set channel_width 10.0
 set site_name     asap7sc7p5t
