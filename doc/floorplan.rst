@@ -54,6 +54,23 @@ between the macro rows and in the north band, and their utilization is
 recorded with the first placement. If it is above 52%, the top region widens
 to the east.
 
+The first synthesis at LANES = 6 gave a smaller cell area than planned, so
+the outline was solved again from these relations. The values as placed in
+runs P3 and T8 are given in the following table.
+
+==========================  ==================
+Item                        As placed
+==========================  ==================
+die                         605.1 x 74.0 um
+partition                   96.1 x 63.7 um
+top region                  174.5 um wide
+channel                     9.96 to 10.01 um
+east die margin             5 um
+==========================  ==================
+
+The die extends 5 um east of the core, because P3's tied tap inputs and its
+ring outputs all turn north beside P3 and overflowed the 1 um margin.
+
 3 Top region
 ============
 
