@@ -446,7 +446,7 @@ module greiz_cdp_tb;
   int          ring_cycles_saved;
 
   always @(negedge ring_clk) begin
-    if (ring_out_valid) returned.push_back(ring_out_data);
+    if (monitor_on && ring_out_valid) returned.push_back(ring_out_data);
   end
 
   // Ring outputs leave flops of the ring domain, whose clock is scan_clk in
