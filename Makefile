@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : synthesis, floorplan and placement of both levels
+# Makefile : both levels from synthesis to GDS and hand-off views
 # ============================================================================
 
 SHELL       := bash
@@ -25,9 +25,15 @@ PARTITION_VIEWS ?= $(PARTITION_BUILD)/views
 SDC_FILES = $(wildcard $(SDC_DIR)/$(LEVEL)_*.sdc $(SDC_DIR)/*.tcl)
 
 STAMP = $(PROJECT)/flow/scripts/stamp.sh
-LEVEL_FILES = $(PROJECT)/flow/scripts/common.tcl $(wildcard $(PROJECT)/flow/$(LEVEL)/*.tcl)
+LEVEL_FILES = $(PROJECT)/flow/scripts/common.tcl $(filter-out %/backend.tcl,$(wildcard $(PROJECT)/flow/$(LEVEL)/*.tcl))
 
-.PHONY: all synth floorplan place views reports ci-place check-floorplan clean FORCE
+# The stages after placement also read both corners and their own settings.
+BACKEND_FILES = $(PROJECT)/flow/scripts/corners.tcl $(PROJECT)/flow/$(LEVEL)/backend.tcl $(SDC_FILES)
+ifeq ($(LEVEL),greiz_cdp)
+TRUNK_FILES = $(PROJECT)/flow/scripts/cts_trunks.tcl $(PROJECT)/flow/scripts/trunk.tcl $(PARTITION_VIEWS)/cdp_channel_slow.lib $(PARTITION_VIEWS)/cdp_channel_fast.lib
+endif
+
+.PHONY: all synth floorplan place cts route final gds views reports ci-place check-floorplan clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -102,8 +108,48 @@ $(eval $(call stage,7_global_place,global_place,global_place,$(SDC_FILES),6_scan
 $(eval $(call stage,8_chains,chains,chains,,7_global_place.odb))
 $(eval $(call stage,9_place,place,place,$(SDC_FILES),8_chains.odb))
 
+$(eval $(call stage,10_cts,cts,cts,$(BACKEND_FILES) $(TRUNK_FILES),9_place.odb))
+$(eval $(call stage,11_route,route,route,$(BACKEND_FILES),10_cts.odb))
+$(eval $(call stage,12_final,final,finish,$(BACKEND_FILES),11_route.odb))
+
 floorplan: $(B)/5_pdn.odb
 place: $(B)/9_place.odb
+cts: $(B)/10_cts.odb
+route: $(B)/11_route.odb
+final: $(B)/12_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout reads the final DEF with the LEFs named in a technology file whose
+# paths count from the DEF's folder, then puts in the cells' layouts. The
+# SRAMs are abstracts without a layout, and the top takes the partition's
+# own GDS.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,L_1x_220121a.lef R_1x_220121a.lef SL_1x_220121a.lef)
+KIT_GDS = $(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)
+
+ifeq ($(LEVEL),greiz_cdp)
+LEVEL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PARTITION_VIEWS)/cdp_channel.lef
+LEVEL_GDS  = $(PARTITION_BUILD)/12_final.gds
+else
+LEVEL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+LEVEL_GDS  =
+endif
+
+$(B)/12_final.gds: $(B)/12_final.odb $(LEVEL_GDS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(B)/klayout.lyt \
+	  --lef-files $(KIT_LEFS) $(LEVEL_LEFS) --reference-dir $(B)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=$(LEVEL) -rd in_def=$(B)/12_final.def \
+	  -rd in_files="$(KIT_GDS) $(LEVEL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/logs/12_gds.log
+
+gds: $(B)/12_final.gds
 
 # ----------------------------------------------------------------------------
 # Reports at placement
@@ -120,11 +166,25 @@ reports: $(B)/reports/place_fast.rpt $(B)/reports/place_standard.rpt
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-$(B)/views/cdp_channel.lef $(B)/views/cdp_channel.lib &: $(B)/9_place.odb $(SDC_FILES) $(PROJECT)/flow/scripts/views.tcl
-	mkdir -p $(B)/views
-	$(RUN) $(PROJECT)/flow/scripts/views.tcl 2>&1 | tee $(B)/logs/views.log
+# The views come from the routed block. CI takes them from placement
+# (VIEWS_STAGE=9_place) to reach the top's placement in its time. Each
+# corner's Liberty is written in a session of its own, since with several
+# corners loaded every view gets the slow clock-to-output.
+VIEWS_STAGE ?= 12_final
+VIEW_FILES = $(addprefix $(B)/views/cdp_channel,.lef .lib _slow.lib _typical.lib _fast.lib)
 
-views: $(B)/views/cdp_channel.lef
+$(H)/views.sha: FORCE
+	@$(STAMP) $@ "VIEWS_STAGE=$(VIEWS_STAGE)" $(PROJECT)/flow/scripts/views.tcl \
+	  $(PROJECT)/flow/scripts/common.tcl $(PROJECT)/flow/$(LEVEL)/backend.tcl $(SDC_FILES)
+
+$(VIEW_FILES) &: $(H)/views.sha $(B)/$(VIEWS_STAGE).odb
+	mkdir -p $(B)/views
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEWS_STAGE=$(VIEWS_STAGE) $(RUN) $(PROJECT)/flow/scripts/views.tcl 2>&1 | tee $(B)/logs/views_$$corner.log; \
+	done
+	cp $(B)/views/cdp_channel_slow.lib $(B)/views/cdp_channel.lib
+
+views: $(VIEW_FILES)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -160,7 +220,7 @@ picture: $(B)/9_place.odb
 # Own simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: picture sweep xcheck switch-sim bench-lanes4 function early ci
+.PHONY: picture sweep xcheck switch-sim bench-lanes4 function early ci signoff
 sweep:
 	python3 model/sweep_r4.py
 
@@ -169,6 +229,10 @@ xcheck:
 
 switch-sim:
 	scripts/run_switch_sim.sh --bench all
+
+.PHONY: scan-shift
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/run_scan_shift.sh
 
 # The bench at the planned LANES = 4, beside the chosen LANES = 6
 bench-lanes4:
@@ -194,10 +258,26 @@ ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory sweep xcheck bench-lanes4
 	$(MAKE) --no-print-directory function > build/ci_function.log 2>&1 & function_job=$$!; \
-	$(MAKE) --no-print-directory LEVEL=cdp_channel ci-place place views check-floorplan; \
-	$(MAKE) --no-print-directory LEVEL=greiz_cdp place check-floorplan; \
-	$(MAKE) --no-print-directory early; \
+	$(MAKE) --no-print-directory LEVEL=cdp_channel VIEWS_STAGE=9_place ci-place place views check-floorplan; \
+	$(MAKE) --no-print-directory LEVEL=greiz_cdp VIEWS_STAGE=9_place place check-floorplan; \
+	$(MAKE) --no-print-directory early scan-shift; \
 	wait $$function_job || { cat build/ci_function.log; exit 1; }; \
 	cat build/ci_function.log
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level to GDS, the partition's views from its routed block, then the
+# sign-off command on each level and the project's own simulations. Every
+# step runs, and the target fails if any of them failed.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=cdp_channel gds views || status=1; \
+	signoff run signoff/cdp_channel.toml || status=1; \
+	$(MAKE) --no-print-directory LEVEL=greiz_cdp gds || status=1; \
+	signoff run signoff/greiz_cdp.toml || status=1; \
+	$(MAKE) --no-print-directory xcheck switch-sim scan-shift || status=1; \
+	exit $$status
 
 FORCE:

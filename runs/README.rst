@@ -17,6 +17,10 @@ reach, so those columns read "not run". Area is the die. The record named in
 the last column holds the tool lines and the diagnosis. LANES was set to 6
 after run S1, so the rows at LANES = 4 are kept for their findings only.
 Rows P3 and T8 describe the databases now in ``build/``.
+Rows R1 to R3 are routed runs of the partition, and R3 is its routed
+database now in ``build/``. Their figures come from the sign-off run of
+each, with extracted parasitics and propagated clocks, setup at SS and hold
+at FF, the worst of the three modes in the hold column.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +311,58 @@ Rows P3 and T8 describe the databases now in ``build/``.
      - not reached
      - 44765
      - top_macro_access.rst
+   * - R1
+     - cdp_channel
+     - 6
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 6125
+     - partition_route.rst
+   * - R2
+     - cdp_channel
+     - 6
+     - GDS, sign-off
+     - +1.2
+     - +1.2
+     - +1.2 / +1.2
+     - 0.0
+     - -3.5
+     - 0
+     - 0
+     - 6125
+     - partition_route.rst
+   * - R3
+     - cdp_channel
+     - 6
+     - GDS, sign-off
+     - -21.6
+     - -21.6
+     - -21.6 / -21.6
+     - -21.6
+     - -2.5
+     - 0
+     - 0
+     - 6125
+     - partition_route.rst
+   * - T9
+     - greiz_cdp
+     - 6
+     - tree, stopped in hold repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not reached
+     - 44475
+     - top_route.rst
 
 2. Other records
 ----------------

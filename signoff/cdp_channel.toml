@@ -7,8 +7,8 @@ design  = "designs/cdp_channel.json"
 
 [files]
 synth = "build/cdp_channel/1_synth.v"
-odb   = "build/cdp_channel/final.odb"
-gds   = "build/cdp_channel/final.gds"
+odb   = "build/cdp_channel/12_final.odb"
+gds   = "build/cdp_channel/12_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -12,8 +12,8 @@ partition_views = "build/cdp_channel/views"
 
 [files]
 synth = "build/greiz_cdp/1_synth.v"
-odb   = "build/greiz_cdp/final.odb"
-gds   = "build/greiz_cdp/final.gds"
+odb   = "build/greiz_cdp/12_final.odb"
+gds   = "build/greiz_cdp/12_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -44,7 +44,7 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "cdp_channel"
 lef  = "$partition_views/cdp_channel.lef"
-gds  = "build/cdp_channel/final.gds"
+gds  = "build/cdp_channel/12_final.gds"
 lib  = { slow = "$partition_views/cdp_channel_slow.lib", typical = "$partition_views/cdp_channel_typical.lib", fast = "$partition_views/cdp_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------

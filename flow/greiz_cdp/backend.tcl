@@ -1,0 +1,47 @@
+# ============================================================================
+# backend.tcl : top clock tree, routing and finishing values
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Each corner reads the partition's view of that corner, written in a
+# session of its own from the routed block.
+set corner_macro_libs [dict create \
+  slow    [list $platform/lib/NLDM/fakeram_256x128.lib $partition_views/cdp_channel_slow.lib] \
+  fast    [list $platform/lib/NLDM/fakeram_256x128.lib $partition_views/cdp_channel_fast.lib] \
+  typical [list $platform/lib/NLDM/fakeram_256x128.lib $partition_views/cdp_channel_typical.lib]]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer  BUFx12_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_wire_layer   M5
+set cluster_size       10
+set cluster_diameter   15
+set sram_masters       [list $hist_master]
+set port_buffer        BUFx4_ASAP7_75t_SL
+
+# Buffers that delay the ring tree's root to the core tree's latency
+set delay_buffers      {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set ring_tolerance     4.0
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set setup_margin 20.0
+set hold_margin  30.0
+
+# Crossings that only the shift mode times, as in the partition
+set shift_hold_pins {u_ring_node/hold_data*/D}
+set shift_hold_buffer BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustment 0.25

@@ -1,0 +1,105 @@
+.. ============================================================================
+.. top_route.rst : top trunks, tree and routing
+.. ============================================================================
+
+T9: top from placement towards routing
+======================================
+
+This run takes the top from ``build/greiz_cdp/9_place.odb`` through its tree
+stage, which first builds the four clock trunks in the north band with
+``flow/scripts/trunk.tcl``, then its own trees below its mux, and on to
+routing::
+
+    make LEVEL=greiz_cdp NUM_CORES=8 route
+
+It stopped in the tree stage's timing repair. It read the partition views of run R3 (LEF, and the SS, TT and FF Liberty
+written one corner per session from the routed block with its SPEF) and the
+top floorplan with the histogram SRAMs' pins on the tracks.
+
+1. Trunks
+---------
+
+The trunks are balanced against the clocks alone (the synthesis clock
+file), because each mode's constraints hold the partitions' idle clock pins
+by case analysis, which leaves those taps without an arrival. The figures
+are therefore at SS without the constraints' 5% derates, with the M6 wire
+at single width. Every tap of a clock came within 1 ps of the farthest
+one::
+
+    trunk clk_fast: 4 repeaters, 583.9 um to the last tap, 5 taps, band height 68.04 um, turn at 174.15 um
+    tap top of clk_fast: 6 padding buffers, 196.8 ps against 197.0 ps
+    tap u_channel0 of clk_fast: 3 padding buffers, 196.3 ps against 197.0 ps
+    tap u_channel1 of clk_fast: 1 padding buffers, 196.2 ps against 197.0 ps
+    tap u_channel2 of clk_fast: 1 padding buffers, 197.4 ps against 197.0 ps
+    tap u_channel3 of clk_fast: 0 padding buffers, 197.2 ps against 197.0 ps
+    trunk clk_std: 4 repeaters, 584.9 um to the last tap, 5 taps, band height 69.25 um, turn at 174.15 um
+    tap top of clk_std: 6 padding buffers, 196.3 ps against 197.3 ps
+    tap u_channel0 of clk_std: 3 padding buffers, 196.6 ps against 197.3 ps
+    tap u_channel1 of clk_std: 1 padding buffers, 196.7 ps against 197.3 ps
+    tap u_channel2 of clk_std: 1 padding buffers, 197.9 ps against 197.3 ps
+    tap u_channel3 of clk_std: 0 padding buffers, 197.4 ps against 197.3 ps
+    trunk scan_clk: 4 repeaters, 585.7 um to the last tap, 5 taps, band height 70.47 um, turn at 174.15 um
+    tap top of scan_clk: 6 padding buffers, 197.5 ps against 197.9 ps
+    tap u_channel0 of scan_clk: 3 padding buffers, 197.4 ps against 197.9 ps
+    tap u_channel1 of scan_clk: 1 padding buffers, 197.5 ps against 197.9 ps
+    tap u_channel2 of scan_clk: 1 padding buffers, 198.8 ps against 197.9 ps
+    tap u_channel3 of scan_clk: 0 padding buffers, 198.1 ps against 197.9 ps
+    trunk ring_clk: 5 repeaters, 587.1 um to the last tap, 5 taps, band height 71.68 um, turn at 174.15 um
+    tap top of ring_clk: 5 padding buffers, 195.0 ps against 195.5 ps
+    tap u_channel0 of ring_clk: 3 padding buffers, 196.0 ps against 195.5 ps
+    tap u_channel1 of ring_clk: 1 padding buffers, 195.1 ps against 195.5 ps
+    tap u_channel2 of ring_clk: 1 padding buffers, 196.5 ps against 195.5 ps
+    tap u_channel3 of ring_clk: 0 padding buffers, 195.7 ps against 195.5 ps
+
+The first attempt, on the earlier top floorplan and the views of run R2,
+gave the same shape: every tap of clk_fast, clk_std and ring_clk at 200 to
+201 ps and of scan_clk at 207 ps. It then stopped::
+
+    [ERROR STA-0341] incomplete command at end of file.
+
+because ``cts.tcl`` was edited for run R3 while that run was reading it.
+
+2. Tree and routing
+-------------------
+
+Below the top's own mux the tree stage found 15 clock nets, swapped 13
+clock gates to SLVT, gave each histogram SRAM a leaf buffer of its own and
+delayed the ring tree to the core tree's mean. Its figures at SS, with the
+constraints' derates and the port driver, count from the clock port through
+the trunk::
+
+    u_cal_histogram/u_bank2/u_macro/clk on its own BUFx8_ASAP7_75t_SL from clknet_2_1__leaf_core_clk_regs, nearest leaf buffer 40.2 um away
+    core tree mean 466.4 ps, ring tree mean 410.2 ps
+    ring delay buffers 3, ring tree mean 460.6 ps against 466.4 ps
+    tree built: setup slow -39.0 ps, tns -39.0 ps, hold slow -35.3 ps, hold fast -39.6 ps
+
+Repair then found 1,226 hold endpoints and stopped::
+
+    [INFO RSZ-0046] Found 1226 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1810 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+No database was saved, so which endpoints took the buffers was not found.
+The repair bounds its buffers by a share of the design's instances
+(``-max_buffer_percent``), and the top has about 8,000 cells of its own. The
+partition took 1,390 hold buffers with a 15 ps margin (R2) and 2,635 with
+30 ps (R3), so the 30 ps margin, set for both levels in run R3, is the
+first suspect. A report of the hold endpoints ahead of repair, and a run
+with the top's earlier margin of 10 ps, come next.
+Global and detailed routing were not reached.
+
+3. Open and unchecked
+---------------------
+
+- The tree stage's repair (section 2).
+- Detailed routing of the top cannot pass pin access at the turned
+  histogram SRAMs (see the pending row ``top_macro_pin_access``), so the
+  top has no routed database, GDS, views or sign-off run.
+- The partition-to-top skew and the insertion from the clock port through
+  the trunk and a partition's mux to its registers were not measured on a
+  routed top. From the figures above and run R3 the estimate at SS is
+  about 197 ps of trunk, without derates, plus the partition's 228 ps mean
+  latency from sign-off (R3), about 425 ps against 600 ps. The top's own
+  registers read 466 ps at their mean with derates and the port driver.
+- The trunk balancing takes about six minutes a clock, since each padding
+  trial re-estimates the whole top.
