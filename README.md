@@ -43,6 +43,7 @@ rest on the typical-only SRAM models are estimates.
 | Skew | 80 ps in a partition, 100 ps partition to top | 47.5 ps spread in the partition tree; partition to top not measured | R3 | top open |
 | Static IR drop | 1.0% partition, 1.5% top | 0.59% partition (signoff); top 0.91% as placed (estimate) | R3; M5 | partition met |
 | DRC, LVS, routing | clean | partition 0 violations, DRC and LVS pass | signoff R3 | partition met |
+| Gate simulation, synthesized and final netlists | every run from random and all-ones starts | partition 20 of 20 items pass | signoff --only gatesim after R3 | partition met |
 | Starting utilization | 52% | 52.0% at the floorplan, both levels | check_floorplan | met |
 | Channel between partitions | at most 12 um | 9.96 to 10.01 um | check_floorplan | met |
 | Aspect ratio of the strip | 8:1 | 605.1 x 74.0 um, 8.18:1 | T8 | met |
