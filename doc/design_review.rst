@@ -61,8 +61,9 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - serious
      - A TABLE_VALID bit per lane, set by LANE_VALID and cleared by rst_n.
      - Bench run test=calibrate (one lane loaded, the others compared with
-       the bypassed result). The all-ones start of the gate simulation is
-       open until a final netlist exists.
+       the bypassed result), also from an all-ones start in the gate
+       simulation of the partition's synthesized and final netlists. The
+       top's final netlist does not exist yet.
    * - R4
      - Fine 3, gain 1.5, offset +0.25: the product truncated to 4 before the
        offset gave 4 where the exact 4.75 rounds to 5. The error differs
