@@ -33,7 +33,7 @@ ifeq ($(LEVEL),greiz_cdp)
 TRUNK_FILES = $(PROJECT)/flow/scripts/cts_trunks.tcl $(PROJECT)/flow/scripts/trunk.tcl $(PARTITION_VIEWS)/cdp_channel_slow.lib $(PARTITION_VIEWS)/cdp_channel_fast.lib
 endif
 
-.PHONY: all synth floorplan place cts route final gds views reports ci-place check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views reports ci-place check-floorplan clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -91,12 +91,24 @@ RUN = LEVEL=$(LEVEL) BUILD=$(B) FLOW_HOME=$(FLOW_HOME) SDC_DIR=$(SDC_DIR) PARTIT
 
 define stage
 $(H)/$(2).sha: FORCE
-	@$$(STAMP) $$@ "NUM_CORES=$(NUM_CORES)" \
+	@$$(STAMP) $$@ "NUM_CORES=$(NUM_CORES)$(if $(6), $(6))" \
 	  $(PROJECT)/flow/scripts/$(3).tcl $(LEVEL_FILES) $(4)
 
 $(B)/$(1).odb: $(H)/$(2).sha $(B)/$(5)
 	mkdir -p $(B)/logs
-	$$(RUN) $(PROJECT)/flow/scripts/$(3).tcl 2>&1 | tee $(B)/logs/$(1).log
+	STAGE_FROM=$(basename $(5)) STAGE_TO=$(1) $(6) $$(RUN) $(PROJECT)/flow/scripts/$(3).tcl 2>&1 | tee $(B)/logs/$(1).log
+endef
+
+# The access step runs in Python, since access points can only be made
+# there, and the detailed router reads them in a session of its own.
+define python_stage
+$(H)/$(2).sha: FORCE
+	@$$(STAMP) $$@ "NUM_CORES=$(NUM_CORES)" $(PROJECT)/flow/scripts/$(3).py
+
+$(B)/$(1).odb: $(H)/$(2).sha $(B)/$(4)
+	mkdir -p $(B)/logs
+	STAGE_FROM=$(basename $(4)) STAGE_TO=$(1) LEVEL=$(LEVEL) BUILD=$(B) \
+	  $(OPENROAD) -python -threads $(NUM_CORES) $(PROJECT)/flow/scripts/$(3).py 2>&1 | tee $(B)/logs/$(1).log
 endef
 
 $(eval $(call stage,2_floorplan,floorplan,floorplan,,1_synth.v))
@@ -109,13 +121,25 @@ $(eval $(call stage,8_chains,chains,chains,,7_global_place.odb))
 $(eval $(call stage,9_place,place,place,$(SDC_FILES),8_chains.odb))
 
 $(eval $(call stage,10_cts,cts,cts,$(BACKEND_FILES) $(TRUNK_FILES),9_place.odb))
-$(eval $(call stage,11_route,route,route,$(BACKEND_FILES),10_cts.odb))
-$(eval $(call stage,12_final,final,finish,$(BACKEND_FILES),11_route.odb))
+$(eval $(call stage,11_global_route,route,route,$(BACKEND_FILES),10_cts.odb))
+$(eval $(call python_stage,11_access,access,access,11_global_route.odb))
+$(eval $(call stage,11_route,detail,detail_route,,11_access.odb))
+
+# Timing ECO on the routed block: one repair session for each sign-off mode
+# on extracted parasitics, then global and detailed routing again.
+$(eval $(call stage,11_eco_shift,eco_shift,eco_mode,$(BACKEND_FILES),11_route.odb,ECO_MODE=shift))
+$(eval $(call stage,11_eco_standard,eco_standard,eco_mode,$(BACKEND_FILES),11_eco_shift.odb,ECO_MODE=standard))
+$(eval $(call stage,11_eco_fast,eco_fast,eco_mode,$(BACKEND_FILES),11_eco_standard.odb,ECO_MODE=fast))
+$(eval $(call stage,11_eco_guides,eco_guides,eco_guides,$(BACKEND_FILES),11_eco_fast.odb))
+$(eval $(call python_stage,11_eco_access,eco_access,access,11_eco_guides.odb))
+$(eval $(call stage,11_eco,eco,detail_route,,11_eco_access.odb))
+$(eval $(call stage,12_final,final,finish,$(BACKEND_FILES),11_eco.odb))
 
 floorplan: $(B)/5_pdn.odb
 place: $(B)/9_place.odb
 cts: $(B)/10_cts.odb
 route: $(B)/11_route.odb
+eco: $(B)/11_eco.odb
 final: $(B)/12_final.odb
 
 # ----------------------------------------------------------------------------
@@ -277,7 +301,53 @@ signoff:
 	signoff run signoff/cdp_channel.toml || status=1; \
 	$(MAKE) --no-print-directory LEVEL=greiz_cdp gds || status=1; \
 	signoff run signoff/greiz_cdp.toml || status=1; \
-	$(MAKE) --no-print-directory xcheck switch-sim scan-shift || status=1; \
+	$(MAKE) --no-print-directory -k xcheck switch-sim switch-sim-layout scan-shift flat-timing capture-timing ir-total || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own sign-off scripts
+# ----------------------------------------------------------------------------
+
+# Flat timing of the top with its four partitions, every mode at SS and FF,
+# with insertion delay and skew of every clock.
+.PHONY: flat-timing capture-timing ir-total
+flat-timing:
+	scripts/run_flat_timing.sh --level greiz_cdp --out build/flat/greiz_cdp
+
+# Stuck-at capture is no sign-off mode, so its timing is checked here, on
+# the partition alone and flat.
+capture-timing:
+	status=0; \
+	scripts/run_flat_timing.sh --level cdp_channel --modes capture --out build/flat/cdp_channel_capture || status=1; \
+	scripts/run_flat_timing.sh --level greiz_cdp --modes capture --out build/flat/greiz_cdp_capture || status=1; \
+	exit $$status
+
+# The clock switch on the routed partition with delays at SS and FF, in the
+# partition's own bench and in the top's with RTL around the partitions.
+SWITCH_BUILD = $(abspath build/switchsdf)
+
+.PHONY: switch-sim-layout
+switch-sim-layout: $(PARTITION_BUILD)/12_final.v $(PARTITION_BUILD)/12_final.spef
+	mkdir -p $(SWITCH_BUILD)/logs
+	cp $^ $(SWITCH_BUILD)/
+	status=0; \
+	for pair in slow:ss fast:ff; do \
+	  corner=$${pair%:*}; name=$${pair#*:}; \
+	  LEVEL=cdp_channel BUILD=$(SWITCH_BUILD) FLOW_HOME=$(FLOW_HOME) SDF_CORNER=$$corner \
+	    SDF_NETLIST=$(SWITCH_BUILD)/12_final.v SDF_SPEF=$(SWITCH_BUILD)/12_final.spef \
+	    SDF_FILE=$(SWITCH_BUILD)/cdp_channel_$$corner.sdf \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/write_sdf.tcl > $(SWITCH_BUILD)/logs/write_sdf_$$corner.log 2>&1 || status=1; \
+	  for bench in channel cdp; do \
+	    FLOW_HOME=$(FLOW_HOME) scripts/run_switch_sim.sh --bench $$bench \
+	      --channel-netlist $(SWITCH_BUILD)/12_final.v --channel-sdf $(SWITCH_BUILD)/cdp_channel_$$corner.sdf \
+	      --probes tests/switch/cdp_probes_channel_netlist.svh --window 400 --tolerance 5 \
+	      --corner $$name --build $(SWITCH_BUILD) --time-limit 5400 || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The static drops of both levels, each from its own sign-off run
+ir-total:
+	scripts/ir_total.tcl
 
 FORCE:

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
-open_corners 11_route
+open_corners 11_eco
 read_constraints flow
 
 # ----------------------------------------------------------------------------

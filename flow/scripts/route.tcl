@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global route, repair, detailed route and antennas
+# route.tcl : global route and repair on its parasitics
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -40,17 +40,3 @@ estimate_parasitics -global_routing
 report_corners "global route repaired"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports 11_electrical.rpt]
 save_stage 11_global_route
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-detailed_route \
-  -output_drc [file join $reports 11_route_drc.rpt] \
-  -drc_report_iter_step 5 \
-  -verbose 1
-
-# ASAP7 has no antenna rules, so the check is kept as a record only.
-check_antennas -report_file [file join $reports 11_antennas.rpt]
-
-save_stage 11_route

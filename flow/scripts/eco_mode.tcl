@@ -1,0 +1,46 @@
+# ============================================================================
+# eco_mode.tcl : timing repair of one sign-off mode
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+set mode $::env(ECO_MODE)
+open_corners $::env(STAGE_FROM)
+apply_dont_use
+
+# Every mode is timed on the parasitics extracted from the routed block,
+# so the nets of cells that an earlier mode added are timed without wires.
+set spef [file join $build 11_route.spef]
+if {$::env(STAGE_FROM) eq "11_route"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+read_constraints $mode
+report_corners "ECO $mode, before"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Only endpoints under the margins are touched. Hold inside a block reads
+# a few ps worse in flat timing than alone, so hold keeps 6 ps. The
+# resizer's moves on a database with routing guides need the incremental
+# global router open, or it stops in addDirtyNet. Buffer removal is left
+# out, since its slew estimate stops on extracted nets (stitchTrees).
+global_route -start_incremental
+repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold  -hold_margin  6.0
+detailed_placement
+check_placement
+global_route -end_incremental
+report_corners "ECO $mode, after"
+
+set reports [file join $build reports]
+report_checks -scenes slow -path_delay max -slack_max 0 -group_path_count 20 -format end > [file join $reports $::env(STAGE_TO)_setup.rpt]
+report_checks -scenes fast -path_delay min -slack_max 0 -group_path_count 20 -format end > [file join $reports $::env(STAGE_TO)_hold.rpt]
+save_stage $::env(STAGE_TO)
