@@ -375,3 +375,139 @@ The partition's misses at FF are its ring, tap and load outputs against the
 -80 ps hold share and the column inputs into u_lane_rx, which miss alike in
 fast and shift. They wait for hold repair at FF and are not a matter of the
 capture mode.
+
+9 Flat timing across the levels
+===============================
+
+The sign-off run times the top through the partitions' Liberty views, so it
+leaves out the paths inside the partitions and the difference between a view
+and the netlist behind it. ``scripts/run_flat_timing.sh`` times the top with
+the four partition copies as netlists in OpenSTA (``sta``), in one session for
+each mode and corner. Setup is timed at SS, and hold at SS and FF, in fast,
+standard and shift, and in capture when asked for. Each session reads the
+kit's SS or FF NLDM Liberty of the L, R and SL cells, as the flow's own
+stages read them, and the typical SRAM views at both corners.
+
+9.1 Inputs
+----------
+
+The session reads the following files. Each default can be replaced on the
+command line.
+
+=================== ================================ ==================================
+Input               Default                          Option
+=================== ================================ ==================================
+top netlist         build/greiz_cdp/12_final.v       ``--top-netlist``
+top parasitics      build/greiz_cdp/12_final.spef    ``--top-spef``
+partition netlist   build/cdp_channel/12_final.v     ``--partition-netlist``
+partition SPEF      build/cdp_channel/12_final.spef  ``--partition-spef``
+constraints         constraints/                     ``--sdc-dir``
+=================== ================================ ==================================
+
+The partition's SPEF is read once for each copy, with ``read_spef -path
+u_channelN``. With ``--top-spef none`` the run is a trial on a top netlist
+whose own nets carry no parasitics, and it reports no pass. With ``--level
+cdp_channel`` the partition is timed alone, with its own mode file, which
+serves the capture mode and work on the partition before the top is routed.
+
+9.2 Constraints in a flat session
+---------------------------------
+
+The top's mode file is read as it stands, with ``::clock_tree_built`` set.
+The four clocks are then defined on the top's ports and propagated. The one
+exception is ``greiz_cdp_partitions.tcl``, which the session skips. That file
+fits the partitions' views to the mode, and in a flat design it would stop
+clk_std at the partitions' mux synchronizers in fast mode. Its check of the
+partitions' scan_en pins also fails there, because a hierarchical pin has no
+logic value in OpenSTA.
+
+Each copy then gets its own mode settings and crossing exceptions.
+``cdp_modes.tcl`` and ``cdp_crossings.tcl`` are sourced once for each copy with
+``current_instance`` set to it, so that their pin names resolve inside the
+copy. Their port names (scan_mode, scan_en, rst_n and ring_rst_n) resolve to
+the top's ports, which drive the same pins of every partition, and repeat the
+top's own settings. ``cdp_derates.tcl`` is sourced again with the partition's
+SRAM. The partition's clocks, drivers, loads and port budgets are not read,
+because its ports are wires of the top and every path through them is timed
+whole.
+
+Two differences from the sign-off run of the top remain:
+
+* The top's port budgets count from the mean clock arrival over every
+  register of the flat design, the partitions' included. The sign-off run
+  counts the top's own registers only.
+* In shift, scan_en is held at 1, and a kit clock gate whose SE is held at 1
+  passes no rising edge in OpenSTA. Before the constraints are read, the
+  session holds SE at 0 at every clock gate outside the clock muxes, with ENA
+  left free. The registers behind the gates are then timed on scan_clk and
+  count in the mean arrival of the port budgets.
+
+9.3 Clock insertion and skew
+----------------------------
+
+The SS session of each sign-off mode also measures the clock tree against the
+limits of the Greiz-CDP clocking, section 6.2. The sinks are the register
+clock pins and the SRAM clock pins of each level. The mux's own synchronizers
+and latch are clocked ahead of the mux and are left out. Each clock that
+leaves a mux in the mode is measured alone: the core clock behind
+``u_combine`` and ring_clk behind ``u_ring_mux``, both scan_clk in shift. The
+figures are taken as the following table gives, from the rising edge's
+arrival with the mode's derates.
+
+=============================== ==================================================
+Figure                          Measured as
+=============================== ==================================================
+insertion delay                 latest late arrival at a sink of the level,
+                                counted from the top's clock port
+skew within a partition         latest less earliest arrival over the
+                                partition's sinks, each arrival taken midway
+                                between its early and late values
+skew from a partition to the    difference between the mean arrival at the
+top                             partition's sinks and at the top's own sinks
+=============================== ==================================================
+
+The skew between levels is the same difference of mean arrivals that the
+partition's chain budgets of section 5.2 allow for. The spread of the top's
+own sinks is printed without a limit. A sink with no clock, with several
+clocks or without a rising edge fails the run. The constraints set no maximum
+transition on clock paths, and no script of the project's own therefore
+measures the slew at clock pins.
+
+9.4 Failures
+------------
+
+The run prints a FAIL line and exits with an error for any of the following:
+
+* a worst setup or hold slack below zero, or below ``--min-slack``
+* an insertion delay or skew over its limit
+* a missing input file, an unknown mode, level or corner
+* a constraint command that stops with an error
+* a cell without Liberty, other than taps, fillers and decaps
+* a driver with loads and no parasitics, other than the top's own nets in a
+  trial
+* a session that ends with an error, or a figure that its summary does not
+  give in the expected form
+
+Each session's report in the output folder (``build/flat/LEVEL`` by default)
+holds the ten worst endpoints of each path group, the worst path and the
+output of check_setup.
+
+9.5 Capture
+-----------
+
+The capture mode is timed by the same script with ``--modes capture``, on the
+partition alone and flat for the top, with setup at SS and hold at SS and FF.
+It has no clock figures, because it is not a sign-off mode.
+
+9.6 Static IR drop over the levels
+----------------------------------
+
+``scripts/ir_total.tcl`` adds the worst static drop of each rail at the
+partition and at the top, and compares the sum with the total of the Greiz-CDP
+specification, section 10. Each level's drop is read from the IR result of its
+own sign-off run, the items ``drop/VDD`` and ``drop/VSS`` in report.json of the
+run's output folder (``build/signoff/LEVEL`` by default). The script judges
+nothing else of that result. It fails when a report is missing, belongs to
+another design, holds no IR result or gives a figure that cannot be read. The
+four partition copies share one layout, and the partition's figure is
+counted once.
