@@ -134,9 +134,7 @@ of the old input and the first of the new one is longer than either clock's
 low phase. The shortest phase at any mux output is therefore the shortest
 phase of the inputs, which must be at least 450 ps. These figures are design
 estimates. The measured switch times and phases come from the switch
-simulation, which watches each mux output with a period and pulse-width
-monitor after the one in the PlTbUtils Components library, and are recorded in
-runs/.
+simulation of section 4.4.
 
 4.3 Switch during traffic
 -------------------------
@@ -145,6 +143,114 @@ A switch outside vertical blanking, or with a chain busy, is not allowed. If it
 happens, pixels, status bits and chain words near the switch are undefined,
 but no clock glitches and nothing hangs. Ring frames still return, if need be
 through the ring node's timeout.
+
+4.4 Switch simulation
+---------------------
+
+The switch simulation runs the bench clocks of section 1 into the muxes and
+watches every mux output (``u_combine/Y`` and ``u_ring_mux/Y``) with a period
+and pulse-width monitor after the one in the PlTbUtils Components library. A
+switch is timed from the change of the level's select (MODE bit 0, rst_n or
+scan_mode) to the first output edge that lines up with an edge of the new
+clock and is followed by two more such edges one period apart. On the layout
+an output edge lines up when it comes within 400 ps after the input edge, which
+covers the delay from the pin to the mux output. In the PLL
+switch scenarios clk_std is restarted at a set offset after a clk_fast edge,
+and the MODE writes are spread over the five clk_fast cycles of the common
+5 ns period. The following table lists the three benches in
+``tests/switch``.
+
+=========  ==================================================  ======================================
+Bench      Device and select                                   Scenarios
+=========  ==================================================  ======================================
+mux        one cdp_clock_mux, select from a bench register     six phase offsets on five cycles,
+                                                               rst_n in standard mode, rst_n with
+                                                               clk_std stopped low and high, clk_std
+                                                               stopped while selected and while
+                                                               requested, scan entry and exit from
+                                                               fast and standard mode, scan exit with
+                                                               ring_clk high
+channel    one cdp_channel, MODE written over its ring node    as the mux bench
+cdp        greiz_cdp with its five muxes, MODE written over    three phase offsets, clk_std stopped
+           the ring at each level                              while selected, rst_n with clk_std
+                                                               stopped low and high, scan entry and
+                                                               exit with scan_en leading and lagging
+=========  ==================================================  ======================================
+
+The RTL run is ``scripts/run_switch_sim.sh --bench all``. The layout runs
+take the routed partition netlist of run R3 (``12_final.v``, copied with its
+``12_final.spef`` from ``build/cdp_channel`` into ``build/switchsdf``) with SDF
+written from its extracted parasitics by ``scripts/write_sdf.tcl``, once at SS
+(0.63 V, 100 C) and once at FF, without OCV derates. The SS runs are made as
+follows:
+
+::
+
+   LEVEL=cdp_channel BUILD=build/switchsdf SDF_CORNER=slow \
+     SDF_NETLIST=build/switchsdf/12_final.v SDF_SPEF=build/switchsdf/12_final.spef \
+     SDF_FILE=build/switchsdf/cdp_channel_slow.sdf \
+     openroad -no_init -no_splash -exit scripts/write_sdf.tcl
+   scripts/run_switch_sim.sh --bench channel --channel-netlist build/switchsdf/12_final.v \
+     --channel-sdf build/switchsdf/cdp_channel_slow.sdf --window 400 --tolerance 5 --corner ss \
+     --build build/switchsdf
+   scripts/run_switch_sim.sh --bench cdp --channel-netlist build/switchsdf/12_final.v \
+     --channel-sdf build/switchsdf/cdp_channel_slow.sdf \
+     --probes tests/switch/cdp_probes_channel_netlist.svh --window 400 --tolerance 5 --corner ss \
+     --build build/switchsdf --time-limit 5400
+
+The FF runs use ``SDF_CORNER=fast`` and ``--corner ff``. In the cdp bench the
+four partitions are the routed netlist and the top is RTL. The top is not
+routed yet, so the run of its own netlist is open. The following table gives
+the results. Switch times are the longest of each run, in ps and in cycles of
+the slower clock of the switch (clk_std, or scan_clk for scan entry and
+exit). The phases are the shortest high or low phase seen at the mux outputs.
+
+=======  ==============  ======  ===============  ===============  ========  =============  ========================
+Bench    Netlist         Corner  PLL switch       Scan switch      core_clk  ring_core_clk  Failing scenarios
+                                                                   phase     phase
+=======  ==============  ======  ===============  ===============  ========  =============  ========================
+mux      RTL             none    5750 ps, 4.60    28700 ps, 2.87   500 ps    0 ps           reset_std_stopped_high,
+                                                                                            scan_from_standard,
+                                                                                            scan_exit_after_edge
+channel  RTL             none    5750 ps, 4.60    28700 ps, 2.87   500 ps    0 ps           as the mux bench
+channel  routed, R3      SS      5546 ps, 4.44    28792 ps, 2.88   480 ps    89 ps          reset_std_stopped_high,
+                                                                                            scan_exit_after_edge
+channel  routed, R3      FF      5649 ps, 4.52    28751 ps, 2.88   488 ps    94 ps          reset_std_stopped_high,
+                                                                                            scan_exit_after_edge
+cdp      RTL             none    5750 ps, 4.60    22900 ps, 2.29   500 ps    3340 ps        reset_std_stopped_high
+cdp      partitions R3,  SS      5592 ps, 4.47    22992 ps, 2.30   480 ps    3338 ps        reset_std_stopped_high
+         top RTL
+cdp      partitions R3,  FF      5612 ps, 4.49    22951 ps, 2.30   488 ps    3340 ps        reset_std_stopped_high
+         top RTL
+=======  ==============  ======  ===============  ===============  ========  =============  ========================
+
+Every switch that ends does so within 4.6 cycles of the slower clock, against
+the limit of 12. On the layout the core_clk phases are 480 ps low and 520 ps
+high at SS (488 ps and 512 ps at FF), because the port buffer, clock gate and
+OR3 pass the rising edge faster than the falling one. The shortest core_clk
+phase is therefore 30 ps above the 450 ps limit at SS. The failing scenarios
+are the two known misses of the mux, and no scenario fails on the layout that
+passes in RTL:
+
+* reset_std_stopped_high. With clk_std stopped high while selected, core_clk
+  stays high and rst_n cannot bring clk_fast back, because the clock gate's
+  latch is closed while its clock is high. Stopped PLL clocks must stop low.
+* scan_exit_after_edge and scan_from_standard. scan_mode falls on the plain
+  AO22 ring scan mux while ring_clk is high and ring_rst_n is released, and
+  ring_core_clk gets a low phase of 89 ps at SS (100 ps in RTL). In
+  scan_from_standard both ring_clk and scan_clk are high as scan_mode falls.
+  RTL shows a zero-width low phase there and the layout none, because the
+  simulator drops a pulse shorter than the delay of the cell it enters, so
+  the layout run does not clear that case.
+
+The SDF is rewritten for Icarus by ``tests/switch/sdf_for_icarus.py`` with
+three approximations. The conditional delay arcs of a cell are merged into one
+arc with the largest delay of each edge. Timing checks are left out, since
+Icarus does not model them, so a setup or hold violation at a synchronizer
+gives no X. The wires from the partition's input pins to their first cells are
+left out, because Icarus cannot annotate a wire that ends on a port of the
+annotated module. They are 1.5 ps at most on the clock and reset pins, and up
+to 32.1 ps on the unbuffered scan_mode net at SS.
 
 5 Test entry and exit
 =====================

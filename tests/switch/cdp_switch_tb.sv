@@ -6,38 +6,17 @@
 
 module cdp_switch_tb;
 
-  localparam int     LEVELS = 5;
-  localparam int     FAST   = 0;
-  localparam int     STD    = 1;
-  localparam int     SCAN   = 2;
-  localparam longint NONE   = -1;
-  localparam longint LONGEST_PS = 64'h7fff_ffff_ffff_ffff;
+  localparam int     LEVELS       = 5;
+  localparam int     OUTPUT_WIDTH = 20;
+  localparam longint WATCHDOG_PS  = 200_000_000;
 
-  // Twelve cycles of the slower clock of each switch
-  localparam longint PLL_LIMIT_PS  = 15000;
-  localparam longint SCAN_LIMIT_PS = 120000;
-
-  localparam longint RESET_PS   = 40000;
-  localparam int     RING_WAIT  = 400;
-  localparam logic [7:0] MODE   = 8'h01;
+`include "switch_monitor.svh"
+`include "switch_ring.svh"
 
   // ==========================================================================
-  // Clocks and ports
+  // Ports
   // ==========================================================================
 
-  logic clk_fast;
-  logic clk_std;
-  logic scan_clk;
-  logic ring_clk;
-
-  clock_source #(.HIGH_PS(500),  .LOW_PS(500),  .START_PS(0))    u_fast (.clock(clk_fast));
-  clock_source #(.HIGH_PS(625),  .LOW_PS(625),  .START_PS(333))  u_std  (.clock(clk_std));
-  clock_source #(.HIGH_PS(5000), .LOW_PS(5000), .START_PS(2100)) u_scan (.clock(scan_clk));
-  clock_source #(.HIGH_PS(5000), .LOW_PS(5000), .START_PS(3700)) u_ring (.clock(ring_clk));
-
-  logic         rst_n           = 1'b0;
-  logic         ring_rst_n      = 1'b0;
-  logic         scan_mode       = 1'b0;
   logic         scan_en         = 1'b0;
   logic [7:0]   scan_in         = '0;
   logic [255:0] col_code        = '0;
@@ -45,8 +24,6 @@ module cdp_switch_tb;
   logic [3:0]   col_signal      = '0;
   logic [3:0]   col_line_start  = '0;
   logic [3:0]   col_frame_start = '0;
-  logic         ring_in_valid   = 1'b0;
-  logic [31:0]  ring_in_data    = '0;
 
   logic [7:0]   scan_out;
   logic [95:0]  isp_pixel;
@@ -55,8 +32,6 @@ module cdp_switch_tb;
   logic [3:0]   isp_line_end;
   logic [3:0]   isp_frame_start;
   logic [3:0]   isp_frame_end;
-  logic         ring_out_valid;
-  logic [31:0]  ring_out_data;
 
   greiz_cdp dut (
     .clk_fast        (clk_fast),
@@ -94,7 +69,6 @@ module cdp_switch_tb;
   wire [LEVELS-1:0] ring_clock = {`P3_RING_CLK, `P2_RING_CLK, `P1_RING_CLK, `P0_RING_CLK, `TOP_RING_CLK};
   wire [LEVELS-1:0] select_std = {`P3_SELECT, `P2_SELECT, `P1_SELECT, `P0_SELECT, `TOP_SELECT};
 
-  logic armed        = 1'b0;
   logic watch_select = 1'b0;
 
   // Each select change starts a switch measurement at its own level, timed
@@ -176,25 +150,6 @@ module cdp_switch_tb;
   // Scenario table
   // ==========================================================================
 
-  string scenario = "";
-  string rows [$];
-  int    bench_failures = 0;
-
-  function automatic string show(input longint value);
-    if (value == NONE)
-      return "-";
-    if (value == LONGEST_PS)
-      return "none";
-    return $sformatf("%0d", value);
-  endfunction
-
-  function automatic string row(input string output_name, input longint high, input longint low,
-                                input longint worst, input int switches);
-    return $sformatf("%-24s %-20s %12s %12s %16s %9d", scenario, output_name,
-                     show(high == LONGEST_PS ? NONE : high), show(low == LONGEST_PS ? NONE : low),
-                     show(worst), switches);
-  endfunction
-
   task automatic begin_scenario(input string name);
     scenario = name;
     open_windows();
@@ -241,55 +196,23 @@ module cdp_switch_tb;
          + g_level[3].u_ring_monitor.failures + g_level[4].u_ring_monitor.failures;
   endfunction
 
-  task automatic bench_failure(input string text);
-    bench_failures++;
-    $display("FAIL bench %0s at %0t ps", text, $time);
-  endtask
-
   // ==========================================================================
   // Register ring
   // ==========================================================================
 
-  // One frame in flight. Inputs change on the falling edge of ring_clk and
-  // the returning frame is sampled there too.
-  task automatic ring_access(input logic write, input int level, input logic [7:0] address,
-                             input logic [15:0] data, output logic [15:0] reply);
-    logic [31:0] frame;
-    bit          returned;
-    frame    = {1'b0, 1'b0, write, level[2:0], 2'b00, address, data};
-    returned = 1'b0;
-    reply    = 'x;
-
-    @(negedge ring_clk);
-    ring_in_valid = 1'b1;
-    ring_in_data  = frame;
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    ring_in_data  = '0;
-
-    for (int cycle = 0; cycle < RING_WAIT && !returned; cycle++) begin
-      @(negedge ring_clk);
-      if (ring_out_valid === 1'b1) begin
-        returned = 1'b1;
-        reply    = ring_out_data[15:0];
-        if (ring_out_data[31:30] !== 2'b01)
-          bench_failure($sformatf("ring frame %h to %0s came back as %h", frame, level_name[level],
-                                  ring_out_data));
-      end
-    end
-    if (!returned)
-      bench_failure($sformatf("ring frame %h to %0s did not come back", frame, level_name[level]));
-  endtask
+  function automatic string target(input int level);
+    return $sformatf(" to %0s", level_name[level]);
+  endfunction
 
   task automatic write_mode(input int level, input logic value);
     logic [15:0] reply;
-    ring_access(1'b1, level, MODE, {15'b0, value}, reply);
+    ring_access(1'b1, level, target(level), MODE, {15'b0, value}, reply);
   endtask
 
   task automatic check_mode(input logic value);
     logic [15:0] reply;
     for (int level = 0; level < LEVELS; level++) begin
-      ring_access(1'b0, level, MODE, 16'h0000, reply);
+      ring_access(1'b0, level, target(level), MODE, 16'h0000, reply);
       if (reply !== {15'b0, value})
         bench_failure($sformatf("MODE of %0s reads %h, expected %0d", level_name[level], reply, value));
     end
@@ -298,16 +221,6 @@ module cdp_switch_tb;
   // ==========================================================================
   // Steps
   // ==========================================================================
-
-  // The next clk_std rising edge comes offset_ps after a clk_fast rising
-  // edge. Only called while every level runs on clk_fast.
-  task automatic align_std(input longint offset_ps);
-    u_std.hold_low = 1'b1;
-    #3000;
-    @(posedge clk_fast);
-    #(offset_ps);
-    u_std.hold_low = 1'b0;
-  endtask
 
   // ring_clk is stretched before each write so that successive writes land
   // on each of the five clk_fast cycles of the common 5 ns period. A
@@ -319,6 +232,12 @@ module cdp_switch_tb;
       write_mode(level, value);
     end
     #60000;
+  endtask
+
+  task automatic enter_standard();
+    watch_select = 1'b1;
+    all_levels(1'b1);
+    watch_select = 1'b0;
   endtask
 
   // ==========================================================================
@@ -335,44 +254,11 @@ module cdp_switch_tb;
     end_scenario();
   endtask
 
-  // rst_n alone, with clk_std stopped at either level. Every level must get
-  // clk_fast from the reset.
-  task automatic run_reset_stopped(input string name, input bit stop_high);
-    begin_scenario(name);
-    watch_select = 1'b1;
-    all_levels(1'b1);
-    watch_select = 1'b0;
-    if (stop_high)
-      u_std.hold_high = 1'b1;
-    else
-      u_std.hold_low = 1'b1;
-    #5000;
-    rst_n = 1'b0;
-    fork
-      measure_all(FAST, PLL_LIMIT_PS, "clk_fast");
-      #(RESET_PS);
-    join
-    rst_n = 1'b1;
-    #20000;
-    u_std.hold_high = 1'b0;
-    u_std.hold_low  = 1'b0;
-    #20000;
-    check_mode(1'b0);
-    end_scenario();
-  endtask
-
   task automatic run_std_stop_start();
     begin_scenario("std_stop_start");
     watch_select = 1'b1;
     all_levels(1'b1);
-    u_std.hold_low = 1'b1;
-    #30000;
-    u_std.hold_low = 1'b0;
-    #20000;
-    u_std.hold_high = 1'b1;
-    #30000;
-    u_std.hold_high = 1'b0;
-    #20000;
+    pause_std();
     all_levels(1'b0);
     watch_select = 1'b0;
     end_scenario();
@@ -501,28 +387,7 @@ module cdp_switch_tb;
     run_scan("scan_enable_leads", 1'b1);
     run_scan("scan_enable_lags", 1'b0);
 
-    $display("");
-    $display("%-24s %-20s %12s %12s %16s %9s", "scenario", "output", "min_high_ps", "min_low_ps",
-             "worst_switch_ps", "switches");
-    for (int i = 0; i < rows.size(); i++)
-      $display("%0s", rows[i]);
-    $display("");
-    if (monitor_failures() + bench_failures == 0) begin
-      $display("SWITCH PASS cdp");
-      $finish;
-    end
-    $display("SWITCH FAIL cdp: %0d failures", monitor_failures() + bench_failures);
-    $fatal(1, "switch simulation failed");
-  end
-
-  // ==========================================================================
-  // Watchdog
-  // ==========================================================================
-
-  initial begin
-    #200_000_000;
-    $display("FAIL bench watchdog at %0t ps", $time);
-    $fatal(1, "switch simulation hung");
+    report("cdp", monitor_failures() + bench_failures);
   end
 
 endmodule
