@@ -17,7 +17,7 @@ reach, so those columns read "not run". Area is the die. The record named in
 the last column holds the tool lines and the diagnosis. LANES was set to 6
 after run S1, so the rows at LANES = 4 are kept for their findings only.
 Rows P3 and T8 describe the databases now in ``build/``.
-Rows R1 to R3 are routed runs of the partition, and R3 is its routed
+Rows R1 to R4 are routed runs of the partition, and R4 is its routed
 database now in ``build/``. Their figures come from the sign-off run of
 each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
@@ -350,6 +350,19 @@ at FF, the worst of the three modes in the hold column.
      - 0
      - 6125
      - partition_route.rst
+   * - R4
+     - cdp_channel
+     - 6
+     - ECO, GDS, sign-off
+     - +4.3
+     - +4.3
+     - +4.3 / +4.3
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 6125
+     - partition_eco.rst
    * - T9
      - greiz_cdp
      - 6
