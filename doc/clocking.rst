@@ -243,6 +243,11 @@ passes in RTL:
   simulator drops a pulse shorter than the delay of the cell it enters, so
   the layout run does not clear that case.
 
+The same benches on the partition of run R4, after its timing ECO
+(``make switch-sim-layout``), fail the same scenarios. The channel bench
+gives a longest PLL switch of 5544 ps and a shortest core_clk phase of
+481 ps at SS, and a ring_core_clk low phase of 90 ps at SS and 94 ps at FF.
+
 The SDF is rewritten for Icarus by ``tests/switch/sdf_for_icarus.py`` with
 three approximations. The conditional delay arcs of a cell are merged into one
 arc with the largest delay of each edge. Timing checks are left out, since
