@@ -33,8 +33,11 @@ set ring_tolerance     4.0
 # Repair
 # ----------------------------------------------------------------------------
 
+# Hold buffers on the partitions' column inputs can only stand in the
+# channels and the band. With a 30 ps margin the repair stopped there with
+# RSZ-0060 after 1,810 buffers (run T9), so the top keeps 10 ps.
 set setup_margin 20.0
-set hold_margin  30.0
+set hold_margin  10.0
 
 # Crossings that only the shift mode times, as in the partition
 set shift_hold_pins {u_ring_node/hold_data*/D}

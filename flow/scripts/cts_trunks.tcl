@@ -11,9 +11,13 @@ source [file join [file dirname [info script]] trunk.tcl]
 read_sdc [file join [file dirname [info script]] synth.sdc]
 set_propagated_clock [all_clocks]
 
-# The trunk runs on M6 in the band, and its nets reach partition pins, so
-# signal and clock estimates both take M6 while it is balanced.
-set_wire_rc -layer M6
+# The taps are balanced under the estimate that the tree stage's repair
+# uses afterwards. Balanced with M6 for every net, P3's tap read 50 ps
+# (SS) and 60 ps (FF) after the top's under that estimate, and the repair
+# put 917 hold buffers on the column inputs of P2 and P3, which stand in the
+# channels and overflowed global routing (run T10).
+read_parasitics_model
+set_wire_rc -clock -layer $clock_wire_layer
 
 foreach clock $trunk_clocks {
   set tap_pins [build_trunk $clock]
@@ -21,5 +25,3 @@ foreach clock $trunk_clocks {
   balance_trunk $clock $tap_pins
 }
 detailed_placement
-
-read_parasitics_model
