@@ -11,7 +11,8 @@ were worked through it and its budgets were recomputed, and each fault below
 was shown with a failing case (R1 to R12). The architecture was then fixed. A
 second review of the fixed architecture found five more cases, S1 to S5. The
 fixes are part of the block specification and of the clocking and floorplan
-documents.
+documents. Implementation found one more fault of the architecture, S6,
+which has no fix yet.
 
 2 Findings
 ==========
@@ -204,3 +205,21 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - The capture constraint sets exist (constraints/<level>_capture.sdc)
        and read cleanly on both placed levels. The check at SS and FF in the
        project's own timing script is open.
+   * - S6
+     - The fakeram_256x128 has its signal pins as 24 nm M4 squares on one
+       long edge. Turned, that edge is horizontal, and the router leaves a
+       block pin only along the pin layer, into the macro's M4 obstruction,
+       so no pin gets an access point (DRT-0073). Access points of the
+       project's own, with a via whose M4 reaches 72 nm out of the macro,
+       route cleanly in the router, but that M4 is 24 nm wide, and the
+       kit's deck rule M4.W.5 asks for 44 nm. No shape can be wider, since
+       over the macro the metal must stay within the pin and be one
+       rectangle. Every turned pin therefore breaks M4.W.5 twice.
+     - serious
+     - None yet. Standing the banks upright needs a core of about 88 um,
+       which at 8:1 makes a die of about 90 x 720 um and a starting
+       utilization near 36% against the specification's 52%, so the
+       aspect ratio, the utilization or the SRAM must change. The top is
+       routed with the own access points meanwhile.
+     - Top sign-off run (drc, rule M4.W.5). Open.
+

@@ -586,3 +586,12 @@ scan_in input, scan_out output             scan_clk  not timed         not timed
 
 Hold across a hop between levels is not covered by these budgets and is
 checked by flat timing.
+
+12 Design status
+================
+
+The RTL of both levels is frozen at commit f194e0f, the last change to
+``rtl/``. A later change to the RTL needs a reason from a report, a review
+or a failing test, and is recorded with that reason. Coverage of lines and
+branches is checked at both levels on every landing, with at least 90%
+required.
