@@ -14,3 +14,11 @@ source [file join [file dirname [info script]] greiz_cdp.tcl]
 # channels (run T10). Their hold is met inside each partition against its
 # own port budget.
 set_dont_touch [get_nets {col_* isp_*}]
+
+# ----------------------------------------------------------------------------
+# Clock mux
+# ----------------------------------------------------------------------------
+
+# Repair leaves the ring scan mux alone. It once cloned it, and the copy
+# then read 2.7 ns of input slew (run T11).
+set_dont_touch [get_cells u_clock_mux/u_ring_mux]

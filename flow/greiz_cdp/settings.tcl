@@ -10,7 +10,11 @@ set partition_views $::env(PARTITION_VIEWS)
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $partition_views/cdp_channel.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $partition_views/cdp_channel.lib]
 set hist_master fakeram_256x128
-set hist_gap    0.0
+# The two banks on each edge stand apart, since the access via on the first
+# pin of the east bank is within M4 spacing of the west bank's obstruction
+# when they abut (two Metal Spacing markers that the router could not clear
+# in run T11).
+set hist_gap    0.5
 
 # ----------------------------------------------------------------------------
 # Floorplan

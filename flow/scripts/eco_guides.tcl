@@ -16,9 +16,10 @@ global_route \
   -congestion_report_file [file join $reports $::env(STAGE_TO)_congestion.rpt] \
   -verbose
 
-# The detailed router stops on a routed block whose wires it keeps
-# (checkConnectivity break after zero-length segments), so every signal
-# wire is taken off and routed again on the new guides.
+# Global routing gives guides to the nets that the repair changed, and the
+# others keep theirs. The detailed router stops on a routed block whose
+# wires it keeps (checkConnectivity break after zero-length segments), so
+# every signal wire is then taken off and routed again on the guides.
 foreach net [[block] getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

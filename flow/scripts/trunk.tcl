@@ -105,13 +105,15 @@ proc place_centered {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# A clock buffer at x, y fed from a net, with a new output net of its own
-# name.
+# A clock buffer at x, y fed from a net, with a new output net. The net's
+# name differs from the buffer's, since a SPEF reader takes a net's
+# internal node NAME:N for a pin of an instance of the same name and drops
+# the net's parasitics (run T11).
 proc add_clock_buffer {master_name name x y input} {
   set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] $name]
   place_centered $inst $x $y
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create [block] $name]
+  set output [odb::dbNet_create [block] ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $inst
