@@ -16,10 +16,10 @@ Overflow and DRC need global and detailed routing, which these runs do not
 reach, so those columns read "not run". Area is the die. The record named in
 the last column holds the tool lines and the diagnosis. LANES was set to 6
 after run S1, so the rows at LANES = 4 are kept for their findings only.
-Rows P3 and T8 describe the databases now in ``build/``.
-Rows R1 to R4 are routed runs of the partition, and R4 is its routed
-database now in ``build/``. Their figures come from the sign-off run of
-each, with extracted parasitics and propagated clocks, setup at SS and hold
+Rows R1 to R4 are routed runs of the partition, and T10 to T11 runs of
+the top past its tree, T11 being its first routed database, whose sign-off
+read some nets without parasitics (see its record). The figures of the
+routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
 .. list-table::
@@ -375,6 +375,45 @@ at FF, the worst of the three modes in the hold column.
      - not run
      - not reached
      - 44475
+     - top_route.rst
+   * - T10
+     - greiz_cdp
+     - 6
+     - global route, overflow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25105
+     - not reached
+     - 44765
+     - top_route.rst
+   * - T10b
+     - greiz_cdp
+     - 6
+     - global route, overflow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16059
+     - not reached
+     - 44765
+     - top_route.rst
+   * - T11
+     - greiz_cdp
+     - 6
+     - ECO, GDS, sign-off
+     - +166.9
+     - see record
+     - see record
+     - 0.0
+     - -23.7
+     - 0
+     - 518
+     - 44765
      - top_route.rst
 
 2. Other records

@@ -2,8 +2,8 @@
 .. top_route.rst : top trunks, tree and routing
 .. ============================================================================
 
-T9: top from placement towards routing
-======================================
+T9 to T12: top from placement to GDS
+====================================
 
 This run takes the top from ``build/greiz_cdp/9_place.odb`` through its tree
 stage, which first builds the four clock trunks in the north band with
@@ -103,3 +103,81 @@ Global and detailed routing were not reached.
   registers read 466 ps at their mean with derates and the port driver.
 - The trunk balancing takes about six minutes a clock, since each padding
   trial re-estimates the whole top.
+
+4. T10 and T10b: hold buffers in the north band
+-----------------------------------------------
+
+T10 kept the tree stage as in T9 with the top's hold margin at 10 ps. The
+repair finished with 917 hold buffers, but global routing overflowed::
+
+    Total          2345773        350239           14.93%            10 /  6 / 25105
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report put the overflow inside the partitions' outlines on
+column-bus nets and buffer nets. The column inputs of P2 and P3 had taken
+hold buffers, and the only rows near them at the top are in the north band,
+so each such net ran from the south edge to the band and back. Under the
+estimate that the repair uses (placement parasitics, clock wires on M5),
+P3's clk_fast tap read 258.9 ps at SS and 201.3 ps at FF against the top's
+208.7 and 141.5 ps, because the taps had been balanced with M6 for every
+net. T10b balanced the taps under the repair's own estimate instead
+(``cts_trunks.tcl``), which left 446 hold buffers and still 16,059 of
+overflow, since column-bus nets kept buffers.
+
+5. T11: first routed top
+------------------------
+
+T11 leaves the nets between the column and ISP ports and the partitions to
+their own budgets (``set_dont_touch`` in the flow constraints), since the
+specification gives the partition those budgets less 50 ps for the top's
+wire. The tree stage then added 142 hold buffers and global routing had no
+overflow::
+
+    Total          2345757        221333            9.44%             0 /  0 /  0
+
+The access step gave every pin of the four turned histogram SRAMs an access
+point of its own (section 2 of the design review, finding S6)::
+
+    turned fakeram_256x128 u_cal_histogram/u_bank0/u_macro R270 pins N: 267 access points, pattern 4
+    turned fakeram_256x128 u_cal_histogram/u_bank2/u_macro R90 pins S: 267 access points, pattern 6
+
+Detailed routing took 23 minutes and left two Metal Spacing markers that no
+later pass cleared, between the access via on the first pin of banks 1 and 3
+and the obstruction of the bank beside it, which it abutted. The ECO stages
+then found 4 shift and 2 standard hold endpoints under their margins, and
+the block went through the finish stage to GDS.
+
+Its sign-off run ended SIGNOFF FAIL. It passed LVS, placement, the grid,
+the macros, the constraints checks, bench, coverage and mutants, and showed
+these faults:
+
+- Every trunk buffer had an output net of its own name, so the SPEF
+  reader took the nets' internal nodes for pins and dropped 97 nets'
+  parasitics, and Yosys refused the final netlist::
+
+      ERROR: Cannot add cell `\trunk_clk_fast_0' because a signal with the same name was already created
+
+  which stopped rtl, structure, crossings, equiv, power, IR and gate
+  simulation.
+- Repair had cloned the ring scan mux (``clone_1_u_clock_mux/u_ring_mux``,
+  2.7 ns input slew).
+- Hold at FF missed by 23.7 ps at the top's ring_out_data[15] from P3, and
+  shift hold by 4.0 ps inside the top's ring node, both timed on the
+  incomplete parasitics.
+- 516 markers of M4.W.5 at the turned SRAM pins (finding S6) and the two
+  spacing markers above.
+
+6. T12
+------
+
+T12 names each trunk net apart from its buffer, keeps repair off the ring
+scan mux, and sets the histogram banks 0.5 um apart (``hist_gap``).
+
+T12 is being built from the tree stage with these scripts as this record is
+written. The first try of it stopped as the trunks were built::
+
+    [ERROR ODB-0370] Attempt to disconnect term A1 of dont_touch instance u_clock_mux/u_ring_mux
+
+since the database keeps the ring mux's dont_touch from placement on, so the
+trunk stage now releases it while the trunks are built.
+

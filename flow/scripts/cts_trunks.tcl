@@ -19,9 +19,16 @@ set_propagated_clock [all_clocks]
 read_parasitics_model
 set_wire_rc -clock -layer $clock_wire_layer
 
+# The flow constraints keep repair off the ring scan mux, and the database
+# holds that from placement on. The trunks reconnect its inputs, so it is
+# released while they are built.
+set ring_mux [get_cells u_clock_mux/u_ring_mux]
+unset_dont_touch $ring_mux
+
 foreach clock $trunk_clocks {
   set tap_pins [build_trunk $clock]
   detailed_placement
   balance_trunk $clock $tap_pins
 }
 detailed_placement
+set_dont_touch $ring_mux

@@ -15,80 +15,98 @@ RTL takes LANES = 6 lanes per partition.
 
 ![Placed top level: the top's own region with its four turned histogram SRAMs at the west end, the north band, and the four partitions](runs/greiz_cdp_place.png)
 
-The design is **not signed off**. The partition is routed to GDS and its
-whole sign-off run is OPEN with two port paths of a few picoseconds pending.
-The top is placed with its clock trunks built, but its clock tree stops in
-hold repair and the router finds no access point on the pins of its turned
-histogram SRAMs, so it has no routed database yet.
+The design is **not signed off**. The partition `cdp_channel` is signed off
+at its own level: its whole sign-off run R4 gives SIGNOFF PASS. The top is
+routed to GDS with all four partitions and its histogram SRAMs connected
+(LVS passes), but its sign-off run fails, above all on the kit's rule M4.W.5
+at every pin of the turned histogram SRAMs, a fault of the floorplan that
+has no fix yet (finding S6 of the design review).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it. The partition's figures come from its
-whole sign-off run R3 (extracted parasitics, SS and FF, 5% OCV), the top's
-from placement T8 (SS, placement parasitics, ideal clocks). The flow and the
-RTL behind them are those of commit 57d0b1f, and each run is recorded in
-`runs/README.rst`. Figures that
-rest on the typical-only SRAM models are estimates.
+whole sign-off run R4 (extracted parasitics, SS and FF, 5% OCV), the top's
+from its first routed run T11, whose sign-off read 97 trunk nets without
+parasitics (run record top_route.rst). Each run is recorded in `runs/README.rst`, and
+the flow and RTL behind them are those of commit a0b2274 for T11 and deff634 for R4. Figures that rest on
+the typical-only SRAM models are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | Throughput, fast mode | at least 8.0 Gpixel/s | 11.985 at LANES = 6, 8.004 at LANES = 4 | bench test=workload; scripts/run_bench_lanes.sh 4 | met |
 | Signal code to ISP pixel | at most 10 cycles | 10 | bench test=workload | met, reserve cycle used |
-| Setup, partition, every mode, SS | not negative | -21.6 ps at load_out_data[3], all else met | signoff R3 | open |
-| Hold, partition, every mode, FF | not negative | -2.5 ps at tap_out_data[8], all else met | signoff R3 | open |
-| Setup, top, placed, fast / standard | WNS no worse than -50 / -62 ps | +250.2 / +479.7 ps | make reports, T8 | met at placement |
-| Histogram loop at 1 GHz | closes | +279 ps at placement (estimate) | T7 | met at placement |
-| Insertion delay | 600 ps through the mux | P3 trial 480.1 ps (placement parasitics); partition registers 228 ps after a 196 to 198 ps trunk | K1/K2, R3, T9 | top open |
-| Skew | 80 ps in a partition, 100 ps partition to top | 47.5 ps spread in the partition tree; partition to top not measured | R3 | top open |
-| Static IR drop | 1.0% partition, 1.5% top | 0.59% partition (signoff); top 0.91% as placed (estimate) | R3; M5 | partition met |
-| DRC, LVS, routing | clean | partition 0 violations, DRC and LVS pass | signoff R3 | partition met |
-| Gate simulation, synthesized and final netlists | every run from random and all-ones starts | partition 20 of 20 items pass | signoff --only gatesim after R3 | partition met |
+| Setup, partition, every mode, SS | not negative | +4.3 ps | signoff R4 | met |
+| Hold, partition, every mode, SS and FF | not negative | +5.6 ps | signoff R4 | met |
+| Setup, top, every mode, SS | not negative | +166.9 ps, 97 trunk nets without parasitics | signoff T11 | open |
+| Hold, top, every mode, FF | not negative | -23.7 ps at ring_out_data[15] from P3, same caveat | signoff T11 | open |
+| Histogram loop at 1 GHz | closes | within the top's setup figure (estimate) | signoff T11 | open with the top |
+| Insertion delay | 600 ps through the mux | top registers 499 to 527 ps from the clock port (tree stage, placement parasitics); partition 263 to 270 ps from its pins | T11 tree stage; run_flat_timing.sh --level cdp_channel on R4 | top open |
+| Skew | 80 ps in a partition, 100 ps partition to top | 45.5 ps in the partition; partition to top not measured | run_flat_timing.sh --level cdp_channel on R4 | top open |
+| Static IR drop | 1.0% partition, 1.5% top, 2.5% in all | 0.55% VDD, 0.59% VSS (partition); top not measured | signoff R4 | partition met |
+| Routing, DRC, LVS | clean | partition clean; top LVS passes, 2 spacing markers and 516 M4.W.5 markers | signoff R4, T11 | top open |
+| Gate simulation | every run from random and all-ones starts | partition 20 of 20; top synthesized netlist passes | signoff R4, T11 | top open |
+| Capture-mode timing | not negative, SS and FF | partition +4.33 ps setup, +5.59 ps hold | make capture-timing on R4 | top open |
 | Starting utilization | 52% | 52.0% at the floorplan, both levels | check_floorplan | met |
 | Channel between partitions | at most 12 um | 9.96 to 10.01 um | check_floorplan | met |
-| Aspect ratio of the strip | 8:1 | 605.1 x 74.0 um, 8.18:1 | T8 | met |
+| Aspect ratio of the strip | 8:1 | 605.1 x 74.0 um, 8.18:1 | T11 | met |
 | SLVT share of cells | at most 32% | 28.0% at placement | P3 / T7 | met before the clock tree |
 | Coverage | 90% of lines and branches | 99.4% / 99.0% (top), 100% (partition) | signoff function checks | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 19 of 20 (partition) | signoff function checks | met |
-| Clock switch | within 12 clk_std cycles, no phase under 450 ps | 5.75 ns, 500 ps minimum phase | scripts/run_switch_sim.sh | two listed misses |
+| Clock switch | within 12 clk_std cycles, no phase under 450 ps | routed partition 5544 ps (4.4 cycles), 481 ps at SS | make switch-sim-layout on R4 | two listed misses |
 | Scan chains | eight a level, shift through every chain | 8 x 197 flops (partition), full top chains 874 and 875 | scripts/run_scan_shift.sh | met at placement |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the reference model
-(`model/`), the RTL of both levels at full size, the self-checking bench with
-its ten runs, coverage and mutants at both levels, the constraints of the
-three modes at both levels, and the flow through detailed placement on the
-designed floorplan at both levels.
+(`model/`), the RTL of both levels at full size, frozen at commit f194e0f,
+the self-checking bench with its ten runs, coverage and mutants at both
+levels, the constraints of the three modes and of scan capture at both
+levels, the flow from synthesis to GDS with a timing ECO at both levels, the
+partition's sign-off (SIGNOFF PASS, run R4), the switch simulation on the
+routed partition at SS and FF, and the project's own scripts for flat
+timing, clock insertion and skew, capture timing and summed IR.
 
 Open, each listed in `signoff/pending` with its cause:
 
-- The top's clock tree (hold repair runs out of buffers, RSZ-0060), its
-  routing, GDS and every check that needs them.
-- Pin access of the four turned fakeram_256x128: three attempts failed
-  (runs/top_macro_access.rst). Standing the banks upright needs a core of
-  about 88 um, a change of the floorplan that needs review.
-- Two partition port paths: load_out_data[3] setup and tap_out_data[8] hold.
+- The turned histogram SRAMs: their pins can only be reached by M4 24 nm
+  wide, which the kit's rule M4.W.5 refuses (516 markers in T11). Standing
+  them upright needs a core of about 88 um, which conflicts with the 8:1
+  strip at 52% utilization, so the floorplan or the SRAM must change
+  (finding S6, `doc/design_review.rst`).
+- The top's sign-off items of run T11: the trunk nets shared their buffers'
+  names, which dropped their parasitics and stopped every Yosys-based
+  check on the final netlist, and repair had cloned the ring scan mux. The
+  scripts are fixed (commit 1fa476c and later), and the top is being
+  rebuilt with them as run T12.
+- Hold at FF from P3 into the top's ring outputs (-23.7 ps in T11) and the
+  clock-pin slew of the top's ring_out flops at the east end (158 ps at
+  TT).
+- Flat timing across the hierarchy, partition-to-top skew, the top's
+  capture timing and the IR drop added over both levels need the top's
+  parasitics.
 - The switch simulation fails where clk_std stops high while selected, and
   where scan_mode falls on the plain ring scan mux with ring_clk high and
-  ring_rst_n released.
+  ring_rst_n released. The top's own netlist run with delays is not made.
 - The latency reaches the 10-cycle limit; the plan's stage count gives 9.
-- The flat timing script and the capture-mode timing check are not written.
 - Some bench checks (load collisions, a STATUS write racing a FORMAT event)
   use the RTL's own cycle timing, which the specification leaves free, so
   they must be re-measured if the engine or the ring handshake changes.
 
 ## Building and testing
+## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and
+Tcl with tcllib (for the summed IR script).
 
     make ci                                  # the landing checks (.ci/run calls this)
     make LEVEL=cdp_channel gds views         # the partition to GDS and its views
-    make LEVEL=greiz_cdp place reports
+    make LEVEL=greiz_cdp gds                 # the top to GDS
     make signoff
-    make bench-lanes4 switch-sim xcheck sweep scan-shift
+    make bench-lanes4 switch-sim switch-sim-layout xcheck sweep scan-shift
+    make flat-timing capture-timing ir-total
     signoff run signoff/greiz_cdp.toml --only lock,design,bench
 
 `make ci` runs the R4 rounding sweep, the four-state simulation, the bench at
@@ -96,7 +114,13 @@ LANES = 4, the sign-off function checks of both levels, the partition through
 stitched global placement with its placement gate, both levels through
 placement with the floorplan check, `signoff run --early` on both placed
 levels and the scan shift simulation. `make signoff` builds every level to
-GDS and runs the sign-off command and the project's own scripts.
+GDS and runs the sign-off command and the project's own scripts: the
+four-state simulation, the switch simulation on RTL and on the routed
+partition at SS and FF, the scan shift simulation, flat timing of the top
+with its partitions in every mode at SS and FF with insertion delay and
+skew, capture-mode timing of both levels, and the static IR drop of both
+levels added per rail. The SDC sets no slew limit on clock paths, so no
+clock-pin slew script is needed.
 
 ## Layout of the repository
 
