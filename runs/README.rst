@@ -16,9 +16,8 @@ Overflow and DRC need global and detailed routing, which these runs do not
 reach, so those columns read "not run". Area is the die. The record named in
 the last column holds the tool lines and the diagnosis. LANES was set to 6
 after run S1, so the rows at LANES = 4 are kept for their findings only.
-Rows R1 to R4 are routed runs of the partition, and T10 to T11 runs of
-the top past its tree, T11 being its first routed database, whose sign-off
-read some nets without parasitics (see its record). The figures of the
+Rows R1 to R4 are routed runs of the partition, and T10 to T12 runs of
+the top past its tree. R4 and T12 are the databases now in ``build/``. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -413,6 +412,19 @@ at FF, the worst of the three modes in the hold column.
      - -23.7
      - 0
      - 518
+     - 44765
+     - top_route.rst
+   * - T12
+     - greiz_cdp
+     - 6
+     - ECO, GDS, sign-off
+     - +174.8
+     - see record
+     - +174.8 / see record
+     - 0.0
+     - +5.3
+     - 0
+     - 582
      - 44765
      - top_route.rst
 

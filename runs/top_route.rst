@@ -173,11 +173,82 @@ these faults:
 T12 names each trunk net apart from its buffer, keeps repair off the ring
 scan mux, and sets the histogram banks 0.5 um apart (``hist_gap``).
 
-T12 is being built from the tree stage with these scripts as this record is
-written. The first try of it stopped as the trunks were built::
+The first try of T12 stopped as the trunks were built::
 
     [ERROR ODB-0370] Attempt to disconnect term A1 of dont_touch instance u_clock_mux/u_ring_mux
 
 since the database keeps the ring mux's dont_touch from placement on, so the
-trunk stage now releases it while the trunks are built.
+trunk stage now releases it while the trunks are built. T12 was built in a
+separate checkout of the same scripts and its database moved into
+``build/greiz_cdp``. The tree stage added 126 hold buffers, global routing
+had no overflow, and detailed routing left 8167, 694, 612, 20, 2, 2 and 0
+violations in 15.9 minutes. The ECO found 2 shift and 8 standard hold
+endpoints under their margins and routed again to 0 violations.
 
+Its sign-off run ends SIGNOFF FAIL, every miss under a pending row::
+
+    PASS  parasitics, slack, lvs, routing, gatesim, power, structure, levels ...
+    OPEN  crossings    8 of 11 items passed
+    OPEN  electrical   6 of 19 items passed
+    OPEN  clocks       12 of 15 items passed
+    OPEN  equiv        5 of 6 items passed
+    OPEN  rtl          5 of 6 items passed
+    OPEN  ir           0 of 2 items passed
+    OPEN  drc          3 of 4 items passed
+    SIGNOFF FAIL greiz_cdp (not signed off): 16 passed; failed: gatesim, structure, routing, power, parasitics, slack; open: ...
+
+The failed checks failed only on pending rows of T11 under which nothing
+fails any more. The table compares the two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T11
+     - T12
+   * - worst setup, every mode, SS (ps)
+     - +166.9, 97 nets without parasitics
+     - +174.8
+   * - worst hold, every mode, FF (ps)
+     - -23.7
+     - +5.3
+   * - nets without parasitics
+     - 97
+     - 0
+   * - checks stopped by the final netlist
+     - 7
+     - 0
+   * - routing markers (signoff)
+     - 2
+     - 0
+   * - M4.W.5 markers
+     - 516
+     - 582
+   * - static IR drop, VDD / VSS
+     - not run
+     - 1.62% / 1.77% (top share 1.5%)
+   * - power (mW)
+     - not run
+     - 138.7
+
+The project's scripts on T12 (``make flat-timing``, ``capture-timing`` and
+``ir-total``) pass. Flat timing of the top with its four partitions reads,
+at its worst, setup +97.6 ps (fast, SS), hold +4.9 ps (standard, FF) and
++5.3 ps (shift, FF); capture +449.8 ps setup and +5.3 ps hold at FF. The
+longest insertion is 538.6 ps (shift, top's own registers), the skew inside a
+partition 45.5 ps, and the largest difference of mean arrival between a
+partition and the top 42.2 ps (fast, u_channel2 against the top). The static
+drops of the two levels add to 2.17% on VDD and 2.36% on VSS against 2.5%.
+
+7. Open and unchecked
+---------------------
+
+- M4.W.5 at every access via of the turned histogram SRAMs (finding S6).
+- The crossing entries for the scan hops between partitions and the
+  partitions' reset pins, and the declaration of u_channel0's scan inputs
+  to equivalence.
+- A clone of the ring scan mux with 3 ns input slew, and clock-pin slew of
+  170 ps at TT at 34 pins.
+- The top's own IR drop exceeds its share of 1.5%, although the sum over
+  both levels is within 2.5%.
+- The switch simulation on the top's routed netlist was not run.

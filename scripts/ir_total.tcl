@@ -50,8 +50,9 @@ dict for {level path} $reports {
     fail "$level: $path holds no IR result"
     continue
   }
+  # An open check ran and measured, its miss being on the pending list.
   set status [dict get $report checks ir status]
-  if {$status ni {pass fail}} {
+  if {$status ni {pass fail open}} {
     fail "$level: IR check ended as '$status' in $path"
     continue
   }

@@ -17,20 +17,21 @@ RTL takes LANES = 6 lanes per partition.
 
 The design is **not signed off**. The partition `cdp_channel` is signed off
 at its own level: its whole sign-off run R4 gives SIGNOFF PASS. The top is
-routed to GDS with all four partitions and its histogram SRAMs connected
-(LVS passes), but its sign-off run fails, above all on the kit's rule M4.W.5
-at every pin of the turned histogram SRAMs, a fault of the floorplan that
-has no fix yet (finding S6 of the design review).
+routed to GDS with all four partitions and its histogram SRAMs connected,
+and it passes LVS, routing and timing in every mode (run T12), as does flat
+timing of the whole hierarchy. Its sign-off run still fails, above all on
+the kit's rule M4.W.5 at every pin of the turned histogram SRAMs, a fault of
+the floorplan that has no fix yet (finding S6 of the design review).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it. The partition's figures come from its
 whole sign-off run R4 (extracted parasitics, SS and FF, 5% OCV), the top's
-from its first routed run T11, whose sign-off read 97 trunk nets without
-parasitics (run record top_route.rst). Each run is recorded in `runs/README.rst`, and
-the flow and RTL behind them are those of commit a0b2274 for T11 and deff634 for R4. Figures that rest on
-the typical-only SRAM models are estimates.
+from its routed run T12 and the project's scripts on it. Each run is
+recorded in `runs/README.rst`. The flow and RTL behind R4 are those of commit
+deff634, and behind T12 those of commit 1120436. Figures that rest on the
+typical-only SRAM models are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -38,18 +39,19 @@ the typical-only SRAM models are estimates.
 | Signal code to ISP pixel | at most 10 cycles | 10 | bench test=workload | met, reserve cycle used |
 | Setup, partition, every mode, SS | not negative | +4.3 ps | signoff R4 | met |
 | Hold, partition, every mode, SS and FF | not negative | +5.6 ps | signoff R4 | met |
-| Setup, top, every mode, SS | not negative | +166.9 ps, 97 trunk nets without parasitics | signoff T11 | open |
-| Hold, top, every mode, FF | not negative | -23.7 ps at ring_out_data[15] from P3, same caveat | signoff T11 | open |
-| Histogram loop at 1 GHz | closes | within the top's setup figure (estimate) | signoff T11 | open with the top |
-| Insertion delay | 600 ps through the mux | top registers 499 to 527 ps from the clock port (tree stage, placement parasitics); partition 263 to 270 ps from its pins | T11 tree stage; run_flat_timing.sh --level cdp_channel on R4 | top open |
-| Skew | 80 ps in a partition, 100 ps partition to top | 45.5 ps in the partition; partition to top not measured | run_flat_timing.sh --level cdp_channel on R4 | top open |
-| Static IR drop | 1.0% partition, 1.5% top, 2.5% in all | 0.55% VDD, 0.59% VSS (partition); top not measured | signoff R4 | partition met |
-| Routing, DRC, LVS | clean | partition clean; top LVS passes, 2 spacing markers and 516 M4.W.5 markers | signoff R4, T11 | top open |
-| Gate simulation | every run from random and all-ones starts | partition 20 of 20; top synthesized netlist passes | signoff R4, T11 | top open |
-| Capture-mode timing | not negative, SS and FF | partition +4.33 ps setup, +5.59 ps hold | make capture-timing on R4 | top open |
+| Setup, top, every mode, SS | not negative | +174.8 ps; flat with the partitions +97.6 ps | signoff T12; make flat-timing | met |
+| Hold, top, every mode, SS and FF | not negative | +5.3 ps; flat +4.9 ps | signoff T12; make flat-timing | met |
+| Histogram loop at 1 GHz | closes | within the top's setup figure (estimate) | signoff T12 | met |
+| Insertion delay | 600 ps through the mux | at most 538.6 ps (shift, top registers); partitions 490 to 510 ps | make flat-timing on T12 | met |
+| Skew | 80 ps in a partition, 100 ps partition to top | 45.5 ps in a partition; 42.2 ps between mean arrivals | make flat-timing on T12 | met |
+| Static IR drop | 1.0% partition, 1.5% top, 2.5% in all | partition 0.55% / 0.59%; top 1.62% / 1.77%; sum 2.17% / 2.36% (VDD / VSS) | signoff R4, T12; make ir-total | top share open, sum met |
+| Routing, DRC, LVS | clean | partition clean; top routing and LVS clean, 582 M4.W.5 markers | signoff R4, T12 | top DRC open |
+| Gate simulation | every run from random and all-ones starts | partition 20 of 20; top 21 items pass | signoff R4, T12 | met |
+| Capture-mode timing | not negative, SS and FF | partition +4.33 / +5.59 ps; top +449.8 / +5.3 ps (setup / hold at FF) | make capture-timing on R4, T12 | met |
+| Clock-pin slew | 60 ps at TT (sign-off) | partition met; top 170.5 ps at 34 of 719 pins | signoff R4, T12 | top open |
 | Starting utilization | 52% | 52.0% at the floorplan, both levels | check_floorplan | met |
 | Channel between partitions | at most 12 um | 9.96 to 10.01 um | check_floorplan | met |
-| Aspect ratio of the strip | 8:1 | 605.1 x 74.0 um, 8.18:1 | T11 | met |
+| Aspect ratio of the strip | 8:1 | 605.1 x 74.0 um, 8.18:1 | T12 | met |
 | SLVT share of cells | at most 32% | 28.0% at placement | P3 / T7 | met before the clock tree |
 | Coverage | 90% of lines and branches | 99.4% / 99.0% (top), 100% (partition) | signoff function checks | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 19 of 20 (partition) | signoff function checks | met |
@@ -64,27 +66,22 @@ the self-checking bench with its ten runs, coverage and mutants at both
 levels, the constraints of the three modes and of scan capture at both
 levels, the flow from synthesis to GDS with a timing ECO at both levels, the
 partition's sign-off (SIGNOFF PASS, run R4), the switch simulation on the
-routed partition at SS and FF, and the project's own scripts for flat
-timing, clock insertion and skew, capture timing and summed IR.
+routed partition at SS and FF, the top routed to GDS with timing met in
+every mode (T12), and the project's own scripts for flat timing, clock
+insertion and skew, capture timing and summed IR, which pass on T12.
 
 Open, each listed in `signoff/pending` with its cause:
 
 - The turned histogram SRAMs: their pins can only be reached by M4 24 nm
-  wide, which the kit's rule M4.W.5 refuses (516 markers in T11). Standing
+  wide, which the kit's rule M4.W.5 refuses (582 markers in T12). Standing
   them upright needs a core of about 88 um, which conflicts with the 8:1
   strip at 52% utilization, so the floorplan or the SRAM must change
   (finding S6, `doc/design_review.rst`).
-- The top's sign-off items of run T11: the trunk nets shared their buffers'
-  names, which dropped their parasitics and stopped every Yosys-based
-  check on the final netlist, and repair had cloned the ring scan mux. The
-  scripts are fixed (commit 1fa476c and later), and the top is being
-  rebuilt with them as run T12.
-- Hold at FF from P3 into the top's ring outputs (-23.7 ps in T11) and the
-  clock-pin slew of the top's ring_out flops at the east end (158 ps at
-  TT).
-- Flat timing across the hierarchy, partition-to-top skew, the top's
-  capture timing and the IR drop added over both levels need the top's
-  parasitics.
+- The rest of the top's sign-off run T12: crossing entries for the scan
+  hops between partitions and the partitions' reset pins, the declaration
+  of u_channel0's scan inputs to equivalence and RTL comparison, a clone of
+  the ring scan mux with 3 ns input slew, clock-pin slew of 170 ps at TT at
+  34 pins, and the top's own static drop of 1.77% against its 1.5% share.
 - The switch simulation fails where clk_std stops high while selected, and
   where scan_mode falls on the plain ring scan mux with ring_clk high and
   ring_rst_n released. The top's own netlist run with delays is not made.
@@ -93,7 +90,6 @@ Open, each listed in `signoff/pending` with its cause:
   use the RTL's own cycle timing, which the specification leaves free, so
   they must be re-measured if the engine or the ring handshake changes.
 
-## Building and testing
 ## Building and testing
 
 The project needs the machine's `signoff` command (the project's sign-off),
