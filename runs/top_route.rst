@@ -198,7 +198,12 @@ Its sign-off run ends SIGNOFF FAIL, every miss under a pending row::
     SIGNOFF FAIL greiz_cdp (not signed off): 16 passed; failed: gatesim, structure, routing, power, parasitics, slack; open: ...
 
 The failed checks failed only on pending rows of T11 under which nothing
-fails any more. The table compares the two runs.
+fails any more. With those rows replaced by the misses of T12, a second
+whole run on the same database ends::
+
+    SIGNOFF OPEN greiz_cdp (not signed off): 23 passed; open: equiv, rtl, crossings, ir, drc, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The table compares the two runs.
 
 .. list-table::
    :header-rows: 1

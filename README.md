@@ -19,8 +19,9 @@ The design is **not signed off**. The partition `cdp_channel` is signed off
 at its own level: its whole sign-off run R4 gives SIGNOFF PASS. The top is
 routed to GDS with all four partitions and its histogram SRAMs connected,
 and it passes LVS, routing and timing in every mode (run T12), as does flat
-timing of the whole hierarchy. Its sign-off run still fails, above all on
-the kit's rule M4.W.5 at every pin of the turned histogram SRAMs, a fault of
+timing of the whole hierarchy. Its whole sign-off run is SIGNOFF OPEN (23
+checks pass; equiv, rtl, crossings, ir, drc, clocks and electrical are open
+on the pending list), above all on the kit's rule M4.W.5 at every pin of the turned histogram SRAMs, a fault of
 the floorplan that has no fix yet (finding S6 of the design review).
 
 ## Targets and results
