@@ -155,8 +155,10 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - Horizontal M6 straps over each turned macro, joined to its M4 straps
        by stacked vias.
      - Macro trial M1 to M3 (runs/trial_macro.rst): check_power_grid passes,
-       but the router finds no access point on the turned macros' pins and
-       the drop as placed is 11.9% until the grid's halo is narrowed. Open.
+       and the drop as placed is 11.9% until the grid's halo is narrowed.
+       The routed top (run T12) passes the grid and macros checks; its drop
+       is 1.77% against the top's 1.5%, worst over P0, not at the macros.
+       Pin access of the turned macros is finding S6.
    * - S1
      - rst_n cleared all three mux enables, so the core clock stopped during reset
        and no synchronous reset could act. A level running on a stopped
