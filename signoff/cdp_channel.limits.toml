@@ -38,3 +38,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_256x32 = 3.0
+
+# Outline at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6500

@@ -86,3 +86,8 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline: the 8:1 strip that an upright 256x128 bank needs, 52% at this level
+[[goal]]
+figure = "die_area_um2"
+max = 64800

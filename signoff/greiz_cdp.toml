@@ -9,11 +9,12 @@ patience = 4
 # Partition abstract and timing views, by default the flow's own
 [vars]
 partition_views = "build/cdp_channel/views"
+top_build       = "build/greiz_cdp"
 
 [files]
-synth = "build/greiz_cdp/1_synth.v"
-odb   = "build/greiz_cdp/12_final.odb"
-gds   = "build/greiz_cdp/12_final.gds"
+synth = "$top_build/1_synth.v"
+odb   = "$top_build/12_final.odb"
+gds   = "$top_build/12_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -141,6 +142,25 @@ from   = ["u_ring_node.read_data"]
 reason = "read data is held by the core while ack is high and taken by the ring side after the synchronized acknowledge"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_channel0.scan_out[1]", "u_channel0.scan_out[2]", "u_channel0.scan_out[3]", "u_channel0.scan_out[4]",
+          "u_channel1.scan_out[1]", "u_channel1.scan_out[2]", "u_channel1.scan_out[3]", "u_channel1.scan_out[4]",
+          "u_channel2.scan_out[1]", "u_channel2.scan_out[2]", "u_channel2.scan_out[3]", "u_channel2.scan_out[4]"]
+to     = ["u_channel1.scan_in[1]",  "u_channel1.scan_in[2]",  "u_channel1.scan_in[3]",  "u_channel1.scan_in[4]",
+          "u_channel2.scan_in[1]",  "u_channel2.scan_in[2]",  "u_channel2.scan_in[3]",  "u_channel2.scan_in[4]",
+          "u_channel3.scan_in[1]",  "u_channel3.scan_in[2]",  "u_channel3.scan_in[3]",  "u_channel3.scan_in[4]"]
+modes  = ["fast", "standard"]
+reason = "chains 1 to 4 leave a partition from a ring-clock lockup latch and enter the next at a core flop's SI pin, which is read only in shift, where both ends run on scan_clk, since scan_en is 0 in the functional modes"
+
+[[crossing]]
+scheme = "other"
+from   = ["ring_rst_n", "rst_n"]
+to     = ["u_channel0.rst_n", "u_channel1.rst_n", "u_channel2.rst_n", "u_channel3.rst_n",
+          "u_channel0.ring_rst_n", "u_channel1.ring_rst_n", "u_channel2.ring_rst_n", "u_channel3.ring_rst_n"]
+modes  = ["fast", "standard"]
+reason = "asynchronous resets into the partitions, released inside each by its reset synchronizers and mux enable clears, which the partition's reset entry checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["fast", "standard"]
@@ -161,6 +181,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops, clock gates take scan_en and the chains are stitched after synthesis"
+
+# The first partition's scan inputs are held at 0 because ports takes only
+# top-level ports.
+[[inserted]]
+hold   = { "u_channel0/scan_in" = 0 }
+stage  = "layout"
+reason = "the scan stage joins the top's chain ends to the first partition's scan inputs, which come straight from the scan_in ports in the RTL and reach only scan flops' SI pins inside the partition"
 
 [[allow]]
 what   = "latch"
