@@ -35,6 +35,7 @@ OP_RESET_LATER = 0x31
 OP_TICK_CLOCK = 0x40
 OP_CLOCK_HOLD = 0x41
 OP_SCAN_MODE = 0x42
+OP_STEP_STD = 0x43
 OP_RANDOM = 0x50
 OP_LABEL = 0x70
 OP_WATCHDOG = 0x71
@@ -553,6 +554,33 @@ def run_modes(run):
         run.read(level, m.REG_MODE)
     run.play(run.segment(run.scene(40).frame(1), broadcast=True), check=(1,),
              label="fast after rst_n")
+
+    # clk_std stops after the MODE write that leaves standard mode, one edge
+    # short of closing its gate, so clk_fast must stay out and the level's
+    # next access times out. The five edges are the RTL's handshake after the
+    # request (two synchronizer stages, request, write, acknowledge) and must
+    # be counted again if the ring node changes.
+    run.label("std stopped")
+    for level in range(5):
+        run.write(level, m.REG_MODE, m.STANDARD)
+        run.wait_ns(50)
+        run.command(OP_CLOCK_HOLD, 2, 1, text="stop clk_std")
+        frame = ring_frame(1, level, m.REG_MODE, m.FAST)
+        run.block.write(level, m.REG_MODE, m.FAST)
+        run.command(OP_RING_SEND, 0, frame, text="write %s MODE = 0000" % LEVEL_NAMES[level])
+        run.wait_ring(10)
+        run.command(OP_STEP_STD, 5, text="five clk_std edges")
+        run.command(OP_RING_EXPECT, 100, 0, served(frame), FRAME_ALL, "MODE write served")
+        frame = ring_frame(0, level, m.REG_SCRATCH)
+        run.command(OP_RING, 200, frame, served(frame) | RING_ERROR, 0xFFFF0000,
+                    "%s without a clock, access times out" % LEVEL_NAMES[level])
+        run.command(OP_CLOCK_HOLD, 2, 0, text="restart clk_std")
+        run.wait_ring(10)
+        run.read(level, m.REG_MODE)
+        run.write(level, m.REG_SCRATCH, 0x2400 + level)
+        run.read(level, m.REG_SCRATCH)
+    run.play(run.segment(run.scene(50).frame(1), broadcast=True), check=(0, 1, 2, 3),
+             label="fast after the stops")
     run.end()
 
 

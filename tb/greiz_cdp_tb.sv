@@ -42,6 +42,7 @@ module greiz_cdp_tb;
   localparam logic [7:0] OP_TICK_CLOCK   = 8'h40;
   localparam logic [7:0] OP_CLOCK_HOLD   = 8'h41;
   localparam logic [7:0] OP_SCAN_MODE    = 8'h42;
+  localparam logic [7:0] OP_STEP_STD     = 8'h43;
   localparam logic [7:0] OP_RANDOM       = 8'h50;
   localparam logic [7:0] OP_LABEL        = 8'h70;
   localparam logic [7:0] OP_WATCHDOG     = 8'h71;
@@ -628,6 +629,17 @@ module greiz_cdp_tb;
   endtask
 
   // ==========================================================================
+  // Clock steps
+  // ==========================================================================
+
+  // clk_std, held low, runs for a number of rising edges and stops low again
+  task automatic step_std(input int edges);
+    hold_std = 1'b0;
+    repeat (edges) @(posedge clk_std);
+    hold_std = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Random start state
   // ==========================================================================
 
@@ -768,6 +780,7 @@ module greiz_cdp_tb;
           if (a[1]) hold_std = b[0];
         end
         OP_SCAN_MODE:    set_scan_mode(a[0]);
+        OP_STEP_STD:     step_std(int'(a));
         OP_RANDOM:       random_traffic(int'(a));
         OP_LABEL: begin
           text = "";
