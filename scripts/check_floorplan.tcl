@@ -24,6 +24,8 @@ proc pass {message} {
 set target_utilization 52.0
 set utilization_window 1.0
 set channel_limit      12.0
+set aspect_low         7.9
+set aspect_high        8.1
 set chain_target       8
 set layer_target       [dict create cdp_channel M6 greiz_cdp M7]
 
@@ -51,39 +53,28 @@ if {$level eq "greiz_cdp" && $channel_width > $channel_limit} {
 }
 
 # ----------------------------------------------------------------------------
-# Starting utilization, from the floorplan database
+# Starting utilization, from the macro stage's database
 # ----------------------------------------------------------------------------
 
-# The floorplan is opened beside the placed design in a database of its own.
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db [stage_db 2_floorplan]
-set floorplan [[$floorplan_db getChip] getBlock]
-set units [$floorplan getDbUnitsPerMicron]
-set core [$floorplan getCoreArea]
-set core_x0 [expr {double([$core xMin]) / $units}]
-set core_y0 [expr {double([$core yMin]) / $units}]
-set core_x1 [expr {double([$core xMax]) / $units}]
-set core_y1 [expr {double([$core yMax]) / $units}]
-set own_area 0.0
-foreach inst [$floorplan getInsts] {
+# Utilization as the flow reports it: cells, taps and macros over the core,
+# a partition counting as a macro at the top. The macro stage is opened
+# beside the placed design in a database of its own.
+set macro_db [odb::dbDatabase_create]
+odb::read_db $macro_db [stage_db 3_macros]
+set macro_block [[$macro_db getChip] getBlock]
+set units [$macro_block getDbUnitsPerMicron]
+set core [$macro_block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set used_area 0.0
+foreach inst [$macro_block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "cdp_channel"} {
-    set partition $master
-    continue
-  }
-  set own_area [expr {$own_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-if {$level eq "cdp_channel"} {
-  set region_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-} else {
-  set partitions_width [expr {4 * ($channel_width + double([$partition getWidth]) / $units)}]
-  set region_area [expr {($core_x1 - $core_x0 - $partitions_width) * ($core_y1 - $core_y0)}]
-}
-set start [expr {100.0 * $own_area / $region_area}]
+set start [expr {100.0 * $used_area / $core_area}]
 if {abs($start - $target_utilization) > $utilization_window} {
-  fail [format "utilization: %.1f%% at the floorplan, target %.0f%%" $start $target_utilization]
+  fail [format "utilization: %.1f%% of the core at the start, target %.0f%%" $start $target_utilization]
 } else {
-  pass [format "utilization: %.1f%% at the floorplan" $start]
+  pass [format "utilization: %.1f%% of the core at the start (%.0f of %.0f um2)" $start $used_area $core_area]
 }
 
 # ----------------------------------------------------------------------------
@@ -94,6 +85,18 @@ read_db [stage_db $stage]
 lassign [die_box]  die_x0 die_y0 die_x1 die_y1
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set tolerance 0.01
+
+# The strip's aspect ratio, set by the chip's floorplan
+if {$level eq "greiz_cdp"} {
+  set aspect_ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+  set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+  if {$aspect_ratio < $aspect_low || $aspect_ratio > $aspect_high} {
+    fail [format "outline: aspect %.3f, target %.1f to %.1f" $aspect_ratio $aspect_low $aspect_high]
+  } else {
+    pass [format "outline: %.2f x %.2f um, aspect %.3f, %.0f um2" \
+      [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect_ratio $die_area]
+  }
+}
 
 proc box_um {object} {
   set box [$object getBBox]
@@ -272,8 +275,9 @@ if {$level eq "cdp_channel"} {
     if {[$inst getOrient] ne "R0"} {
       fail "macros: [$inst getName] is [$inst getOrient]"
     }
-    if {abs($y0 - $core_y0) > 0.05} {
-      fail "macros: [$inst getName] is not on the south edge of the core"
+    if {abs($y1 - ($core_y1 - $band_height)) > 0.1} {
+      fail [format "macros: %s top at %.2f, not under the north band at %.2f" \
+        [$inst getName] $y1 [expr {$core_y1 - $band_height}]]
     }
     if {$previous_x1 ne {}} {
       set gap [expr {$x0 - $previous_x1}]
@@ -286,19 +290,36 @@ if {$level eq "cdp_channel"} {
     set previous_x1 $x1
     lappend halos [list [$inst getName] $x0 $y0 $x1 $y1]
   }
+
+  # Upright banks in two facing pairs, each pair's pins towards the column
+  # between them
+  set edges {}
   foreach inst [instances_of $hist_master] {
+    set bank [index_in_name [$inst getName] {bank\[?(\d+)}]
     lassign [box_um $inst] x0 y0 x1 y1
     set side [pin_side $inst]
-    set south [expr {abs($y0 - $core_y0) < 0.05}]
-    set north [expr {abs($y1 - $core_y1) < 0.05}]
-    if {[$inst getOrient] ni {R90 MXR90 R270 MYR90}} {
-      fail "macros: [$inst getName] is not turned ([$inst getOrient])"
-    } elseif {!(($south && $side eq "N") || ($north && $side eq "S"))} {
-      fail "macros: [$inst getName] [$inst getOrient] with pins $side is not on an edge facing the band"
+    set expected [expr {$bank % 2 ? "W" : "E"}]
+    if {[$inst getOrient] ni {R0 MY}} {
+      fail "macros: bank $bank [$inst getName] is [$inst getOrient], not upright"
+    } elseif {$side ne $expected} {
+      fail "macros: bank $bank [$inst getName] [$inst getOrient] has its pins $side, expected $expected"
     } else {
-      pass "macros: [$inst getName] [$inst getOrient], pins $side"
+      pass "macros: bank $bank [$inst getOrient] upright, pins $side"
     }
+    dict set edges $bank [list $x0 $x1]
     lappend halos [list [$inst getName] $x0 $y0 $x1 $y1]
+  }
+  foreach {west east} {0 1 2 3} {
+    if {![dict exists $edges $west] || ![dict exists $edges $east]} {
+      fail "macros: bank pair $west and $east incomplete"
+      continue
+    }
+    set column [expr {[lindex [dict get $edges $east] 0] - [lindex [dict get $edges $west] 1]}]
+    if {$column < 2 * $macro_halo_x + 14.0 - $tolerance} {
+      fail [format "macros: banks %d and %d face a column of %.2f um, under a tapped row" $west $east $column]
+    } else {
+      pass [format "macros: banks %d and %d face a column of %.2f um" $west $east $column]
+    }
   }
 }
 
@@ -373,7 +394,7 @@ foreach net {VDD VSS} {
   }
 }
 
-# Loads of a net past any buffers and inverter pairs that repair added:
+# Loads of a net past any buffers that repair added:
 # a list of {instance pin} for instance pins and {port name} for ports.
 proc loads_through_buffers {net} {
   set loads {}

@@ -25,6 +25,9 @@ set cluster_diameter   15
 set sram_masters       [list $hist_master]
 set port_buffer        BUFx4_ASAP7_75t_SL
 
+# The ring tree is built below a root buffer at the ring scan mux
+set ring_root_buffer   BUFx12_ASAP7_75t_SL
+
 # Buffers that delay the ring tree's root to the core tree's latency
 set delay_buffers      {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set ring_tolerance     4.0
@@ -38,6 +41,17 @@ set ring_tolerance     4.0
 # RSZ-0060 after 1,810 buffers (run T9), so the top keeps 10 ps.
 set setup_margin 20.0
 set hold_margin  10.0
+
+# The ECO repairs slew and load on the extracted block as well, with a
+# margin, since one net read 23.12 fF against 23.04 fF at FF after
+# routing (run T12).
+set eco_design_margin 10
+
+# The column nets stay untouched until the ECO, which may put hold buffers
+# on the partition side of each port buffer, in the rows south of the
+# partitions. The flow's estimate read -9.7 ps at P3's column pins at FF
+# after global routing (run T13).
+set eco_hold_pins col_*
 
 # Crossings that only the shift mode times, as in the partition
 set shift_hold_pins {u_ring_node/hold_data*/D}

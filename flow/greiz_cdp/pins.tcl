@@ -71,33 +71,25 @@ place_at_partition $north N $pin_layer_ns
 # Clocks, resets, ring and scan, west
 # ----------------------------------------------------------------------------
 
-# The west pins enter between the south and north histogram banks. The
-# clocks sit in the middle, towards the clock mux.
-set low  $core_y1
-set high $core_y0
-foreach inst [instances_of $hist_master] {
-  set box [$inst getBBox]
-  if {[index_in_name [$inst getName] {bank\[?(\d+)}] < 2} {
-    set high [expr {max($high, [microns [$box yMax]])}]
-  } else {
-    set low [expr {min($low, [microns [$box yMin]])}]
-  }
-}
+# The west pins spread over the height of the ring strip. The clocks sit in
+# the middle.
+set low  [expr {$core_y0 + $pin_keepout}]
+set high [expr {$core_y1 - $pin_keepout}]
 set ring_in [concat ring_in_valid [port_bits ring_in_data]]
 set west [concat \
   [lrange $ring_in 0 16] \
   clk_fast clk_std ring_clk scan_clk rst_n ring_rst_n scan_mode scan_en \
   [lrange $ring_in 17 end] \
   [port_bits scan_in]]
-spread_pins $west W [expr {$high + $macro_halo_y}] [expr {$low - $macro_halo_y}] $pin_layer_ew
+spread_pins $west W $low $high $pin_layer_ew
 
 # ----------------------------------------------------------------------------
 # Ring and scan outputs, east
 # ----------------------------------------------------------------------------
 
 # The scan outputs come straight from the last partition, so each takes the
-# height of its pin. The ring outputs leave a register of the top, which can
-# only stand in the north band at this end, so they leave in the band.
+# height of its pin. The ring outputs leave registers of the top in the
+# east end, above P3's chain pins.
 place_at_partition [port_bits scan_out] E $pin_layer_ew
 
 set band_low $core_y0

@@ -10,27 +10,38 @@ set partition_views $::env(PARTITION_VIEWS)
 set macro_lefs [list $platform/lef/fakeram_256x128.lef $partition_views/cdp_channel.lef]
 set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $partition_views/cdp_channel.lib]
 set hist_master fakeram_256x128
-# The two banks on each edge stand apart, since the access via on the first
-# pin of the east bank is within M4 spacing of the west bank's obstruction
-# when they abut (two Metal Spacing markers that the router could not clear
-# in run T11).
-set hist_gap    0.5
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set utilization   0.52
+# The strip is as high as an upright histogram bank, rounded up to whole
+# row pairs, and 8:1 gives its length. That brings the top to 52% with its
+# partitions counted as macros.
+set aspect        8.0
+set bank_margin   0.6
 set core_margin   1.08
-set east_margin   5.0
 set band_height   8.0
 set channel_width 10.0
 set site_name     asap7sc7p5t
 set tap_distance  25
+set utilization   0.52
 
-# Half a channel of halo on each side of a partition cuts every row out of
-# the channels, so no short row there is left without a tap.
-set macro_halo_x  [expr {$channel_width / 2}]
+# The top region west of P0 is as wide as in the first routed layout, so
+# the trunks to P3 keep their measured delay. The rest of the strip's
+# length lies east of P3 and carries the ring and scan outputs to the east
+# edge.
+set top_region    174.5
+
+# Histogram banks stand upright in two facing pairs, east of a strip for
+# the ring node and the west pins. Each pair's pins face a datapath column
+# between them, at least a tapped row wide inside the halos.
+set ring_strip    16.0
+set hist_column   17.0
+
+# The halo keeps rows a micron off every macro. Channel rows and the rows
+# over the banks are narrower than a tapped row, so tapcell cuts them.
+set macro_halo_x  1.0
 set macro_halo_y  2.0
 
 # ----------------------------------------------------------------------------
@@ -65,6 +76,10 @@ set scan_root_order {u_clock_mux/u_ring_mux u_clock_mux/u_combine}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+
+# Registers that stand beside a unit after global placement, since their
+# clock tree is that unit's
+set register_anchors {ring_out_* u_ring_node}
 
 set place_density 0.62
 set slvt_share    0.28

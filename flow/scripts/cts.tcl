@@ -7,6 +7,18 @@ source [file join [file dirname [info script]] corners.tcl]
 
 open_corners 9_place
 
+# The tree builder copies a clock gating cell whose sinks lie far apart, and
+# the ring scan mux counts as one. Its copy at the far end of the strip
+# drove the ring output registers without a tree, with 3 ns of input slew
+# (run T12). A copy of any clock mux cell therefore stops the stage.
+proc check_mux_copies {label} {
+  foreach inst [[block] getInsts] {
+    if {[regexp {^clone_\d+_(u_clock_mux/.*)$} [$inst getName]]} {
+      error "$label: [$inst getName] copies a clock mux cell"
+    }
+  }
+}
+
 # The top first builds its clock trunks to every level's tap.
 if {$level eq "greiz_cdp"} {
   source [file join [file dirname [info script]] cts_trunks.tcl]
@@ -186,6 +198,22 @@ foreach master $sram_masters {
 
 set core_net [output_net_of u_clock_mux/u_combine Y]
 set ring_net [output_net_of u_clock_mux/u_ring_mux Y]
+
+# At the top a buffer at the ring scan mux takes all its loads, and the tree
+# is built below the buffer, so the builder finds no gating cell to copy.
+if {[info exists ring_root_buffer]} {
+  set loads {}
+  foreach iterm [$ring_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [center_of [[block] findInst u_clock_mux/u_ring_mux]] x y
+  set root [insert_clock_buffer $ring_net $loads $ring_root_buffer ring_root $x $y]
+  set ring_net [[$root findITerm Y] getNet]
+  detailed_placement
+  puts "ring root buffer $ring_root_buffer for [llength $loads] loads"
+}
 set tree_nets {}
 foreach net [list $core_net $ring_net] {
   foreach below [lindex [clock_cone $net] 0] {
@@ -206,6 +234,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets \
   -dont_use_dummy_load
+check_mux_copies "after the trees"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -318,6 +347,7 @@ estimate_parasitics -placement
 report_corners "tree built"
 
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+check_mux_copies "after repair"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -334,6 +364,25 @@ puts [format "core tree: mux output %.1f ps, sinks %.1f to %.1f ps, mean %.1f ps
   $mux $core_early $core_late $core_mean [expr {$core_late - $core_early}] [llength $core_sinks]]
 puts [format "ring tree: sinks %.1f to %.1f ps, mean %.1f ps over %d pins" \
   $ring_early $ring_late $ring_mean [llength $ring_sinks]]
+
+# Clock-pin slew against the specification's 60 ps, read at the slow corner
+set clock_pins [all_registers -clock_pins]
+foreach master $sram_masters {
+  foreach inst [instances_of $master] {
+    lappend clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+set slow_pins {}
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > 60.0} {
+    lappend slow_pins [list [get_full_name $pin] $slew]
+  }
+}
+puts [format "clock pins over 60 ps at the slow corner: %d" [llength $slow_pins]]
+foreach entry [lrange [lsort -real -decreasing -index 1 $slow_pins] 0 9] {
+  puts [format "  %s %.1f ps" {*}$entry]
+}
 report_clock_latency
 report_design_area
 

@@ -10,9 +10,9 @@ apply_routing_layers
 set reports [file join $build reports]
 file mkdir $reports
 
-# The access step stored every pin's access points, those of the turned
-# SRAMs included, so the router does not search them again. It must run
-# in a session of its own after that step.
+# The access step stored every pin's access points, so the router does
+# not search them again. It must run in a session of its own after that
+# step.
 detailed_route \
   -no_pin_access \
   -output_drc [file join $reports $::env(STAGE_TO)_drc.rpt] \

@@ -32,7 +32,26 @@ report_corners "ECO $mode, before"
 # resizer's moves on a database with routing guides need the incremental
 # global router open, or it stops in addDirtyNet. Buffer removal is left
 # out, since its slew estimate stops on extracted nets (stitchTrees).
+# Nets that placement kept from repair between the port buffers and the
+# partitions' column pins are released where the level allows hold
+# buffers on them.
+if {[info exists eco_hold_pins]} {
+  set released 0
+  foreach inst [instances_of cdp_channel] {
+    foreach iterm [$inst getITerms] {
+      if {[string match $eco_hold_pins [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+        incr released
+      }
+    }
+  }
+  puts "nets released for hold repair: $released"
+}
+
 global_route -start_incremental
+if {[info exists eco_design_margin]} {
+  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+}
 repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold  -hold_margin  6.0
 detailed_placement

@@ -78,25 +78,27 @@ proc snap_up {um} {
 if {$level eq "cdp_channel"} {
   set core_height [snap_up [expr {sqrt($own_area / $aspect)}]]
   set core_width  [snap_across [expr {$own_area / $core_height}]]
+  set die_width   [expr {$core_width + 2 * $core_margin}]
+  set die_height  [expr {$core_height + 2 * $core_margin}]
 } else {
-  # The partitions sit in a row on the south edge under the north band. The
-  # top's own region at the west end takes its width from the area, but at
-  # least two turned histogram SRAMs side by side.
+  # An upright histogram bank sets the strip's height, and the aspect ratio
+  # its length. The partitions stand in a row east of the top region.
+  set hist_height [microns [[[ord::get_db] findMaster $hist_master] getHeight]]
+  set core_height [snap_up [expr {$hist_height + 2 * $bank_margin}]]
+  set die_height  [expr {$core_height + 2 * $core_margin}]
+  set core_width  [snap_across [expr {$aspect * $die_height - 2 * $core_margin}]]
+  set die_width   [expr {$core_width + 2 * $core_margin}]
+
   set partition_master [[ord::get_db] findMaster cdp_channel]
   set partition_width  [microns [$partition_master getWidth]]
   set partition_height [microns [$partition_master getHeight]]
-  set core_height [snap_up [expr {$partition_height + $band_height}]]
-
-  set hist_length [microns [[[ord::get_db] findMaster $hist_master] getHeight]]
-  set west_min    [expr {2 * $hist_length + $hist_gap + $macro_halo_x}]
-  set west_width  [snap_across [expr {max($own_area / $core_height, $west_min)}]]
-  set core_width  [snap_across [expr {$west_width + 4 * ($channel_width + $partition_width)}]]
-  puts [format "top region %.2f um wide, partitions %.2f x %.2f um" \
-    $west_width $partition_width $partition_height]
+  set east_width [expr {$core_width - $top_region - 4 * ($channel_width + $partition_width)}]
+  set content [expr {$cell_area + $macro_area + $partition_area}]
+  puts [format "top region %.2f um, partitions %.2f x %.2f um, east end %.2f um" \
+    $top_region $partition_width $partition_height $east_width]
+  puts [format "cells, banks and partitions %.1f um2, %.1f%% of the core before taps" \
+    $content [expr {100 * $content / ($core_width * $core_height)}]]
 }
-
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan \
   -site      $site_name \

@@ -15,41 +15,45 @@ global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
 
-# A buffer stands at every switching port. Ports wired straight to a
-# partition pin are left out, since the partition buffers its own pins and
-# no row lies between a partition and the die edge, so the legalizer would
-# carry such a buffer into the north band.
-set direct_nets {}
-foreach bterm [[block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set partition_pins 0
-  set other_pins 0
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "cdp_channel"} {
-      incr partition_pins
-    } else {
-      incr other_pins
-    }
-  }
-  if {$partition_pins > 0 && $other_pins == 0} {
-    lappend direct_nets $net
-  }
-}
-foreach net $direct_nets {
-  $net setDoNotTouch 1
+# A buffer stands at every switching port. At the top, the column and ISP
+# nets are kept from repair by the flow constraints, so they are released
+# for the port buffers and kept again on both sides of each buffer. Their
+# buffers stand in the rows south of the partitions and in the north band.
+set kept 0
+if {$level eq "greiz_cdp"} {
+  set port_nets [get_nets {col_* isp_*}]
+  unset_dont_touch $port_nets
 }
 buffer_ports -inputs -outputs
-foreach net $direct_nets {
-  $net setDoNotTouch 0
+if {$level eq "greiz_cdp"} {
+  foreach inst [instances_of cdp_channel] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [regexp {^(col|isp)_} [[$iterm getMTerm] getName]]} {
+        $net setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  set_dont_touch [get_nets {col_* isp_*}]
+  puts "port buffers on every port, [llength [get_nets {col_* isp_*}]] port nets and $kept partition nets kept from repair"
 }
-puts "port buffers: [llength $direct_nets] ports wired straight to partitions left unbuffered"
+
 # The margins make repair size up weak drivers of long nets, such as the
 # port buffers of resets that cross the strip, which the plain slew limit
-# of the library lets through.
+# of the library lets through. Repair passes over a net held by case
+# analysis, so at the top scan_mode is released for it, and so is the ring
+# scan mux that it selects. Unbuffered, its net across the strip gave the
+# clock mux selects 1.3 ns of slew (run T12).
+if {$level eq "greiz_cdp"} {
+  unset_case_analysis [get_ports scan_mode]
+  unset_dont_touch [get_cells u_clock_mux/u_ring_mux]
+}
 repair_design -slew_margin 30 -cap_margin 20
+if {$level eq "greiz_cdp"} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_dont_touch [get_cells u_clock_mux/u_ring_mux]
+}
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 

@@ -33,8 +33,7 @@ proc trunk_rule {} {
 # ----------------------------------------------------------------------------
 
 # The band lies between the partitions' north edges and the core's. Its
-# rows start east of the north histogram banks, which fill the band over the
-# top's own region.
+# west end is that of its westmost row.
 proc trunk_band {} {
   lassign [core_box] x0 y0 x1 y1
   set south $y0
@@ -178,7 +177,7 @@ proc build_trunk {clock} {
   lassign [core_box] core_x0 core_y0 core_x1 core_y1
   lassign [iterm_center [lindex [$port getBPins] 0]] port_x port_y
   set port_x [expr {max($port_x, $core_x0 + 1.0)}]
-  set path [list $port_x $port_y $band_x0 $band_y]
+  set path [list $port_x $port_y [expr {max($band_x0, $port_x)}] $band_y]
 
   # Repeaters stand at equal steps from the port to the last tap but one,
   # no farther apart than the spacing, and one more just past that tap
