@@ -99,8 +99,8 @@ $(B)/$(1).odb: $(H)/$(2).sha $(B)/$(5)
 	STAGE_FROM=$(basename $(5)) STAGE_TO=$(1) $(6) $$(RUN) $(PROJECT)/flow/scripts/$(3).tcl 2>&1 | tee $(B)/logs/$(1).log
 endef
 
-# The access step runs in Python, since access points can only be made
-# there, and the detailed router reads them in a session of its own.
+# The access step stores every pin's access points in a session of its own,
+# and the detailed router reads them in the next.
 define python_stage
 $(H)/$(2).sha: FORCE
 	@$$(STAMP) $$@ "NUM_CORES=$(NUM_CORES)" $(PROJECT)/flow/scripts/$(3).py
@@ -301,7 +301,9 @@ signoff:
 	signoff run signoff/cdp_channel.toml || status=1; \
 	$(MAKE) --no-print-directory LEVEL=greiz_cdp gds || status=1; \
 	signoff run signoff/greiz_cdp.toml || status=1; \
-	$(MAKE) --no-print-directory -k xcheck switch-sim switch-sim-layout scan-shift flat-timing capture-timing ir-total || status=1; \
+	$(MAKE) --no-print-directory -k xcheck switch-sim switch-sim-layout scan-shift flat-timing capture-timing ir-total slvt-share || status=1; \
+	$(MAKE) --no-print-directory LEVEL=cdp_channel check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory LEVEL=greiz_cdp check-floorplan-final || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -313,6 +315,20 @@ signoff:
 .PHONY: flat-timing capture-timing ir-total
 flat-timing:
 	scripts/run_flat_timing.sh --level greiz_cdp --out build/flat/greiz_cdp
+
+# SLVT share of the routed partition, the top's own cells and the whole
+# design, counted after the tree and hold repair
+TOP_BUILD ?= $(abspath build/greiz_cdp)
+
+.PHONY: slvt-share check-floorplan-final
+slvt-share:
+	PARTITION_BUILD=$(PARTITION_BUILD) TOP_BUILD=$(abspath $(TOP_BUILD)) \
+	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/slvt_share.tcl
+
+# The floorplan check on the routed layout. Utilization is read from the
+# macro stage, the rest from the final database.
+check-floorplan-final:
+	CHECK_STAGE=12_final $(RUN) $(PROJECT)/scripts/check_floorplan.tcl
 
 # Stuck-at capture is no sign-off mode, so its timing is checked here, on
 # the partition alone and flat.
@@ -351,3 +367,5 @@ ir-total:
 	scripts/ir_total.tcl
 
 FORCE:
+
+include flow/handoff.mk
