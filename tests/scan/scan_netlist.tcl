@@ -132,6 +132,11 @@ while {[llength $nets]} {
 }
 
 # Scan flops stay even where nothing reads them, so every one is probed.
+# The flow's keep flags on nets would stop the cells around them from
+# being taken out of this copy.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set removed 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
