@@ -11,8 +11,9 @@ were worked through it and its budgets were recomputed, and each fault below
 was shown with a failing case (R1 to R12). The architecture was then fixed. A
 second review of the fixed architecture found five more cases, S1 to S5. The
 fixes are part of the block specification and of the clocking and floorplan
-documents. Implementation found one more fault of the architecture, S6,
-which has no fix yet.
+documents. Implementation found one more fault of the architecture, S6, a
+histogram bank that cannot be reached on its side. The architecture's change
+to upright banks was reviewed in the same way, which gave F1 to F5.
 
 2 Findings
 ==========
@@ -158,7 +159,8 @@ plusargs. A test or run that has not yet been built or made is marked open.
        and the drop as placed is 11.9% until the grid's halo is narrowed.
        The routed top (run T12) passes the grid and macros checks; its drop
        is 1.77% against the top's 1.5%, worst over P0, not at the macros.
-       Pin access of the turned macros is finding S6.
+       No longer applies since S6: upright banks have their M4 straps
+       across the M5 straps.
    * - S1
      - rst_n cleared all three mux enables, so the core clock stopped during reset
        and no synchronous reset could act. A level running on a stopped
@@ -218,10 +220,58 @@ plusargs. A test or run that has not yet been built or made is marked open.
        over the macro the metal must stay within the pin and be one
        rectangle. Every turned pin therefore breaks M4.W.5 twice.
      - serious
-     - None yet. Standing the banks upright needs a core of about 88 um,
-       which at 8:1 makes a die of about 90 x 720 um and a starting
-       utilization near 36% against the specification's 52%, so the
-       aspect ratio, the utilization or the SRAM must change. The top is
-       routed with the own access points meanwhile.
-     - Top sign-off run (drc, rule M4.W.5). Open.
-
+     - The banks stand upright (R0 and MY) in two facing pairs. The strip
+       is as high as a bank, 87.48 um, and 699.84 um long at 8:1. The
+       partitions keep their outline and the top's core runs on east of
+       P3, which gives 52.3% at the top (finding F2).
+     - Top sign-off run T15 (drc, lvs). The access points of the project's
+       own are gone.
+   * - F1
+     - Moving the IR split to 0.8% for a partition and 1.7% for the top, from
+       the first pass's 0.59% and 1.77%, still fails at the top and only
+       gives away the partition's margin.
+     - serious
+     - The split stays 1.0% and 1.5%. The top's M7 straps stand at 5.4 um,
+       half the first pass's pitch, over the whole strip.
+     - IR check of both sign-off runs (R4, T15) and the summed per-rail
+       script (make ir-total) on T15.
+   * - F2
+     - Widening the partitions to fill the upright-bank strip gives 39% in a
+       partition and 69% at the top, as the flow counts each level.
+     - serious
+     - The partition keeps its 96.12 x 63.72 um outline, the partitions
+       stand with 10 um channels east of a 174.5 um top region, and the
+       top's core runs on 98.7 um east of P3: 52.3% in a partition and
+       52.3% at the top.
+     - Floorplan check on both placed and routed levels (utilization,
+       aspect 8.00, channels, upright banks facing their columns), and the
+       sign-off placement figures of R4 and T15.
+   * - F3
+     - Moving P3 about 99 um east adds 33 to 40 ps of trunk, more than the
+       30 ps reserve of the insertion budget.
+     - minor
+     - With F2 the trunks end at P3's tap where they did before.
+     - Insertion and skew from the flat timing script in every mode on the
+       routed top T15.
+   * - F4
+     - At LANES = 6 column 6k + l is in bank (2k + l) mod 4, so a bank
+       serves three lanes and cannot stand in one lane's slice. Bank 0's
+       data crosses about 77 um to lane 4.
+     - minor
+     - The four banks stand at the north edge in two back-to-back pairs,
+       each driving a registered coefficient bus to the lanes that it
+       serves. The floorplan document states the rule.
+     - The partition's routed timing at SS in fast and standard (run R4,
+       setup +4.3 ps).
+   * - F5
+     - The test-entry rule named rst_n alone. With ring_rst_n released and
+       ring_clk high, scan_mode falling at the plain ring scan mux gives
+       ring_core_clk a low phase of 89 ps at SS on the routed partition,
+       while the ring flops are live.
+     - serious
+     - scan_mode changes only while both rst_n and ring_rst_n are asserted.
+       The two scenarios that break the rule stay in the switch simulation
+       as sequences outside the specification's conditions, as does
+       clk_std stopped high.
+     - Switch simulation's entry and exit sequences with both resets, on
+       RTL and on the routed netlists of both levels at SS and FF.

@@ -61,7 +61,7 @@ run T13 (top) and R4 (partition).
 Level      Content                             Core (um2)   Utilization
 =========  ==================================  ===========  ===========
 partition  cells, taps, four 256x32 banks      5,784        52.3%
-top        cells, taps, four 256x128 banks,    59,526       52.5%
+top        cells, taps, four 256x128 banks,    59,526       52.3%
            four partitions
 =========  ==================================  ===========  ===========
 
@@ -118,14 +118,14 @@ cycle for the bus to cross the partition. The partition's routed timing at SS
 in fast and standard covers this (run R4, setup +4.3 ps).
 
 The following table gives the partition's pins by edge, with counts at
-LANES = 4.
+LANES = 6.
 
 =====  =====================================================================  =====
 Edge   Pins                                                                   Count
 =====  =====================================================================  =====
-south  col_code[63:0] in lane order, col_valid, col_signal, col_line_start,   68
+south  col_code[95:0] in lane order, col_valid, col_signal, col_line_start,   100
        col_frame_start
-north  isp_pixel[23:0], isp_valid[1:0], isp_line_start, isp_line_end,         30
+north  isp_pixel[35:0], isp_valid[2:0], isp_line_start, isp_line_end,         43
        isp_frame_start, isp_frame_end, centred over the packer
 north  clk_fast, clk_std, ring_clk, scan_clk, rst_n, ring_rst_n, scan_mode,   8
        scan_en, at the middle of the edge
@@ -136,22 +136,23 @@ east   ring_out_valid, ring_out_data[31:0], load_out_valid,                   12
 =====  =====================================================================  =====
 
 Pins on the north and south edges are on M5, and pins on the west and east
-edges on M4. The 123 side pins need about 6 um of a 70 um edge at the M4
+edges on M4. The 123 side pins need about 6 um of a 63.72 um edge at the M4
 pitch of 48 nm, and they are spread to ease routing.
 
 6 Top pins
 ==========
 
-The following table gives the top's ports by edge, with counts at LANES = 4.
+The following table gives the top's ports by edge, with counts at LANES = 6.
 The column-bus and ISP pins of each partition stand directly south and north
-of it, and the top's wire between a port and a partition pin is short.
+of it. Each port has a buffer, those of the column bus in the rows south of
+the partitions and those of the ISP in the north band.
 
 =====  ======================================================================  =====
 Edge   Ports                                                                   Count
 =====  ======================================================================  =====
-south  col_code[255:0], col_valid[3:0], col_signal[3:0], col_line_start[3:0],  272
+south  col_code[383:0], col_valid[3:0], col_signal[3:0], col_line_start[3:0],  400
        col_frame_start[3:0], each partition's bits under it
-north  isp_pixel[95:0], isp_valid[7:0], isp_line_start[3:0],                   120
+north  isp_pixel[143:0], isp_valid[11:0], isp_line_start[3:0],                 172
        isp_line_end[3:0], isp_frame_start[3:0], isp_frame_end[3:0],
        each partition's bits over it
 west   clk_fast, clk_std, ring_clk, scan_clk, rst_n, ring_rst_n, scan_mode,    49

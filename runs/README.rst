@@ -16,8 +16,8 @@ Overflow and DRC need global and detailed routing, which these runs do not
 reach, so those columns read "not run". Area is the die. The record named in
 the last column holds the tool lines and the diagnosis. LANES was set to 6
 after run S1, so the rows at LANES = 4 are kept for their findings only.
-Rows R1 to R4 are routed runs of the partition, and T10 to T12 runs of
-the top past its tree. R4 and T12 are the databases now in ``build/``. The figures of the
+Rows R1 to R4 are routed runs of the partition, and T10 to T15 runs of
+the top past its tree. T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -427,6 +427,45 @@ at FF, the worst of the three modes in the hold column.
      - 582
      - 44765
      - top_route.rst
+   * - T13
+     - greiz_cdp
+     - 6
+     - ECO, GDS, sign-off
+     - +189.6
+     - +317.6
+     - see record
+     - 0.0
+     - -2.7
+     - 0
+     - 0
+     - 61222
+     - top_upright.rst
+   * - T14
+     - greiz_cdp
+     - 6
+     - ECO, GDS, sign-off
+     - +165.6
+     - see record
+     - see record
+     - 0.0
+     - -3.5
+     - 0
+     - 0
+     - 61222
+     - top_upright.rst
+   * - T15
+     - greiz_cdp
+     - 6
+     - ECO, GDS, sign-off
+     - +159.8
+     - +288.9
+     - see record
+     - 0.0
+     - +11.5
+     - 0
+     - 0
+     - 61222
+     - top_upright.rst
 
 2. Other records
 ----------------

@@ -53,6 +53,12 @@ set eco_design_margin 10
 # after global routing (run T13).
 set eco_hold_pins col_*
 
+# The top's ECO keeps 15 ps of hold, and times the registers behind clock
+# gates in shift as well (scan_in[2] to u_ring_node/hold_addr[7] read
+# -2.7 ps in sign-off of run T13, and was untimed in the ECO).
+set eco_hold_margin 15.0
+set eco_free_scan_en 1
+
 # Crossings that only the shift mode times, as in the partition
 set shift_hold_pins {u_ring_node/hold_data*/D}
 set shift_hold_buffer BUFx2_ASAP7_75t_R

@@ -21,6 +21,14 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 read_constraints $mode
+
+# Shift holds scan_en at 1, and a clock gate whose SE is held at 1 passes no
+# edge in the timer, so the registers behind the gates were left untimed
+# (8 hold misses at FF in sign-off, run T14). Where the level asks, scan_en
+# is released for the repair, as in the flow's own mode.
+if {$mode eq "shift" && [info exists eco_free_scan_en]} {
+  unset_case_analysis [get_ports scan_en]
+}
 report_corners "ECO $mode, before"
 
 # ----------------------------------------------------------------------------
@@ -28,10 +36,12 @@ report_corners "ECO $mode, before"
 # ----------------------------------------------------------------------------
 
 # Only endpoints under the margins are touched. Hold inside a block reads
-# a few ps worse in flat timing than alone, so hold keeps 6 ps. The
-# resizer's moves on a database with routing guides need the incremental
-# global router open, or it stops in addDirtyNet. Buffer removal is left
-# out, since its slew estimate stops on extracted nets (stitchTrees).
+# a few ps worse in flat timing than alone, so hold keeps 6 ps unless the
+# level asks for more. The resizer's moves on a database with routing
+# guides need the incremental global router open, or it stops in
+# addDirtyNet. Buffer removal is left out, since its slew estimate stops on
+# extracted nets (stitchTrees).
+
 # Nets that placement kept from repair between the port buffers and the
 # partitions' column pins are released where the level allows hold
 # buffers on them.
@@ -53,7 +63,10 @@ if {[info exists eco_design_margin]} {
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 }
 repair_timing -setup -setup_margin 5.0 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold  -hold_margin  6.0
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 6.0
+}
+repair_timing -hold  -hold_margin  $eco_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -13,26 +13,27 @@ clk_fast at 1.0 GHz and standard, 12-bit, on clk_std at 800 MHz) and scan
 shift are switched by a glitch-free clock mux at each of the five levels. The
 RTL takes LANES = 6 lanes per partition.
 
-![Placed top level: the top's own region with its four turned histogram SRAMs at the west end, the north band, and the four partitions](runs/greiz_cdp_place.png)
+![Routed top level: the four upright histogram SRAMs at the west end, the four partitions under the north band, and the east end](runs/greiz_cdp_routed.png)
 
-The design is **not signed off**. The partition `cdp_channel` is signed off
-at its own level: its whole sign-off run R4 gives SIGNOFF PASS. The top is
-routed to GDS with all four partitions and its histogram SRAMs connected,
-and it passes LVS, routing and timing in every mode (run T12), as does flat
-timing of the whole hierarchy. Its whole sign-off run is SIGNOFF OPEN (23
-checks pass; equiv, rtl, crossings, ir, drc, clocks and electrical are open
-on the pending list), above all on the kit's rule M4.W.5 at every pin of the turned histogram SRAMs, a fault of
-the floorplan that has no fix yet (finding S6 of the design review).
+Both levels give SIGNOFF PASS in their whole sign-off runs: the partition
+`cdp_channel` in run R4, and the top `greiz_cdp`, a strip of 699.84 x 87.48 um
+with its histogram SRAMs upright and its four partitions, in run T15. The
+project's own scripts pass on these layouts. The switch simulation passes
+with three listed misses, sequences of the clock mux's inputs that the
+specification excludes or that the plain ring scan mux cannot meet (see
+below), so the block is **not signed off** while they stand. The runs were
+made stage by stage, and the clean-checkout `make signoff` of a release has not
+been run yet.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
 figure, with the run that made it. The partition's figures come from its
 whole sign-off run R4 (extracted parasitics, SS and FF, 5% OCV), the top's
-from its routed run T12 and the project's scripts on it. Each run is
+from its routed run T15 and the project's scripts on it. Each run is
 recorded in `runs/README.rst`. The flow and RTL behind R4 are those of commit
-deff634, and behind T12 those of commit 1120436. Figures that rest on the
-typical-only SRAM models are estimates.
+deff634, and behind T15 those of the commit that records it (see the release
+section). Figures that rest on the typical-only SRAM models are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -40,56 +41,69 @@ typical-only SRAM models are estimates.
 | Signal code to ISP pixel | at most 10 cycles | 10 | bench test=workload | met, reserve cycle used |
 | Setup, partition, every mode, SS | not negative | +4.3 ps | signoff R4 | met |
 | Hold, partition, every mode, SS and FF | not negative | +5.6 ps | signoff R4 | met |
-| Setup, top, every mode, SS | not negative | +174.8 ps; flat with the partitions +97.6 ps | signoff T12; make flat-timing | met |
-| Hold, top, every mode, SS and FF | not negative | +5.3 ps; flat +4.9 ps | signoff T12; make flat-timing | met |
-| Histogram loop at 1 GHz | closes | within the top's setup figure (estimate) | signoff T12 | met |
-| Insertion delay | 600 ps through the mux | at most 538.6 ps (shift, top registers); partitions 490 to 510 ps | make flat-timing on T12 | met |
-| Skew | 80 ps in a partition, 100 ps partition to top | 45.5 ps in a partition; 42.2 ps between mean arrivals | make flat-timing on T12 | met |
-| Static IR drop | 1.0% partition, 1.5% top, 2.5% in all | partition 0.55% / 0.59%; top 1.62% / 1.77%; sum 2.17% / 2.36% (VDD / VSS) | signoff R4, T12; make ir-total | top share open, sum met |
-| Routing, DRC, LVS | clean | partition clean; top routing and LVS clean, 582 M4.W.5 markers | signoff R4, T12 | top DRC open |
-| Gate simulation | every run from random and all-ones starts | partition 20 of 20; top 21 items pass | signoff R4, T12 | met |
-| Capture-mode timing | not negative, SS and FF | partition +4.33 / +5.59 ps; top +449.8 / +5.3 ps (setup / hold at FF) | make capture-timing on R4, T12 | met |
-| Clock-pin slew | 60 ps at TT (sign-off) | partition met; top 170.5 ps at 34 of 719 pins | signoff R4, T12 | top open |
-| Starting utilization | 52% | 52.0% at the floorplan, both levels | check_floorplan | met |
-| Channel between partitions | at most 12 um | 9.96 to 10.01 um | check_floorplan | met |
-| Aspect ratio of the strip | 8:1 | 605.1 x 74.0 um, 8.18:1 | T12 | met |
-| SLVT share of cells | at most 32% | 28.0% at placement | P3 / T7 | met before the clock tree |
+| Setup, top, every mode, SS | not negative | +159.8 ps (fast), +288.9 ps (standard); flat with the partitions +97.6 ps | signoff T15; make flat-timing | met |
+| Hold, top, every mode, SS and FF | not negative | +11.5 ps; flat +5.6 ps | signoff T15; make flat-timing | met |
+| Histogram loop at 1 GHz | closes | within the top's setup figure (estimate) | signoff T15 | met |
+| Insertion delay | 600 ps through the mux | at most 545.5 ps (fast, P3) | make flat-timing on T15 | met |
+| Skew | 80 ps in a partition, 100 ps partition to top | 45.5 ps in a partition, 39.7 ps in the top; 20.5 ps between mean arrivals | make flat-timing on T15 | met |
+| Static IR drop | 1.0% partition, 1.5% top, 2.5% in all | partition 0.55% / 0.59%; top 1.07% / 1.02%; sum 1.62% / 1.60% (VDD / VSS) | signoff R4, T15; make ir-total | met |
+| Routing, DRC, LVS | clean | clean at both levels | signoff R4, T15 | met |
+| Clock-pin slew | 60 ps at TT | partition met; top 45.4 ps | signoff R4, T15 | met |
+| Slew, load, port buffers | library limits, a buffer at every port | met at both levels | signoff R4, T15 | met |
+| Gate simulation | every run from random and all-ones starts | 20 of 20 at both levels | signoff R4, T15 | met |
+| Capture-mode timing | not negative, SS and FF | partition +4.33 / +5.59 ps (setup / hold at FF) | make capture-timing on R4 | met |
+| Starting utilization | 52% | 52.3% at both levels, as the flow counts them | check_floorplan on R4, T15 | met |
+| Channel between partitions | at most 12 um | 9.96 to 10.01 um | check_floorplan on T15 | met |
+| Aspect ratio of the strip | 8:1 | 699.84 x 87.48 um, 8.00:1 | check_floorplan on T15 | met |
+| Die area goals | 6,500 um2 partition, 64,800 um2 top | 6,125 and 61,222 um2 | signoff R4, T15 | met |
+| SLVT share of cells | at most 32% | partition 23.5%, top's own cells 26.3%, whole design 23.8% | make slvt-share on R4, T15 | met |
 | Coverage | 90% of lines and branches | 99.4% / 99.0% (top), 100% (partition) | signoff function checks | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 19 of 20 (partition) | signoff function checks | met |
-| Clock switch | within 12 clk_std cycles, no phase under 450 ps | routed partition 5544 ps (4.4 cycles), 481 ps at SS | make switch-sim-layout on R4 | two listed misses |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 20 of 20 (partition) | signoff function checks | met |
+| Clock switch | within 12 clk_std cycles, no phase under 450 ps | whole routed hierarchy at most 4.5 cycles, core clocks 452 ps low at SS; ring_core_clk 61 ps in the listed scan exit with ring_clk high | make switch-sim-top on T15 | three listed misses |
 | Scan chains | eight a level, shift through every chain | 8 x 197 flops (partition), full top chains 874 and 875 | scripts/run_scan_shift.sh | met at placement |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the reference model
 (`model/`), the RTL of both levels at full size, frozen at commit f194e0f,
-the self-checking bench with its ten runs, coverage and mutants at both
-levels, the constraints of the three modes and of scan capture at both
-levels, the flow from synthesis to GDS with a timing ECO at both levels, the
-partition's sign-off (SIGNOFF PASS, run R4), the switch simulation on the
-routed partition at SS and FF, the top routed to GDS with timing met in
-every mode (T12), and the project's own scripts for flat timing, clock
-insertion and skew, capture timing and summed IR, which pass on T12.
+the self-checking bench with its runs, coverage and mutants at both levels,
+the constraints of the three modes and of scan capture at both levels, the
+flow from synthesis to GDS with a timing ECO at both levels, the partition's
+sign-off (SIGNOFF PASS, run R4), the top on the upright-bank floorplan with
+every sign-off check passing (T15), the hand-off views (`make handoff`), and
+the project's scripts for flat timing, insertion and skew, capture timing,
+summed IR, SLVT share, the floorplan on the routed layout and scan shift.
 
-Open, each listed in `signoff/pending` with its cause:
+Open, each listed in `signoff/pending` with its figure and cause:
 
-- The turned histogram SRAMs: their pins can only be reached by M4 24 nm
-  wide, which the kit's rule M4.W.5 refuses (582 markers in T12). Standing
-  them upright needs a core of about 88 um, which conflicts with the 8:1
-  strip at 52% utilization, so the floorplan or the SRAM must change
-  (finding S6, `doc/design_review.rst`).
-- The rest of the top's sign-off run T12: crossing entries for the scan
-  hops between partitions and the partitions' reset pins, the declaration
-  of u_channel0's scan inputs to equivalence and RTL comparison, a clone of
-  the ring scan mux with 3 ns input slew, clock-pin slew of 170 ps at TT at
-  34 pins, and the top's own static drop of 1.77% against its 1.5% share.
-- The switch simulation fails where clk_std stops high while selected, and
-  where scan_mode falls on the plain ring scan mux with ring_clk high and
-  ring_rst_n released. The top's own netlist run with delays is not made.
+- `switch_sim_ring_mux_reset`: with both resets asserted, as the test-entry
+  rule asks, scan_mode falling while ring_clk is high still gives the plain
+  AO22 ring scan mux a short ring_core_clk phase (61 ps at SS, 78 ps at FF at
+  P2 in T15). The ring flops are held in reset, but the 450 ps target is
+  missed. A synchronized ring clock select, or ring_clk held low while
+  scan_mode changes, would remove it. The RTL is frozen, so neither is made.
+- `switch_sim_ring_mux`: scan_mode falling with ring_rst_n released, a
+  sequence outside the specification's conditions, gives the same short phase
+  and leaves wrong data in the ring.
+- `switch_sim_stopped_high`: clk_std stopped high while selected holds the
+  core clock high, so rst_n cannot bring clk_fast back. The chip's PLL
+  outputs must stop low.
+- Two of the top's mutants survive (29 of 30 and 19 of 20 meet the bar). Both
+  were shown to change no port behaviour that the specification allows: a
+  product-tree bit that no loadable coefficient word reaches, and an engine
+  gain load that differs only when an ABORT and a new DERIVE_LOAD meet within
+  15 core cycles. The ring cannot space two accesses that closely, which rests
+  on a count of the ring node's cycles, not on a proof. The engine's divider
+  has no abort input, so the unmutated engine would also load a partial
+  quotient in that case.
 - The latency reaches the 10-cycle limit; the plan's stage count gives 9.
-- Some bench checks (load collisions, a STATUS write racing a FORMAT event)
-  use the RTL's own cycle timing, which the specification leaves free, so
-  they must be re-measured if the engine or the ring handshake changes.
+- The core clocks' low phase at SS is 452 to 458 ps at the mux outputs in
+  the switch simulation, 2 to 8 ps above the limit, because the trunks and
+  trees narrow clk_fast's low phase.
+- Some bench checks (load collisions, a STATUS write racing a FORMAT event,
+  a mode write with clk_std stopped after five edges) use the RTL's own
+  cycle timing, which the specification leaves free, so they must be
+  re-measured if the engine or the ring handshake changes.
 
 ## Building and testing
 
@@ -101,9 +115,10 @@ Tcl with tcllib (for the summed IR script).
     make ci                                  # the landing checks (.ci/run calls this)
     make LEVEL=cdp_channel gds views         # the partition to GDS and its views
     make LEVEL=greiz_cdp gds                 # the top to GDS
-    make signoff
-    make bench-lanes4 switch-sim switch-sim-layout xcheck sweep scan-shift
-    make flat-timing capture-timing ir-total
+    make signoff                             # every level, the sign-off command and the scripts
+    make handoff                             # hand-off views of both levels under build/handoff
+    make bench-lanes4 switch-sim switch-sim-layout switch-sim-top xcheck sweep scan-shift
+    make flat-timing capture-timing ir-total slvt-share
     signoff run signoff/greiz_cdp.toml --only lock,design,bench
 
 `make ci` runs the R4 rounding sweep, the four-state simulation, the bench at
@@ -111,13 +126,22 @@ LANES = 4, the sign-off function checks of both levels, the partition through
 stitched global placement with its placement gate, both levels through
 placement with the floorplan check, `signoff run --early` on both placed
 levels and the scan shift simulation. `make signoff` builds every level to
-GDS and runs the sign-off command and the project's own scripts: the
-four-state simulation, the switch simulation on RTL and on the routed
-partition at SS and FF, the scan shift simulation, flat timing of the top
-with its partitions in every mode at SS and FF with insertion delay and
-skew, capture-mode timing of both levels, and the static IR drop of both
-levels added per rail. The SDC sets no slew limit on clock paths, so no
-clock-pin slew script is needed.
+GDS, the ECO stages included, and runs the sign-off command and the project's
+own scripts: the four-state simulation, the switch simulation on RTL, on the
+routed partition and on the whole routed hierarchy at SS and FF, the scan
+shift simulation, flat timing of the top with its partitions in every mode
+at SS and FF with insertion delay and skew, capture-mode timing of both
+levels, the static IR drop of both levels added per rail, the SLVT share of
+the routed netlists, and the floorplan check on both routed levels. The SDC
+sets no slew limit on clock paths; the clock-pin slew at TT is the sign-off
+command's own check.
+
+`make handoff` writes, from the final databases of both levels, a folder per
+level under `build/handoff/` with the GDS, the abstract LEF, Liberty at SS,
+TT and FF (one session per corner), the Verilog netlist, the SPEF and the SDC
+of each mode. The kit has one set of extraction rules, so one SPEF serves
+every corner. The partition's LEF and Liberty are the files of its views
+folder, which the top was built and signed off with.
 
 ## Layout of the repository
 
