@@ -234,11 +234,15 @@ PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram_256x128.lef fakeram7_256x32.lef) $(PARTITION_VIEWS)/cdp_channel.lef
 
-picture: $(B)/9_place.odb
-	echo "read_db $(B)/9_place.odb; write_def $(B)/picture.def" > $(B)/picture.tcl
+# The picture of a level at a stage, by default the placed one
+PICTURE_STAGE ?= 9_place
+PICTURE_NAME  ?= $(if $(filter 9_place,$(PICTURE_STAGE)),place,routed)
+
+picture: $(B)/$(PICTURE_STAGE).odb
+	echo "read_db $(B)/$(PICTURE_STAGE).odb; write_def $(B)/picture.def" > $(B)/picture.tcl
 	$(OPENROAD) -no_init -no_splash -exit $(B)/picture.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(B)/picture.def \
-	  -rd lefs="$(PICTURE_LEFS)" -rd out=runs/$(LEVEL)_place.png -rd width=1600
+	  -rd lefs="$(PICTURE_LEFS)" -rd out=runs/$(LEVEL)_$(PICTURE_NAME).png -rd width=1600
 
 # ----------------------------------------------------------------------------
 # Own simulations
@@ -257,6 +261,12 @@ switch-sim:
 .PHONY: scan-shift
 scan-shift:
 	FLOW_HOME=$(FLOW_HOME) scripts/run_scan_shift.sh
+
+# The same shift through every chain of the routed netlists of both levels
+.PHONY: scan-shift-final
+scan-shift-final:
+	FLOW_HOME=$(FLOW_HOME) scripts/run_scan_shift.sh \
+	  --db $(PARTITION_BUILD)/12_final.odb --db $(TOP_BUILD)/12_final.odb
 
 # The bench at the planned LANES = 4, beside the chosen LANES = 6
 bench-lanes4:
@@ -301,7 +311,7 @@ signoff:
 	signoff run signoff/cdp_channel.toml || status=1; \
 	$(MAKE) --no-print-directory LEVEL=greiz_cdp gds || status=1; \
 	signoff run signoff/greiz_cdp.toml || status=1; \
-	$(MAKE) --no-print-directory -k xcheck switch-sim switch-sim-layout scan-shift flat-timing capture-timing ir-total slvt-share || status=1; \
+	$(MAKE) --no-print-directory -k xcheck switch-sim switch-sim-layout switch-sim-top scan-shift-final flat-timing capture-timing ir-total slvt-share || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cdp_channel check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory LEVEL=greiz_cdp check-floorplan-final || status=1; \
 	exit $$status
@@ -361,6 +371,13 @@ switch-sim-layout: $(PARTITION_BUILD)/12_final.v $(PARTITION_BUILD)/12_final.spe
 	  done; \
 	done; \
 	exit $$status
+
+# The clock switch on the routed top with its four routed partitions, with
+# delays at SS and FF. A miss fails unless its key stands in signoff/pending.
+.PHONY: switch-sim-top
+switch-sim-top:
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) scripts/run_switch_top.sh \
+	  --top-build $(TOP_BUILD) --partition-build $(PARTITION_BUILD) --out build/switchtop
 
 # The static drops of both levels, each from its own sign-off run
 ir-total:

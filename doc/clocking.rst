@@ -59,8 +59,9 @@ clk_std and scan_clk) has an enable synchronizer of two flops in that clock
 (``u_gate_fast``, ``u_gate_std``, ``u_gate_scan``). The three gated clocks are
 combined by one OR3 kit cell, ``u_combine``, whose output pin ``u_combine/Y``
 is the root of the level's core tree. The ring clock passes a plain two-input
-mux, ``u_ring_mux``, which selects scan_clk in scan_mode. A plain mux is safe
-there because scan_mode is static.
+mux, ``u_ring_mux``, which selects scan_clk in scan_mode. A plain mux is used
+there because scan_mode changes only while both resets are asserted, as
+section 5 states.
 
 An input is requested as the following table gives. Its synchronizer samples
 the request together with the condition that the other two enables are low,
@@ -134,7 +135,7 @@ of the old input and the first of the new one is longer than either clock's
 low phase. The shortest phase at any mux output is therefore the shortest
 phase of the inputs, which must be at least 450 ps. These figures are design
 estimates. The measured switch times and phases come from the switch
-simulation of section 4.4.
+simulation of sections 4.4 to 4.6.
 
 4.3 Switch during traffic
 -------------------------
@@ -165,118 +166,343 @@ Bench      Device and select                                   Scenarios
 =========  ==================================================  ======================================
 mux        one cdp_clock_mux, select from a bench register     six phase offsets on five cycles,
                                                                rst_n in standard mode, rst_n with
-                                                               clk_std stopped low and high, clk_std
-                                                               stopped while selected and while
-                                                               requested, scan entry and exit from
-                                                               fast and standard mode, scan exit with
-                                                               ring_clk high
+                                                               clk_std stopped low, clk_std stopped
+                                                               while selected and while requested,
+                                                               scan entry and exit from fast and
+                                                               standard mode with scan_en leading
+                                                               and lagging, scan exit with ring_clk
+                                                               high
 channel    one cdp_channel, MODE written over its ring node    as the mux bench
-cdp        greiz_cdp with its five muxes, MODE written over    three phase offsets, clk_std stopped
-           the ring at each level                              while selected, rst_n with clk_std
-                                                               stopped low and high, scan entry and
-                                                               exit with scan_en leading and lagging
+cdp        greiz_cdp with its five muxes, MODE written over    column traffic with a switch to
+           the ring at each level                              standard and back in blanking, three
+                                                               phase offsets, clk_std stopped while
+                                                               selected, rst_n with clk_std stopped
+                                                               low, scan entry and exit as the mux
+                                                               bench, scan exit with ring_clk high
+                                                               swept over 1 ns
 =========  ==================================================  ======================================
 
-The RTL run is ``scripts/run_switch_sim.sh --bench all``. The layout runs
-take the routed partition netlist of run R3 (``12_final.v``, copied with its
-``12_final.spef`` from ``build/cdp_channel`` into ``build/switchsdf``) with SDF
-written from its extracted parasitics by ``scripts/write_sdf.tcl``, once at SS
-(0.63 V, 100 C) and once at FF, without OCV derates. The SS runs are made as
-follows:
+The scan scenarios follow the sequence of section 5, with both resets
+asserted around each scan_mode change. Each bench also runs three scenarios
+outside the specification's conditions, so that their figures stay known:
+reset_std_stopped_high (rst_n with clk_std stopped high while selected), and
+scan_from_standard and scan_exit_after_edge, in which scan_mode changes with
+rst_n asserted and ring_rst_n released.
 
-::
+In the traffic scenario each partition receives three frames of two lines,
+in fast mode, in standard mode and in fast mode again, and the switches are
+made in the blanking between the frames as section 4.1 gives. The 16
+correction banks and the four histogram banks are written with a known image
+before the first frame and compared with it after the last one, and the ISP
+valids of every frame are counted (1,024 pixels per line and partition). The
+column words change on the falling edge of each partition's core clock, so the
+traffic follows the insertion delay of each corner and mode.
 
-   LEVEL=cdp_channel BUILD=build/switchsdf SDF_CORNER=slow \
-     SDF_NETLIST=build/switchsdf/12_final.v SDF_SPEF=build/switchsdf/12_final.spef \
-     SDF_FILE=build/switchsdf/cdp_channel_slow.sdf \
-     openroad -no_init -no_splash -exit scripts/write_sdf.tcl
-   scripts/run_switch_sim.sh --bench channel --channel-netlist build/switchsdf/12_final.v \
-     --channel-sdf build/switchsdf/cdp_channel_slow.sdf --window 400 --tolerance 5 --corner ss \
-     --build build/switchsdf
-   scripts/run_switch_sim.sh --bench cdp --channel-netlist build/switchsdf/12_final.v \
-     --channel-sdf build/switchsdf/cdp_channel_slow.sdf \
-     --probes tests/switch/cdp_probes_channel_netlist.svh --window 400 --tolerance 5 --corner ss \
-     --build build/switchsdf --time-limit 5400
+The layout runs use SDF written from the extracted parasitics of each routed
+netlist by ``scripts/write_sdf.tcl``, once at SS (0.63 V, 100 C) and once at
+FF, without OCV derates. The SDF is rewritten for Icarus by
+``tests/switch/sdf_for_icarus.py`` with the following approximations:
 
-The FF runs use ``SDF_CORNER=fast`` and ``--corner ff``. In the cdp bench the
-four partitions are the routed netlist and the top is RTL. The top is not
-routed yet, so the run of its own netlist is open. The following table gives
-the results. Switch times are the longest of each run, in ps and in cycles of
-the slower clock of the switch (clk_std, or scan_clk for scan entry and
-exit). The phases are the shortest high or low phase seen at the mux outputs.
+* The conditional delay arcs of a cell are merged into one arc with the
+  largest delay of each edge.
+* Timing checks are left out, since Icarus does not model them, so a setup or
+  hold violation at a synchronizer gives no X.
+* The wires from a partition's input pins to their first cells are left out,
+  because Icarus cannot annotate them there. They are 1.5 ps at most on the
+  clock and reset pins, and up to 32.8 ps on the scan_mode net at SS. The
+  top's wires from its input ports are kept, since its scan_mode net crosses
+  the strip to the partitions.
+* In the routed hierarchy the top's SDF leaves out its view of the partitions,
+  which are annotated from their own SDF.
 
-=======  ==============  ======  ===============  ===============  ========  =============  ========================
+4.5 Results of the single-level benches
+---------------------------------------
+
+The RTL runs are ``scripts/run_switch_sim.sh --bench all``. The partition
+runs take the routed partition of run R4 with its SDF at SS and FF, as
+``make switch-sim-layout`` makes them. In the cdp bench of that target the
+top is RTL around the four routed partitions, and it was run at SS only. The
+following table gives the results. Switch times are the longest of each run,
+in ps and in cycles of the slower clock of the switch (clk_std, or scan_clk
+for scan entry and exit). The phases are the shortest high or low phase seen
+at the mux outputs in any scenario.
+
+=======  ==============  ======  ===============  ===============  ========  =============  ==========================
 Bench    Netlist         Corner  PLL switch       Scan switch      core_clk  ring_core_clk  Failing scenarios
                                                                    phase     phase
-=======  ==============  ======  ===============  ===============  ========  =============  ========================
+=======  ==============  ======  ===============  ===============  ========  =============  ==========================
 mux      RTL             none    5750 ps, 4.60    28700 ps, 2.87   500 ps    0 ps           reset_std_stopped_high,
+                                                                                            scan_exit_ring_high,
                                                                                             scan_from_standard,
                                                                                             scan_exit_after_edge
 channel  RTL             none    5750 ps, 4.60    28700 ps, 2.87   500 ps    0 ps           as the mux bench
-channel  routed, R3      SS      5546 ps, 4.44    28792 ps, 2.88   480 ps    89 ps          reset_std_stopped_high,
+channel  routed, R4      SS      5544 ps, 4.44    28792 ps, 2.88   481 ps    90 ps          reset_std_stopped_high,
+                                                                                            scan_exit_ring_high,
                                                                                             scan_exit_after_edge
-channel  routed, R3      FF      5649 ps, 4.52    28751 ps, 2.88   488 ps    94 ps          reset_std_stopped_high,
-                                                                                            scan_exit_after_edge
-cdp      RTL             none    5750 ps, 4.60    22900 ps, 2.29   500 ps    3340 ps        reset_std_stopped_high
-cdp      partitions R3,  SS      5592 ps, 4.47    22992 ps, 2.30   480 ps    3338 ps        reset_std_stopped_high
+channel  routed, R4      FF      5649 ps, 4.52    28751 ps, 2.88   489 ps    94 ps          as at SS
+cdp      RTL             none    5750 ps, 4.60    22900 ps, 2.29   500 ps    0 ps           as the mux bench
+cdp      partitions R4,  SS      5750 ps, 4.60    22992 ps, 2.30   481 ps    90 ps          as the mux bench
          top RTL
-cdp      partitions R3,  FF      5612 ps, 4.49    22951 ps, 2.30   488 ps    3340 ps        reset_std_stopped_high
-         top RTL
-=======  ==============  ======  ===============  ===============  ========  =============  ========================
+=======  ==============  ======  ===============  ===============  ========  =============  ==========================
 
 Every switch that ends does so within 4.6 cycles of the slower clock, against
-the limit of 12. On the layout the core_clk phases are 480 ps low and 520 ps
-high at SS (488 ps and 512 ps at FF), because the port buffer, clock gate and
-OR3 pass the rising edge faster than the falling one. The shortest core_clk
-phase is therefore 30 ps above the 450 ps limit at SS. The failing scenarios
-are the two known misses of the mux, and no scenario fails on the layout that
-passes in RTL:
+the limit of 12. On the partition's layout the core_clk phases are 481 ps low
+and 519 ps high at SS (489 ps and 511 ps at FF), because the port buffer,
+clock gate and OR3 pass the rising edge faster than the falling one. The
+failing scenarios are the following:
 
 * reset_std_stopped_high. With clk_std stopped high while selected, core_clk
   stays high and rst_n cannot bring clk_fast back, because the clock gate's
-  latch is closed while its clock is high. Stopped PLL clocks must stop low.
-* scan_exit_after_edge and scan_from_standard. scan_mode falls on the plain
-  AO22 ring scan mux while ring_clk is high and ring_rst_n is released, and
-  ring_core_clk gets a low phase of 89 ps at SS (100 ps in RTL). In
-  scan_from_standard both ring_clk and scan_clk are high as scan_mode falls.
-  RTL shows a zero-width low phase there and the layout none, because the
-  simulator drops a pulse shorter than the delay of the cell it enters, so
-  the layout run does not clear that case.
+  latch is closed while its clock is high.
+* scan_exit_ring_high, inside the specification's conditions. scan_mode falls
+  on the plain AO22 ring scan mux 5.1 ns after a scan_clk rising edge, while
+  ring_clk is high and scan_clk has just fallen. ring_core_clk gets a low phase
+  of 90 ps at SS and 94 ps at FF on the layout (100 ps in RTL), although both
+  resets are asserted.
+* scan_exit_after_edge, the same change with ring_rst_n released, gives the
+  same phases.
+* scan_from_standard. Both ring_clk and scan_clk are high as scan_mode falls
+  with ring_rst_n released. RTL shows a zero-width low phase there and the
+  layout none (4,327 ps at SS), because the simulator drops a pulse shorter
+  than the delay of the cell it enters, so the layout run does not clear that
+  case.
 
-The same benches on the partition of run R4, after its timing ECO
-(``make switch-sim-layout``), fail the same scenarios. The channel bench
-gives a longest PLL switch of 5544 ps and a shortest core_clk phase of
-481 ps at SS, and a ring_core_clk low phase of 90 ps at SS and 94 ps at FF.
+In the cdp bench in RTL, the swept exits before 5.0 ns meet both clocks high
+and show the same zero-width phase, in scan_exit_ring_high as in
+scan_exit_after_edge.
 
-The SDF is rewritten for Icarus by ``tests/switch/sdf_for_icarus.py`` with
-three approximations. The conditional delay arcs of a cell are merged into one
-arc with the largest delay of each edge. Timing checks are left out, since
-Icarus does not model them, so a setup or hold violation at a synchronizer
-gives no X. The wires from the partition's input pins to their first cells are
-left out, because Icarus cannot annotate a wire that ends on a port of the
-annotated module. They are 1.5 ps at most on the clock and reset pins, and up
-to 32.1 ps on the unbuffered scan_mode net at SS.
+4.6 Results on the routed hierarchy
+-----------------------------------
+
+The whole hierarchy is simulated in the cdp bench from the routed netlist of
+the top with its four routed partitions, each level with SDF from its own
+extracted parasitics at SS and at FF. The period and pulse-width monitor
+watches every mux output, the OR3 and the ring scan mux of each level. The
+run is made by ``make switch-sim-top``, which calls
+``scripts/run_switch_top.sh``. The script copies both databases, writes the
+four SDF files, runs both corners at once and judges the results. It fails
+on a phase under 450 ps, a switch over 12 cycles of the slower clock, a
+switch that does not end or any other failure of the bench, unless the
+scenario's key stands in the pending list of the sign-off configuration.
+
+The following table gives the results of the top of run T15 with the
+partitions of run R4 at the SS and FF corners. For each scenario and mux
+output it lists the shortest high and low phase in ps, and each switch time
+in the order of the run, in cycles of the slower clock of the switch (scan_clk
+for scan entry and exit, clk_std otherwise). It is written by the script
+into ``build/switchtop/switch_top_table.rst``. "none" marks a switch that did
+not end.
+
+==========================  ======================  =============  =============  ================================  ================================
+Scenario                    Output                  SS high / low  FF high / low  SS switches                       FF switches
+==========================  ======================  =============  =============  ================================  ================================
+traffic_switch              top core_clk            548 / 452      527 / 473      4.5 4.0                           3.6 4.0
+traffic_switch              p0 core_clk             548 / 452      528 / 472      3.7 3.7                           3.7 3.8
+traffic_switch              p1 core_clk             545 / 455      532 / 468      4.1 4.2                           4.1 4.2
+traffic_switch              p2 core_clk             546 / 454      536 / 464      3.6 3.8                           3.7 3.8
+traffic_switch              p3 core_clk             543 / 457      535 / 465      4.4 4.0                           4.5 4.0
+traffic_switch              top ring_core_clk       5038 / 4962    5015 / 4985    -                                 -
+traffic_switch              p0 ring_core_clk        5040 / 4960    5018 / 4982    -                                 -
+traffic_switch              p1 ring_core_clk        5036 / 4964    5022 / 4978    -                                 -
+traffic_switch              p2 ring_core_clk        5034 / 4966    5022 / 4978    -                                 -
+traffic_switch              p3 ring_core_clk        5030 / 4970    5022 / 4978    -                                 -
+pll_switch_offset_0         top core_clk            548 / 452      527 / 473      3.6 3.8                           3.7 3.9
+pll_switch_offset_0         p0 core_clk             548 / 452      528 / 472      3.8 3.6                           3.9 3.7
+pll_switch_offset_0         p1 core_clk             545 / 455      532 / 468      4.2 4.0                           4.3 4.1
+pll_switch_offset_0         p2 core_clk             546 / 454      536 / 464      3.8 3.6                           3.9 3.7
+pll_switch_offset_0         p3 core_clk             543 / 457      535 / 465      3.6 3.8                           3.7 3.9
+pll_switch_offset_0         top ring_core_clk       5038 / 4962    5015 / 4985    -                                 -
+pll_switch_offset_0         p0 ring_core_clk        5040 / 4960    5018 / 4982    -                                 -
+pll_switch_offset_0         p1 ring_core_clk        5036 / 4964    5022 / 4978    -                                 -
+pll_switch_offset_0         p2 ring_core_clk        5034 / 4966    5022 / 4978    -                                 -
+pll_switch_offset_0         p3 ring_core_clk        5030 / 4970    5022 / 4978    -                                 -
+pll_switch_offset_83        top core_clk            548 / 452      527 / 473      3.9 3.6                           4.0 3.6
+pll_switch_offset_83        p0 core_clk             548 / 452      528 / 472      4.1 4.1                           4.1 4.2
+pll_switch_offset_83        p1 core_clk             545 / 455      532 / 468      4.5 4.0                           3.5 4.0
+pll_switch_offset_83        p2 core_clk             546 / 454      536 / 464      4.0 4.2                           4.1 4.2
+pll_switch_offset_83        p3 core_clk             543 / 457      535 / 465      3.8 3.6                           3.9 3.6
+pll_switch_offset_83        top ring_core_clk       5038 / 4962    5015 / 4985    -                                 -
+pll_switch_offset_83        p0 ring_core_clk        5040 / 4960    5018 / 4982    -                                 -
+pll_switch_offset_83        p1 ring_core_clk        5036 / 4964    5022 / 4978    -                                 -
+pll_switch_offset_83        p2 ring_core_clk        5034 / 4966    5022 / 4978    -                                 -
+pll_switch_offset_83        p3 ring_core_clk        5030 / 4970    5022 / 4978    -                                 -
+pll_switch_offset_191       top core_clk            548 / 452      527 / 473      4.0 4.3                           4.0 3.5
+pll_switch_offset_191       p0 core_clk             548 / 452      528 / 472      4.2 4.1                           4.2 4.1
+pll_switch_offset_191       p1 core_clk             545 / 455      532 / 468      3.5 3.9                           3.6 3.9
+pll_switch_offset_191       p2 core_clk             546 / 454      536 / 464      4.1 4.1                           4.2 4.2
+pll_switch_offset_191       p3 core_clk             543 / 457      535 / 465      3.9 4.3                           4.0 3.6
+pll_switch_offset_191       top ring_core_clk       5038 / 4962    5015 / 4985    -                                 -
+pll_switch_offset_191       p0 ring_core_clk        5040 / 4960    5018 / 4982    -                                 -
+pll_switch_offset_191       p1 ring_core_clk        5036 / 4964    5022 / 4978    -                                 -
+pll_switch_offset_191       p2 ring_core_clk        5034 / 4966    5022 / 4978    -                                 -
+pll_switch_offset_191       p3 ring_core_clk        5030 / 4970    5022 / 4978    -                                 -
+std_stop_start              top core_clk            548 / 452      527 / 473      4.0 3.7                           4.0 3.8
+std_stop_start              p0 core_clk             548 / 452      528 / 472      4.2 3.5                           4.2 3.6
+std_stop_start              p1 core_clk             545 / 455      532 / 468      3.5 4.1                           3.6 4.2
+std_stop_start              p2 core_clk             546 / 454      536 / 464      4.1 3.5                           4.2 3.6
+std_stop_start              p3 core_clk             543 / 457      535 / 465      3.9 3.7                           4.0 3.8
+std_stop_start              top ring_core_clk       5038 / 4962    5015 / 4985    -                                 -
+std_stop_start              p0 ring_core_clk        5040 / 4960    5018 / 4982    -                                 -
+std_stop_start              p1 ring_core_clk        5036 / 4964    5022 / 4978    -                                 -
+std_stop_start              p2 ring_core_clk        5034 / 4966    5022 / 4978    -                                 -
+std_stop_start              p3 ring_core_clk        5030 / 4970    5022 / 4978    -                                 -
+reset_std_stopped_low       top core_clk            548 / 452      527 / 473      3.7 2.1                           3.8 2.0
+reset_std_stopped_low       p0 core_clk             548 / 452      528 / 472      3.9 2.1                           4.0 2.0
+reset_std_stopped_low       p1 core_clk             545 / 455      532 / 468      4.3 2.1                           4.4 2.0
+reset_std_stopped_low       p2 core_clk             546 / 454      536 / 464      3.9 2.1                           4.0 2.0
+reset_std_stopped_low       p3 core_clk             543 / 457      535 / 465      3.7 2.1                           3.8 2.0
+reset_std_stopped_low       top ring_core_clk       5038 / 4962    5015 / 4985    -                                 -
+reset_std_stopped_low       p0 ring_core_clk        5040 / 4960    5018 / 4982    -                                 -
+reset_std_stopped_low       p1 ring_core_clk        5036 / 4964    5022 / 4978    -                                 -
+reset_std_stopped_low       p2 ring_core_clk        5034 / 4966    5022 / 4978    -                                 -
+reset_std_stopped_low       p3 ring_core_clk        5030 / 4970    5022 / 4978    -                                 -
+scan_enable_leads           top core_clk            548 / 452      527 / 473      2.3 0.3 4.2 4.0                   2.3 0.3 4.3 4.1
+scan_enable_leads           p0 core_clk             548 / 452      528 / 472      2.3 0.3 4.4 4.0                   2.3 0.3 4.5 4.1
+scan_enable_leads           p1 core_clk             545 / 455      532 / 468      2.3 0.3 3.8 3.6                   2.3 0.3 3.9 3.7
+scan_enable_leads           p2 core_clk             546 / 454      536 / 464      2.3 0.3 4.4 4.0                   2.3 0.3 4.5 4.1
+scan_enable_leads           p3 core_clk             543 / 457      535 / 465      2.3 0.3 4.2 4.0                   2.3 0.3 4.3 4.1
+scan_enable_leads           top ring_core_clk       5034 / 3299    5014 / 3325    -                                 -
+scan_enable_leads           p0 ring_core_clk        5032 / 3308    5018 / 3323    -                                 -
+scan_enable_leads           p1 ring_core_clk        5029 / 3310    5022 / 3320    -                                 -
+scan_enable_leads           p2 ring_core_clk        5028 / 3312    5021 / 3319    -                                 -
+scan_enable_leads           p3 ring_core_clk        5024 / 3316    5022 / 3319    -                                 -
+scan_enable_lags            top core_clk            548 / 452      527 / 473      2.3 0.3 4.2 4.0                   2.3 0.3 4.3 4.1
+scan_enable_lags            p0 core_clk             548 / 452      528 / 472      2.3 0.3 4.4 4.0                   2.3 0.3 4.5 4.1
+scan_enable_lags            p1 core_clk             545 / 455      532 / 468      2.3 0.3 3.8 3.6                   2.3 0.3 3.9 3.7
+scan_enable_lags            p2 core_clk             546 / 454      536 / 464      2.3 0.3 4.4 4.0                   2.3 0.3 4.5 4.1
+scan_enable_lags            p3 core_clk             543 / 457      535 / 465      2.3 0.3 4.2 4.0                   2.3 0.3 4.3 4.1
+scan_enable_lags            top ring_core_clk       5034 / 3289    5014 / 3315    -                                 -
+scan_enable_lags            p0 ring_core_clk        5032 / 3298    5018 / 3313    -                                 -
+scan_enable_lags            p1 ring_core_clk        5029 / 3300    5022 / 3310    -                                 -
+scan_enable_lags            p2 ring_core_clk        5028 / 3302    5021 / 3309    -                                 -
+scan_enable_lags            p3 ring_core_clk        5024 / 3306    5022 / 3309    -                                 -
+scan_standard_enable_leads  top core_clk            548 / 452      527 / 473      4.2 2.2 0.3                       4.3 2.2 0.3
+scan_standard_enable_leads  p0 core_clk             548 / 452      528 / 472      4.4 2.2 0.3                       4.5 2.2 0.3
+scan_standard_enable_leads  p1 core_clk             545 / 455      532 / 468      3.8 2.2 0.3                       3.9 2.2 0.3
+scan_standard_enable_leads  p2 core_clk             546 / 454      536 / 464      4.4 2.2 0.3                       4.5 2.2 0.3
+scan_standard_enable_leads  p3 core_clk             543 / 457      535 / 465      4.2 2.2 0.3                       4.3 2.2 0.3
+scan_standard_enable_leads  top ring_core_clk       5034 / 3274    5014 / 3300    -                                 -
+scan_standard_enable_leads  p0 ring_core_clk        5032 / 3283    5018 / 3298    -                                 -
+scan_standard_enable_leads  p1 ring_core_clk        5029 / 3285    5022 / 3295    -                                 -
+scan_standard_enable_leads  p2 ring_core_clk        5028 / 3287    5021 / 3294    -                                 -
+scan_standard_enable_leads  p3 ring_core_clk        5024 / 3291    5022 / 3294    -                                 -
+scan_exit_ring_high         top core_clk            548 / 452      527 / 473      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_ring_high         p0 core_clk             548 / 452      528 / 472      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_ring_high         p1 core_clk             545 / 455      532 / 468      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_ring_high         p2 core_clk             546 / 454      536 / 464      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_ring_high         p3 core_clk             543 / 457      535 / 465      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_ring_high         top ring_core_clk       5034 / 3274    5014 / 3300    -                                 -
+scan_exit_ring_high         p0 ring_core_clk        1524 / 161     1494 / 188     -                                 -
+scan_exit_ring_high         p1 ring_core_clk        1403 / 283     1381 / 302     -                                 -
+scan_exit_ring_high         p2 ring_core_clk        1322 / 63      1306 / 79      -                                 -
+scan_exit_ring_high         p3 ring_core_clk        1276 / 109     1272 / 112     -                                 -
+reset_std_stopped_high      top core_clk            548 / 452      527 / 473      4.2 none                          4.3 none
+reset_std_stopped_high      p0 core_clk             548 / 452      528 / 472      4.4 none                          4.5 none
+reset_std_stopped_high      p1 core_clk             545 / 455      532 / 468      3.8 none                          3.9 none
+reset_std_stopped_high      p2 core_clk             546 / 454      536 / 464      4.4 none                          4.5 none
+reset_std_stopped_high      p3 core_clk             543 / 457      535 / 465      4.2 none                          4.3 none
+reset_std_stopped_high      top ring_core_clk       5038 / 4962    5015 / 4985    -                                 -
+reset_std_stopped_high      p0 ring_core_clk        5040 / 4960    5018 / 4982    -                                 -
+reset_std_stopped_high      p1 ring_core_clk        5036 / 4964    5022 / 4978    -                                 -
+reset_std_stopped_high      p2 ring_core_clk        5034 / 4966    5022 / 4978    -                                 -
+reset_std_stopped_high      p3 ring_core_clk        5030 / 4970    5022 / 4978    -                                 -
+scan_from_standard          top core_clk            548 / 452      527 / 473      3.8 2.2 0.5                       3.9 2.2 0.5
+scan_from_standard          p0 core_clk             548 / 452      528 / 472      4.0 2.2 0.5                       4.1 2.2 0.5
+scan_from_standard          p1 core_clk             545 / 455      532 / 468      4.4 2.2 0.5                       4.5 2.2 0.5
+scan_from_standard          p2 core_clk             546 / 454      536 / 464      4.0 2.2 0.5                       4.1 2.2 0.5
+scan_from_standard          p3 core_clk             543 / 457      535 / 465      3.8 2.2 0.5                       3.9 2.2 0.5
+scan_from_standard          top ring_core_clk       5034 / 3264    5014 / 3290    -                                 -
+scan_from_standard          p0 ring_core_clk        5032 / 3273    5018 / 3288    -                                 -
+scan_from_standard          p1 ring_core_clk        5029 / 3275    5022 / 3285    -                                 -
+scan_from_standard          p2 ring_core_clk        5028 / 3277    5021 / 3284    -                                 -
+scan_from_standard          p3 ring_core_clk        5024 / 3281    5022 / 3284    -                                 -
+scan_exit_after_edge        top core_clk            548 / 452      527 / 473      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_after_edge        p0 core_clk             548 / 452      528 / 472      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_after_edge        p1 core_clk             545 / 455      532 / 468      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_after_edge        p2 core_clk             546 / 454      536 / 464      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_after_edge        p3 core_clk             543 / 457      535 / 465      2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4   2.3 0.3 2.3 0.3 2.3 0.4 2.3 0.4
+scan_exit_after_edge        top ring_core_clk       5034 / 3264    5014 / 3290    -                                 -
+scan_exit_after_edge        p0 ring_core_clk        1534 / 161     1504 / 188     -                                 -
+scan_exit_after_edge        p1 ring_core_clk        1413 / 283     1391 / 302     -                                 -
+scan_exit_after_edge        p2 ring_core_clk        1332 / 63      1316 / 79      -                                 -
+scan_exit_after_edge        p3 ring_core_clk        1286 / 109     1282 / 112     -                                 -
+==========================  ======================  =============  =============  ================================  ================================
+
+The two corners ran at once in 1,581 s (SS) and 1,557 s (FF) with Icarus.
+The results are as follows:
+
+* In the traffic scenario every partition delivered its pixels in each of
+  the three frames at both corners, and the coefficient and histogram words
+  were unchanged after the two switches.
+* Every switch that ends takes at most 4.5 cycles of clk_std or 2.3 cycles
+  of scan_clk, against the limit of 12.
+* The core_clk phases are set by the duty cycle that the trunk and the mux
+  give clk_fast. At SS the core clocks are 452 ps to 457 ps low, 2 ps to 7 ps
+  above the limit, and at FF the shortest is 464 ps.
+* scan_exit_ring_high follows the specification's sequence and still misses.
+  Its exits with ring_clk high give ring_core_clk low phases of 63 ps (P2) to
+  283 ps (P1) at SS and 79 ps to 302 ps at FF. The ring domain is in reset
+  then, and the ring reads after test return the reset values.
+* reset_std_stopped_high fails at every mux as on the partition alone.
+* scan_exit_after_edge gives the same phases as scan_exit_ring_high, and
+  scan_from_standard none under 3,264 ps. In both ring_rst_n is never
+  asserted, so the ring flops keep the data shifted into them, and ring reads
+  after test return wrong data until ring_rst_n is asserted.
+
+The script accepts a miss only in the scenarios of the following table, and
+only while the scenario's key stands in the pending list of the sign-off
+configuration.
+
+==========================  ==========================  =====================================
+Scenario                    Key                         Condition
+==========================  ==========================  =====================================
+reset_std_stopped_high      switch_sim_stopped_high     outside the specification's conditions
+scan_from_standard          switch_sim_ring_mux         outside the specification's conditions
+scan_exit_after_edge        switch_sim_ring_mux         outside the specification's conditions
+scan_exit_ring_high         switch_sim_ring_mux_reset   inside the specification's conditions
+==========================  ==========================  =====================================
 
 5 Test entry and exit
 =====================
 
-scan_mode is static in test, and changes only while rst_n is asserted. Because
-rst_n clears the enables of the inputs that are not selected, test is entered
-and left without depending on a PLL clock. Test is entered as follows:
+scan_mode is a static test-mode input. It changes only while rst_n and
+ring_rst_n are both asserted. rst_n clears the enables of the inputs that are
+not selected, so test is entered and left without depending on a PLL clock.
+ring_rst_n holds the ring nodes in reset while ``u_ring_mux`` changes its
+input. scan_en may change one scan_clk cycle before or after scan_mode. Test
+is entered as follows:
 
-1. Assert rst_n.
-2. Raise scan_mode. The clk_fast and clk_std enables are cleared at once, and
-   the reset synchronizers are bypassed.
+1. Assert rst_n and ring_rst_n.
+2. Raise scan_mode. The clk_fast and clk_std enables are cleared at once, the
+   reset synchronizers are bypassed, and ring_core_clk follows scan_clk.
 3. Run scan_clk. u_sync_scan opens the scan_clk gate two scan_clk edges later,
    while rst_n is still low, so the synchronous resets act on scan_clk.
-4. Release rst_n after at least 40 ns.
+4. Release rst_n and ring_rst_n after at least 40 ns.
 5. Shift with scan_en at 1 and capture with scan_en at 0, on scan_clk.
 
-Test is left by asserting rst_n, lowering scan_mode, which clears the scan_clk
-enable, and releasing rst_n after at least 40 ns with clk_fast running. The
-functional state after test is that of rst_n. The switch simulation covers
-entry, capture and exit with scan_en and scan_mode offset by one cycle either
-way.
+Test is left as follows:
+
+1. Assert rst_n and ring_rst_n.
+2. Lower scan_mode, which clears the scan_clk enable and returns ring_core_clk
+   to ring_clk.
+3. Release both resets after at least 40 ns, with clk_fast and ring_clk
+   running.
+
+The functional state after test is that of rst_n and ring_rst_n together.
+The switch simulation of section 4.4 runs entry, shift, capture and exit in
+this order, with scan_en leading and lagging scan_mode by one cycle.
+
+The rule does not make ``u_ring_mux`` glitch-free. If scan_mode reaches the
+mux while ring_clk is high and shortly after scan_clk has fallen,
+ring_core_clk gets a short low phase, also with both resets asserted
+(scenario scan_exit_ring_high, down to 90 ps on the layout). The ring flops
+are then held in reset, so no ring state is used, but the phase is below the
+450 ps limit and is kept as a listed miss. Lowering scan_mode with ring_rst_n
+released is outside the specification's conditions, because the ring flops
+are then live on the short phase and keep the data shifted into them
+(scenarios scan_exit_after_edge and scan_from_standard). A clk_std that stops
+high while it is selected is outside them too, and the chip's PLL outputs
+must stop low (scenario reset_std_stopped_high).
 
 6 Clock tree
 ============

@@ -189,7 +189,7 @@ The partition's sign-off configuration holds the same figures.
 
 Sign-off counts as an exception every case analysis, disabled arc and path
 exception at its line of the SDC, over the three sign-off modes. The whole
-sign-off run of R4 counts 37 exceptions in the partition, and that of T12
+sign-off run of R4 counts 37 exceptions in the partition, and that of T15
 counts 45 at the top, which are the partition's 37 and the 8 lines of the
 top's partition settings. Every crossing between clocks and every
 asynchronous input is bounded by ``set_max_delay -ignore_clock_latency`` of
@@ -239,7 +239,7 @@ register samples scan_out in the functional modes.
 Sign-off also counts the endpoints that each path exception covers, in each
 mode, so a bound and its hold removal count twice. The endpoints covered by
 each pair are listed below. Doubled and summed over the modes they give the
-714 excepted endpoints of R4 and the 800 of T12.
+714 excepted endpoints of R4 and the 800 of T15.
 
 =========================== ========= ========= ========= ========= ========= =========
 Pair                        Partition Partition Partition Top       Top       Top
@@ -270,8 +270,8 @@ bound, with the capture lines of the test controls and the ring mux.
 
 ``make capture-timing`` times the mode at SS for setup and at SS and FF for
 hold, on the partition alone and flat for the top. On R4 the partition reads
-+4.33 ps of setup at tap_out_data[8] and +5.59 ps of hold at FF, and on T12
-the top reads +449.8 ps and +5.3 ps.
++4.33 ps of setup at tap_out_data[8] and +5.59 ps of hold at FF, and on T15
+the top reads +343.5 ps and +5.6 ps.
 
 7 Hand-off constraints
 ======================
@@ -355,10 +355,11 @@ the sum with the total of the Greiz-CDP specification, section 10.
 10 Open
 =======
 
-- The sign-off configuration of the top has no crossing entry for the scan
-  hops between partitions in fast and standard, from a ring-side lockup
-  latch of one partition to the core clock of the next, nor for the
-  partitions' reset pins (pending greiz_cdp:crossings on T12).
+- The crossing entries for the scan hops between partitions and for the
+  partitions' reset pins are of the scheme that sign-off accepts on its
+  reason alone, and it notes them as not verified. Their reasons rest on the
+  modes' constraints (scan_en at 0 in fast and standard) and on the
+  partition's own reset check.
 - The capture mode bounds rst_n and ring_rst_n like asynchronous inputs, so
   it assumes that they stay released during capture. No simulation of the
   project pulses them there.

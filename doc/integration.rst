@@ -1,135 +1,515 @@
-===============================
+===========================
 Greiz-CDP integration notes
-===============================
+===========================
 
 1 Block
 =======
 
-Greiz-CDP is a hardened strip of aspect ratio 8:1 that sits between the column
-array and the ISP. It takes the column-ADC codes of 4,096 columns on its south
-edge and gives corrected 12-bit pixels on its north edge, at 8.0 Gpixel/s in
-fast mode. These notes give what the chip needs to place, connect, clock, reset
-and test it. The function, the ports and the registers are specified in the
-Greiz-CDP block specification and the Greiz-CDP interface document.
+Greiz-CDP is a hardened strip that lies between the column array to the south
+and the ISP to the north. It receives the column-ADC codes of the sensor's
+4,096 columns on its south edge and sends corrected 12-bit pixels from its
+north edge. The top level, ``greiz_cdp``, holds the calibration and four
+copies of the channel partition ``cdp_channel`` (P0 to P3 from west to east).
+The block is built with six lanes per partition (LANES = 6), which gives three
+pixel slots per partition and 12 pixels per cycle in all. The sustained
+workload of the bench delivers 11.985 Gpixel/s in fast mode, with a latency
+of 10 cycles from signal code to pixel.
 
-2 Pins and edges
-================
+These notes give what the chip needs to place, connect, clock, reset, test and
+power the block. The figures come from the routed top of run T15 with the
+partitions of run R4, and each names its run and the check or script that
+measured it. Run T15 keeps the placement, scan chains and clock tree of run
+T13 and repairs hold in its ECO with a margin of 15 ps. The function, the
+ports and the registers are specified in the Greiz-CDP block specification
+and the Greiz-CDP interface document.
 
-The block's pins are grouped by edge, as the following table gives. The exact
-order and counts are in the floorplan document.
+The block is not signed off, because the switch simulation still misses in
+the cases listed in section 11. The partition passes its whole sign-off run
+(R4, SIGNOFF PASS). The first whole sign-off run of the top on T15 passes
+every check apart from record, and the rerun that records the figures of T15
+ends as SIGNOFF PASS.
 
-=====  ==================================================================  ========================
-Edge   Pins                                                                Neighbour
-=====  ==================================================================  ========================
-south  col_code and the col_* sideband, each partition's bits under it,    column array
-       lanes in order from west to east
-north  isp_pixel, isp_valid and the isp_* marks, each partition's bits     ISP
-       over it
-west   clk_fast, clk_std, ring_clk, scan_clk, rst_n, ring_rst_n,           chip clock network, 
-       scan_mode, scan_en, ring_in_*, scan_in[7:0]                         sensor controller, test
-east   ring_out_*, scan_out[7:0]                                           sensor controller, test
-=====  ==================================================================  ========================
+2 Outline and supply
+====================
 
-Each output is driven straight from a flop and each data input is captured
-in a flop, and each port carries one register-to-register hop. The port budgets
-are those of the block specification, section Port budgets. They count from
-the mean clock arrival at the block's port registers. The chip's launch and
-capture clocks must be balanced against the block's insertion delay, which is
-recorded in runs/.
+The outline, layers and supply pins of the T15 database are given in the
+following table.
 
-3 Clocks
-========
+===============  ===============================================================
+Item             Value
+===============  ===============================================================
+die              699.84 x 87.48 um, 61,222 um2
+aspect ratio     8.0 : 1
+core             697.68 x 85.32 um, 1.08 um inside each die edge
+routing layers   M1 to M7 at the top, M1 to M6 inside the partitions
+free layers      M8 and M9
+supply nets      VDD and VSS, 0.7 V nominal
+supply pins      129 VDD and 129 VSS straps on M7, vertical, 0.544 um wide,
+                 5.4 um pitch for each net
+===============  ===============================================================
 
-The chip delivers four clocks at the west edge. clk_fast (1.0 GHz) and
-clk_std (800 MHz) come from the two PLL outputs and are not phase-related.
-ring_clk (100 MHz) comes from the sensor controller and scan_clk (100 MHz)
-from the tester. Each phase of each clock must be at least 450 ps at the
-block's pin, because the mux output's shortest phase is the shortest phase of
-its inputs.
+The supply straps run over the core height, from y = 1.071 um to
+y = 86.409 um. The first VSS strap starts at x = 2.808 um and the first VDD
+strap at x = 3.640 um, and the pair repeats every 5.4 um up to x = 695.384 um.
+The chip's grid connects to them from M8. The partitions' own supply pins are
+on M6 and are joined by the top's M7 straps. They are not pins of the
+block.
 
-Inside the block, the trunks of all four clocks run along the north band and
-give each of the five levels a tap of equal delay, matched to the farthest
-level, P3. The chip therefore sees one clock pin for each clock, and the
-insertion delay from that pin to the block's registers is limited to 600 ps
-at SS in each mode. The measured latency of each mode, which the chip uses to
-balance the ISP's and the array's clocks, is recorded in runs/.
-
-4 Resets
-========
-
-rst_n resets the core of all levels and ring_rst_n resets the register ring.
-Both are active low, may be asserted asynchronously, and are released through
-synchronizers inside the block. The following table gives their minimum
-lengths and the clocks that must run while they are low.
-
-===========  ===============  ======================================================
-Reset        Minimum low      Clocks running
-===========  ===============  ======================================================
-rst_n        40 ns            clk_fast (scan_clk in scan_mode), and ring_clk
-ring_rst_n   40 ns            ring_clk and the selected core clock
-===========  ===============  ======================================================
-
-rst_n returns all levels to clk_fast and all registers to their reset
-values, and keeps the SRAM contents. ring_rst_n alone leaves the configuration
-and the clock selection as they were. The first transfer accepted after a
-reset is the one sampled on the third rising edge of the domain's clock after
-the reset rises. If rst_n is asserted while the block runs on clk_std, the
-calibration should be idle and no coefficients should be loading, because the
-clk_std pulse in flight can be shortened as the enable is cleared.
-
-5 Mode switch
-=============
-
-A switch between fast and standard mode is made in vertical blanking, with no
-reset and without loss of SRAM contents. The controller writes MODE bit 0 at
-the top and at P0 to P3 over the ring, one frame at a time, after the
-col_valid of all partitions has been low for at least 10 cycles and with the
-calibration idle. The next frame starts at least two ring_clk cycles after the
-last write has returned. Each level switches within 12 cycles of the slower
-clock. The full sequence is given in the clocking document, section Clock
-switch.
-
-6 Scan
+3 Pins
 ======
 
-The block has eight scan chains. Chain i runs from scan_in[i] at the west
-edge through the top and the four partitions to scan_out[i] at the east edge,
-and ends on a lockup latch, so the chip can join it to a neighbour's chain
-clocked at a different skew. Chain lengths are recorded with the scan
-insertion run in runs/. Fifty flops are not on a chain: the mux enable
-synchronizers and the reset synchronizers, ten at each level.
+All signal pins lie on the die edge, on M5 along the north and south edges
+and on M4 along the west and east edges. An M5 pin is 0.024 um wide and
+reaches 0.084 um into the die, and an M4 pin is 0.024 um high and 0.084 um
+deep. The pins of each edge, as placed in the T15 database, are given in the
+following table, with x measured from the die's west edge and y from its
+south edge.
 
-scan_mode is static and changes only while rst_n is low. Test is entered by
-asserting rst_n, raising scan_mode, running scan_clk and releasing rst_n after
-40 ns. Shift runs with scan_en at 1 and capture with scan_en at 0, both on
-scan_clk at 100 MHz. Test is left by asserting rst_n, lowering scan_mode and
-releasing rst_n after 40 ns with clk_fast running. No PLL clock is needed to
-enter test.
+=====  =====  ===================================================  =====  ===================
+Edge   Layer  Ports                                                Count  Position (um)
+=====  =====  ===================================================  =====  ===================
+south  M5     col_code[383:0], col_valid[3:0], col_signal[3:0],    400    x 189.12 to 596.57
+              col_line_start[3:0], col_frame_start[3:0]
+north  M5     isp_pixel[143:0], isp_valid[11:0],                   172    x 220.80 to 564.84
+              isp_line_start[3:0], isp_line_end[3:0],
+              isp_frame_start[3:0], isp_frame_end[3:0]
+west   M4     ring_in_valid, ring_in_data[31:0]                    33     y 3.89 to 70.30
+west   M4     clk_fast, clk_std, ring_clk, scan_clk, rst_n,        8      y 32.11 to 43.75
+              ring_rst_n, scan_mode, scan_en
+west   M4     scan_in[7:0]                                         8      y 71.95 to 83.59
+east   M4     scan_out[7:0]                                        8      y 56.30 to 59.59
+east   M4     ring_out_valid, ring_out_data[31:0]                  33     y 78.48 to 86.28
+=====  =====  ===================================================  =====  ===================
 
-7 Power
-=======
+The clock, reset and test inputs stand in the middle of the west edge, between
+ring_in_data[15] and ring_in_data[16]. The column-bus and ISP pins of each
+partition stand directly south and north of it, as the following table gives.
+Lane l of partition p is ``col_code[(6*p + l)*16 +: 16]``, and the lanes follow
+each other from west to east. Slot s of partition p is
+``isp_pixel[(3*p + s)*12 +: 12]`` with its valid ``isp_valid[3*p + s]``.
+Bit p of each sideband and mark belongs to partition p.
 
-The block has one supply pair, VDD and VSS. Each partition has its supply pins
-on M6, and the top joins them from M7 straps that run over the whole strip.
-The block's supply connection is therefore on M7, and the chip's grid
-joins it from the layers above. The block takes 2.5% static IR drop per rail
-inside its boundary, 1.0% within a partition and 1.5% at the top. The
-chip's grid must hold its own drop to the block's M7 within the chip's budget
-on top of that. The SRAMs are counted at 3 mW per 256x32 macro (48 mW for the
-16) and 5 mW per 256x128 macro (20 mW for the 4). The power of the logic at
-the sustained workload and the IR results are recorded in runs/.
+=========  ===================  ======================  ======================
+Partition  Outline x (um)       South pins x (um)       North pins x (um)
+=========  ===================  ======================  ======================
+P0         185.62 to 281.74     189.12 to 278.23        220.80 to 246.50
+P1         291.74 to 387.86     295.25 to 384.36        326.93 to 352.63
+P2         397.82 to 493.94     401.33 to 490.44        433.01 to 458.71
+P3         503.95 to 600.07     507.46 to 596.57        539.14 to 564.84
+=========  ===================  ======================  ======================
 
-8 Estimates
-===========
+Each output is driven from a flop, and each data input is captured in a flop
+before any logic.
 
-The SRAM macros (fakeram7_256x32 and fakeram_256x128) have a typical timing
-view only. Their timing carries a 10% derate at all corners, and any timing
-figure of a path through an SRAM is an estimate. Their power is taken at the
-fixed values above, not from a power view. Any figure that rests on these
-models is marked as an estimate where it is recorded in runs/.
+4 Clocks
+========
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built by the
-Makefile from the routed databases. The Liberty view of each level is written
-for one corner at a time. It does not cover the paths inside a partition, so
-the block is also checked by flat timing across its levels, and the result is
-recorded in runs/.
+4.1 Clock inputs
+----------------
+
+The chip delivers four clocks on the west edge, as the following table gives.
+No two of them need a phase relation.
+
+==========  =========  ==========================================  ===============
+Clock       Period     Source                                      Pin y (um)
+==========  =========  ==========================================  ===============
+clk_fast    1.000 ns   sensor PLL, fast 10-bit mode                32.11
+clk_std     1.250 ns   second PLL output, standard 12-bit mode     33.79
+ring_clk    10.0 ns    sensor controller, register ring            35.42
+scan_clk    10.0 ns    tester, scan shift and capture              37.10
+==========  =========  ==========================================  ===============
+
+Each level (the top and P0 to P3) selects its core clock with a glitch-free
+mux of clk_fast, clk_std and scan_clk. No high or low phase at a mux output may
+be shorter than 450 ps. The mux passes whole phases of its inputs, but the
+trunk and the mux narrow the low phase of clk_fast. A clk_fast with a 50% duty
+cycle at the pin gave the core clocks of the top and P0 a low phase of 452 ps
+at SS and the shortest one at FF 464 ps (P2), in the switch simulation of T15
+with the partitions of R4 (``make switch-sim-top``). The low phase of
+clk_fast at the pin must therefore be at least about 498 ps, which leaves
+2 ps for its duty-cycle error.
+
+The PLL outputs must stop low. A clk_std that stops high while it is selected
+holds the core clock high at all five muxes, and rst_n then cannot return the
+block to clk_fast.
+
+4.2 Insertion delay and skew
+----------------------------
+
+Each clock runs in a trunk along the north band with a tap of equal delay to
+each level, matched to P3. Flat timing of T15 with its four partitions
+(``make flat-timing``) measured the insertion delay and skew at SS in each
+sign-off mode, as the following table gives. Insertion is the latest arrival
+at a register or SRAM clock pin, counted from the clock pin. The skew within a
+level is the spread of its sinks' arrivals, and the partition-to-top skew is
+the largest difference between the mean arrival of a partition and that of
+the top. All figures are in ps.
+
+==============  =========  ===========  ===============  ==========  ==========  =============
+Mode            Clock      Longest      Mean arrival of  Skew in a   Skew in     Partition to
+                           insertion    the levels       partition   the top     top
+==============  =========  ===========  ===============  ==========  ==========  =============
+fast            clk_fast   545.5 (P3)   461.4 to 487.1   45.5        39.7        20.5 (P3)
+standard        clk_std    516.8 (P3)   440.7 to 460.2   45.5        39.7        14.7 (P2)
+fast, standard  ring_clk   520.7 (top)  454.9 to 474.7   8.7         24.6        17.2 (P2)
+shift           scan_clk   524.7 (P0)   446.0 to 468.4   45.5        39.7        13.6 (P2)
+limit                      600                           80                      100
+==============  =========  ===========  ===============  ==========  ==========  =============
+
+The port budgets of section 6 count from the mean clock arrival at the top's
+own registers. The chip balances the array's launch clock and the ISP's
+capture clock against the arrivals of the following table, which the T15
+sign-off run measured in the mode of each clock.
+
+==========  ==============  ========  ========  ========
+Clock       Mode            SS (ps)   TT (ps)   FF (ps)
+==========  ==============  ========  ========  ========
+clk_fast    fast            466.5     366.7     311.8
+clk_std     standard        455.3     356.3     301.7
+ring_clk    fast, standard  474.4     374.6     320.0
+scan_clk    shift           459.7     361.2     307.0
+==========  ==============  ========  ========  ========
+
+4.3 Mode switch
+---------------
+
+A switch between fast and standard mode is made in vertical blanking, without
+a reset, and the SRAM contents are kept. MODE bit 0 of each level selects both
+its clock and its code format, and the sensor controller writes it over the
+register ring as follows:
+
+1. Wait until the col_valid of all four partitions has been low for at least
+   10 cycles and CAL_STATUS.BUSY reads 0, so that the tap and load chains are
+   idle.
+2. Write MODE bit 0 at the top and at P0 to P3, in any order, each write after
+   the previous frame has returned.
+3. After the last write has returned, wait two ring_clk cycles before the
+   first column word of the next frame.
+
+The five muxes switch at different times, so no transfer between levels is
+allowed until all five hold the same mode. The write of MODE pauses the core
+clock of its level for the switch, far less than the ring node's timeout, and
+its frame returns without error. A switch outside vertical blanking gives
+undefined pixels, status bits and chain words near the switch, but no short
+clock phase and no hang.
+
+The switch simulation of the routed top T15 with the partitions of R4
+(``make switch-sim-top``, SS and FF) gave the figures of the following table
+against the limits of the Greiz-CDP block specification.
+
+=====================================  ====================  ==================
+Figure                                 Measured              Limit
+=====================================  ====================  ==================
+PLL switch, longest                    4.5 clk_std cycles    12 cycles of the
+                                       (5,594 ps at SS,      slower clock
+                                       5,670 ps at FF)
+scan entry and exit, longest           2.3 scan_clk cycles   12 cycles
+shortest core clock phase              452 ps (top, P0, SS)  450 ps
+shortest ring clock phase              63 ps (P2, SS)        450 ps
+pixels per frame through two switches  2,048 per partition   all pixels
+SRAM words after two switches          all unchanged         all unchanged
+=====================================  ====================  ==================
+
+The shortest ring clock phase comes from a test exit with ring_clk high. It is
+a miss inside the specification's conditions and is described in section 11,
+with the scenarios that lie outside them.
+
+4.4 Test entry and exit
+-----------------------
+
+scan_mode is a static test-mode input. It changes only while rst_n and
+ring_rst_n are both asserted. rst_n clears the mux enables of the inputs that
+are not selected, and test is entered without a PLL clock. ring_rst_n holds
+the ring nodes while the ring clock's scan mux changes its input. scan_en may
+change one scan_clk cycle before or after scan_mode. Test is entered as
+follows:
+
+1. Assert rst_n and ring_rst_n.
+2. Raise scan_mode and run scan_clk.
+3. Release both resets after at least 40 ns.
+4. Shift with scan_en at 1 and capture with scan_en at 0, both on scan_clk.
+
+Test is left as follows:
+
+1. Assert rst_n and ring_rst_n.
+2. Lower scan_mode.
+3. Release both resets after at least 40 ns, with clk_fast and ring_clk
+   running.
+
+The block leaves test in the state that rst_n and ring_rst_n give together.
+
+5 Resets
+========
+
+rst_n resets the core domain of each level and ring_rst_n the ring domain.
+Both are active low, may be asserted asynchronously and are released through a
+synchronizer at each level. The following table gives each reset's minimum
+length, the clocks that must run while it is low, and the longest item that
+it must clear, after the Greiz-CDP block specification, section 8.3.
+
+==========  ===========  ============================================  ==========================================
+Reset       Minimum low  Clocks running                                Longest item cleared
+==========  ===========  ============================================  ==========================================
+rst_n       40 ns        clk_fast (scan_clk in scan_mode), ring_clk    ring node's synchronizer of the core
+                                                                       reset, two ring_clk edges, 20 ns
+ring_rst_n  40 ns        ring_clk and the selected core clock          ring node flops, two ring_clk edges, 20 ns
+==========  ===========  ============================================  ==========================================
+
+Each minimum doubles the longest item, to cover a ring_clk edge that falls just
+after the assertion. A domain leaves reset on the second rising edge of its
+clock after the reset input rises, the first edge counted being the first that
+meets the recovery time, and a transfer sampled on the third edge is the first
+accepted. No port accepts a transfer while the logic behind it is in reset,
+and the valid outputs of a domain are 0 from its first clock edge in reset. In
+scan_mode the synchronizers are bypassed and the reset inputs act directly.
+The two resets may be asserted together, in any order and in any cycle.
+
+What each reset does alone is given in the following table.
+
+======================  ================================  ================================
+Item                    rst_n alone                       ring_rst_n alone
+======================  ================================  ================================
+core clock              all five muxes to clk_fast        unchanged
+registers, MODE         reset values, fast mode           unchanged
+pixel pipeline          emptied, valids and marks 0       pixels keep flowing
+calibration             idle, command in progress lost    unchanged
+SRAM contents           kept                              kept
+ring frames             returned with error while the     lost, no response
+                        level is in reset
+======================  ================================  ================================
+
+If rst_n is asserted while a level runs on clk_std, the clk_std pulse in
+flight at that mux can be shortened. The calibration must then be idle and no
+coefficients may be loading, since a short pulse can corrupt an SRAM write.
+
+6 Port budgets
+==============
+
+The top's port budgets count from the mean clock arrival at its port registers
+(section 4.2), as the following table gives in ns (maximum / minimum). They are
+those of the Greiz-CDP block specification, section 11.1, and of the
+Greiz-CDP timing constraints, section 4.1, and assume each input driven by a
+BUFx4_ASAP7_75t_R and each output loaded by 10 fF.
+
+=======================  ========  ===============  ===============  ===============
+Ports                    Clock     fast             standard         shift
+=======================  ========  ===============  ===============  ===============
+col_* input              core      0.500 / 0        0.600 / 0        no data
+isp_* output             core      0.450 / 0        0.560 / 0        no data
+ring_in_* input          ring_clk  4.0 / 0          4.0 / 0          no data
+ring_out_* output        ring_clk  4.0 / 0          4.0 / 0          no data
+scan_in input            core      0.200 / 0        0.250 / 0        4.0 / 0
+scan_out output          core      one core period  one core period  4.0 / 0
+scan_en, scan_mode       core      0.200 / 0        0.250 / 0        2.0 / 0
+=======================  ========  ===============  ===============  ===============
+
+The core clock is clk_fast in fast mode, clk_std in standard mode and
+scan_clk in shift. In shift the column, ISP and ring ports carry no data, and
+the constraints keep their fast figures on scan_clk. In the functional modes
+scan_out toggles with the chain ends and nothing samples it. It is bounded by
+one core period without a hold check. rst_n and ring_rst_n are asynchronous
+and carry no budget.
+
+7 Register ring
+===============
+
+The sensor controller reaches the registers of the block through the ring,
+which enters on the west edge and leaves on the east edge, on ring_clk. A
+frame passes the top and then P0 to P3, one registered hop per level, and
+addresses them with hop counts 0 to 4. The frame format and the register map
+are given in the Greiz-CDP interface document, sections 3 and 4.
+
+The controller keeps at most one frame outstanding, and sends a frame only
+after the previous one has returned at ring_out. A node that has taken a
+frame and has no acknowledge from its core 64 ring_clk cycles later returns
+the frame with an error. Because a frame can also be lost, the controller
+needs a timeout longer than 64 ring_clk cycles plus the five hops. The
+following table gives what returns at ring_out.
+
+====================================================  ===============================================
+Case                                                  Returned frame
+====================================================  ===============================================
+access made                                           done 1, error 0, with the read data or the
+                                                      written data
+level's core in reset, or rst_n during the access     done 1, error 1, no access made
+no acknowledge within 64 ring_clk cycles              done 1, error 1, the access may or may not have
+                                                      been made
+frame for a node that holds another frame             done 1, error 1 at once, and the held frame
+                                                      continues
+hop count 5, 6 or 7                                   done 0
+ring_rst_n during the frame                           nothing returns
+frame sent while ring_rst_n is asserted               nothing returns
+====================================================  ===============================================
+
+A frame returned with an error carries no read data. A frame for a node that
+holds another one arises only when the controller breaks the rule of one
+frame outstanding.
+
+8 Scan
+======
+
+The block is full scan with clock gating and has eight chains. Chain i runs
+from scan_in[i] on the west edge through chain i of the top and then of P0 to
+P3 to scan_out[i] on the east edge. The chains of each level end on a lockup
+latch (DLLx1) that opens on the falling edge of scan_clk, which lets the chip
+join a chain to a neighbour's at a different clock skew. The chain lengths are
+given in the following table, from scan insertion of T15 and R4.
+
+========  ==============  =================  ===============
+Chains    Top (T15)       Partitions (R4)    Total
+========  ==============  =================  ===============
+0, 4      86 scan flops   4 x 197            874
+others    87 scan flops   4 x 197            875
+========  ==============  =================  ===============
+
+Fifty flops are on no chain, ten at each level: the enable synchronizers of
+the clock mux and the reset synchronizers, which use DFFASRHQNx1. Test entry
+and exit follow section 4.4. Stuck-at capture runs on scan_clk with scan_en
+at 0 and is not a sign-off mode. Its flat timing (``make capture-timing``)
+passes on T15 with its four partitions at +343.5 ps of setup at SS (at
+scan_out[7]) and +5.6 ps of hold at FF (at u_channel0/u_ring_node/reg_addr[2]),
+and on the partition R4 alone at +4.3 ps of setup (at tap_out_data[8]) and
++5.6 ps of hold.
+
+9 Power and IR drop
+===================
+
+9.1 Power
+---------
+
+Power is measured by the sign-off run at TT from the activity of the bench's
+sustained workload in fast mode (test=workload, 6,035 ns). Standard mode and
+shift are not measured. The following table gives the figures in mW, in the
+groups of the sign-off report.
+
+================================  =====  ==========  =============  ======  ======
+Part                              Clock  Sequential  Combinational  SRAMs   Total
+================================  =====  ==========  =============  ======  ======
+top (T15)                         0.98   0.49        0.12           31.27   32.86
+one partition (R4)                1.31   1.35        0.53           23.29   26.48
+block, top with four partitions                                             138.78
+================================  =====  ==========  =============  ======  ======
+
+The SRAM figures hold the specification's allowance of 5 mW per 256x128 and
+3 mW per 256x32 macro, plus the 2.82 mW per macro that their typical Liberty
+view gives for the workload. The activity comes from a simulation without cell
+delays and leaves out glitch power.
+
+9.2 Static IR drop
+------------------
+
+The static IR drop is limited to 2.5% per rail in total, shared as 1.0%
+inside a partition and 1.5% at the top, because the drops of the two levels
+add. The sign-off run of each level and ``make ir-total`` gave the figures of
+the following table.
+
+==============  ==============  ===============  ===============  =====  =================================
+Level           Run             VDD              VSS              Limit  Worst place (VDD, VSS)
+==============  ==============  ===============  ===============  =====  =================================
+partition       R4              0.550%, 3.85 mV  0.587%, 4.11 mV  1.0%   u_correct/u_bank2, u_bank3
+top             T15             1.067%, 7.47 mV  1.017%, 7.12 mV  1.5%   over u_channel3, over u_channel1
+sum             make ir-total   1.617%           1.604%           2.5%
+==============  ==============  ===============  ===============  =====  =================================
+
+Each level's drop is taken with ideal supplies at the level's pins, the 129 M7
+straps of each rail at the top and the 12 M6 pins of each rail in a
+partition. The drop in the chip's grid down to the block's M7 straps comes on
+top of these figures.
+
+10 SRAM models and estimates
+============================
+
+The block holds two SRAM macros, listed in the following table. Each has a
+typical timing view only and no power view beyond it.
+
+===============  =====  ============================  ============  =============
+Macro            Count  Instances                     Size (um)     Power counted
+===============  =====  ============================  ============  =============
+fakeram7_256x32  16     u_channel*/u_correct/u_bank*  8.36 x 42.0   3 mW each
+fakeram_256x128  4      u_cal_histogram/u_bank*       16.72 x 84.0  5 mW each
+===============  =====  ============================  ============  =============
+
+Sign-off and flat timing apply 10% to their delays and a late 10% to their
+checks at all corners. The following figures rest on these models and are
+estimates:
+
+* The slack of each path to or from an SRAM pin, which includes the
+  histogram read-modify-write loop at the top and the coefficient reads in
+  each partition.
+* The clock arrival at the SRAM clock pins. The histogram banks' clock pins
+  are the latest sinks of the top in all three modes in flat timing of T15.
+* The SRAM part of the power figures of section 9.1, and with it the block's
+  total.
+* All IR drop figures of section 9.2.
+
+The GDS holds no layout of either macro. Sign-off checked DRC and LVS of
+both levels against the macros' LEF pins only. The chip inserts the macro
+layouts and checks them.
+
+11 Sign-off status and misses
+=============================
+
+The following table gives the verdict of each level's whole sign-off runs.
+
+============  ==========================  ==============  =========================
+Level         Run                         Verdict         Failing checks
+============  ==========================  ==============  =========================
+cdp_channel   R4                          SIGNOFF PASS    none
+greiz_cdp     T15, first run              SIGNOFF FAIL    record
+greiz_cdp     T15, rerun with --record    SIGNOFF PASS    none
+============  ==========================  ==============  =========================
+
+The check record failed in the first run of T15 because the recorded figures
+of the top were still those of T12 (die 44,765 um2 against the 61,222 um2 of
+T15), and no other check of that run fails. The rerun writes the figures of
+T15 to the record without comparing them, and none of its checks fails. The
+checks frozen, antenna, rebuilt and faults do not apply to the top. DRC ran on 126 of the 630 windows of the top's die and on 36 of the 70 of the
+partition's.
+
+Setup and hold are met in every mode and corner. The worst slacks of the T15
+sign-off run (check slack) and of flat timing of T15 with its four
+partitions (``make flat-timing``) are given in the following table in ps.
+Setup is taken at SS and hold at FF, where each is worst. The partition's
+own sign-off run R4 reads +4.3 ps of setup.
+
+========  ================  ===============  ===============  ==============
+Mode      Sign-off setup    Sign-off hold    Flat setup       Flat hold
+========  ================  ===============  ===============  ==============
+fast      +159.8            +15.1            +97.6            +12.6
+standard  +288.9            +15.1            +281.8           +15.1
+shift     +370.8            +11.5            +343.5           +5.6
+========  ================  ===============  ===============  ==============
+
+The worst sign-off hold path runs from ring_in_data[9] to
+u_ring_node/in_frame[9], and the worst flat hold path ends at
+u_channel0/u_ring_node/reg_addr[2]. Flat timing of T15 ends as FLAT TIMING
+PASS.
+
+The misses of the block are given in the following table, with the script
+that found each and its cause. All three are misses of the switch simulation
+(``make switch-sim-top``), stand in the pending list of the sign-off
+configuration under the names given, and are accepted by the switch
+simulation while the rows stand. The first two lie outside the conditions of
+the specification, and the third lies inside them.
+
+=========================  ============================  ======================================================
+Miss                       Figure and source             Cause
+=========================  ============================  ======================================================
+switch_sim_stopped_high    no settled clk_fast edge      a clk_std stopped high while selected holds core_clk
+                           within 60.1 ns of rst_n at    high at all five muxes, and the clock gate's latch
+                           any of the five muxes, on     stays closed while its clock is high. The PLL
+                           T15 at SS and FF              outputs must stop low (section 4.1).
+switch_sim_ring_mux        ring_core_clk low phase of    scan_mode falls on the plain AO22 ring scan mux while
+                           0 ps in RTL, 90 ps at SS and  ring_clk is high and ring_rst_n is released, which is
+                           94 ps at FF on the routed     outside the conditions of section 4.4. The ring flops
+                           partition R4. On T15 63 ps    are live on the short phase and keep the data shifted
+                           at SS, ring reads of MODE     into them, so ring reads return wrong data until
+                           return wrong or unknown       ring_rst_n is asserted.
+                           data, and P3's core clock is
+                           unknown for about 20 ns at
+                           SS
+switch_sim_ring_mux_reset  ring_core_clk low phase of    scan_mode falls on the plain AO22 ring scan mux of
+(scenario                  63 ps at P2 at SS and 79 ps   a partition shortly after scan_clk has fallen, while
+scan_exit_ring_high)       at FF, 109 to 283 ps at the   ring_clk is high. Both resets are asserted and no
+                           other partitions, on T15      ring state is used, but the phase is below 450 ps.
+=========================  ============================  ======================================================

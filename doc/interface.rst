@@ -39,7 +39,8 @@ ring_clk            in   1      1               clock     register ring, 100 MHz
 scan_clk            in   1      1               clock     tester, 100 MHz, shift and capture
 rst_n               in   1      1               async     core reset, active low
 ring_rst_n          in   1      1               async     ring reset, active low
-scan_mode           in   1      1               static    test mode, changes only under rst_n
+scan_mode           in   1      1               static    test mode, changes only while rst_n and
+                                                          ring_rst_n are both asserted
 scan_en             in   1      1               scan_clk  scan shift enable
 scan_in             in   8      8               scan_clk  chain inputs
 scan_out            out  8      8               scan_clk  chain outputs

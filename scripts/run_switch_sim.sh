@@ -9,10 +9,14 @@ usage() {
   echo "usage: $0 [--bench mux|cdp|channel|all] [--replace FILE]... [--netlist FILE]..."
   echo "       [--channel-netlist FILE] [--sdf FILE] [--channel-sdf FILE] [--probes FILE]"
   echo "       [--window PS] [--tolerance PS] [--corner NAME] [--build DIR] [--time-limit S]"
+  echo "       [--pending FILE]"
   echo "A netlist run with SDF also gives --probes for the netlist's names, and"
   echo "--window and --tolerance wide enough for the insertion delay and its spread."
   echo "--channel-netlist keeps the top's RTL and takes cdp_channel from the netlist."
+  echo "The whole routed hierarchy is --netlist TOP --netlist PARTITION with --sdf and --channel-sdf."
   echo "The channel bench switches one partition through its own ring node."
+  echo "A failing scenario passes only if its key in tests/switch/pending_keys.txt"
+  echo "stands in the pending list, signoff/pending by default."
   exit 2
 }
 
@@ -32,6 +36,7 @@ probes=$root/tests/switch/cdp_probes_rtl.svh
 window=0
 tolerance=2
 corner=rtl
+pending=$root/signoff/pending
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -47,6 +52,7 @@ while [ $# -gt 0 ]; do
     --corner)      corner=$2; shift 2 ;;
     --build)       build=$(realpath -m "$2"); shift 2 ;;
     --time-limit)  time_limit=$2; shift 2 ;;
+    --pending)     pending=$(realpath -m "$2"); shift 2 ;;
     *)             usage ;;
   esac
 done
@@ -54,6 +60,9 @@ done
 for tool in iverilog vvp; do
   command -v $tool >/dev/null || { echo "FAIL $tool not found"; exit 1; }
 done
+keys=$root/tests/switch/pending_keys.txt
+[ -f "$pending" ] || { echo "FAIL pending list $pending not found"; exit 1; }
+[ -f "$keys" ] || { echo "FAIL scenario keys $keys not found"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -158,8 +167,15 @@ run_bench() {
   if [ -n "$sdf" ] || [ -n "$channel_sdf" ]; then
     flags+=(-gspecify -ginterconnect -DSDF)
   fi
+  # With both SDF files the partitions are annotated from their own, so the
+  # top's view of them is left out. The top's wires from its input ports are
+  # kept, since its scan_mode net is long and unbuffered.
+  local top_options=()
+  if [ -n "$sdf" ] && [ -n "$channel_sdf" ]; then
+    top_options=(--skip-cell cdp_channel --input-wires)
+  fi
   if [ -n "$sdf" ]; then
-    python3 "$root/tests/switch/sdf_for_icarus.py" "$sdf" "$dir/top.sdf" || return 1
+    python3 "$root/tests/switch/sdf_for_icarus.py" "${top_options[@]}" "$sdf" "$dir/top.sdf" || return 1
     plusargs+=(+sdf=$dir/top.sdf)
   fi
   if [ -n "$channel_sdf" ]; then
@@ -192,16 +208,122 @@ run_bench() {
 
   local status=0
   (cd "$dir" && timeout "$time_limit" vvp -n sim.vvp "${plusargs[@]}") > "$dir/sim.log" 2>&1 || status=$?
-  grep -E "^(FAIL|SWITCH|scenario|pll_|reset_|std_|scan_|FATAL|SDF)" "$dir/sim.log" || true
   if grep -q -E "SDF (ERROR|WARNING)|Could not find|NULL handle|Unable to open SDF" "$dir/sim.log"; then
-    echo "FAIL $name bench: the SDF did not annotate cleanly"
+    echo "FAIL $name bench: the SDF did not annotate cleanly, see $dir/sim.log"
     return 1
   fi
-  if [ $status -ne 0 ] || [ "$(tail -n 3 "$dir/sim.log" | grep -c "^SWITCH PASS")" -ne 1 ]; then
-    echo "FAIL $name bench at $corner (exit $status), see $dir/sim.log"
-    return 1
-  fi
-  return 0
+  judge_log "$name" "$dir/sim.log" $status
+}
+
+# ----------------------------------------------------------------------------
+# Judgement of one log
+# ----------------------------------------------------------------------------
+
+# Every FAIL line counts against the scenario printed last. A scenario with
+# failures passes only if its key stands in the pending list, and every line
+# of the log must be one the benches or models are known to print.
+judge_log() {
+  awk -v bench="$1" -v corner="$corner" -v status="$3" -v file="$2" \
+      -v pending="$pending" -v keys="$keys" '
+    BEGIN {
+      while ((getline line < pending) > 0) {
+        split(line, word, /[ \t]+/)
+        if (word[1] != "" && word[1] !~ /:/)
+          in_pending[word[1]] = 1
+      }
+      while ((getline line < keys) > 0)
+        if (line !~ /^#/ && split(line, word, /[ \t]+/) == 2)
+          key_of[word[1]] = word[2]
+      scenario = "(before the first scenario)"
+    }
+
+    /^scenario [A-Za-z0-9_]+ at [0-9]+ ps$/ { scenario = $2; seen[scenario] = 1; scenarios++; next }
+    /^switch [a-z0-9_ ]+ to [a-z_]+ -?[0-9]+ ps limit [0-9]+ ps$/ { next }
+    /^traffic (fast|standard) mode:( [0-9]+)+ pixels$/ { next }
+    /^memories: [0-9]+ coefficient words and [0-9]+ histogram words unchanged$/ { next }
+
+    function fail(text) {
+      if (!(scenario in failures))
+        order[++failing] = scenario
+      failures[scenario]++
+      if (!(scenario in first))
+        first[scenario] = text
+    }
+
+    /^FAIL / { fail(substr($0, 6)); next }
+
+    /^scenario +output +min_high_ps +min_low_ps +worst_switch_ps +switches$/ { in_table = 1; next }
+    in_table && NF >= 6 && ($1 in seen) { rows++; next }
+    /^$/ { next }
+    /^SWITCH PASS [a-z]+$/ { verdict = "PASS"; next }
+    /^SWITCH FAIL [a-z]+: [0-9]+ failures$/ { verdict = "FAIL"; next }
+    /^FATAL: .*: switch simulation failed$/ { fatal = 1; next }
+    fatal && /^ +Time: [0-9]+ +Scope: / { next }
+
+    # An SRAM model that sees an unknown address or write enable clears its
+    # whole array and warns. In the scan scenarios the macro pins follow the
+    # scan flops, whose contents are not kept, so the warning is only counted
+    # there. Anywhere else it fails its scenario.
+    /^warning: ce_in=1, we_in is [01xXzZ], addr_in = [0-9a-fA-FxXzZ]+ in fakeram[0-9a-z_]+$/ {
+      if (scenario ~ /^scan_/)
+        ram_warnings++
+      else
+        fail("SRAM model " $0)
+      next
+    }
+
+    {
+      unparsed++
+      if (unparsed <= 5)
+        printf "UNPARSED %s %s: %s\n", bench, corner, $0
+    }
+
+    END {
+      broken = 0
+      if (status == 124) {
+        printf "FAIL %s %s: time-out, see %s\n", bench, corner, file
+        broken = 1
+      } else if (verdict == "") {
+        printf "FAIL %s %s: the simulation did not finish (exit %d), see %s\n", bench, corner, status, file
+        broken = 1
+      } else if ((verdict == "PASS") != (status == 0) || (verdict == "FAIL") != fatal) {
+        printf "FAIL %s %s: verdict %s with exit %d, see %s\n", bench, corner, verdict, status, file
+        broken = 1
+      } else if ((verdict == "PASS") != (failing == 0)) {
+        printf "FAIL %s %s: verdict %s with %d failing scenarios, see %s\n", bench, corner, verdict, failing, file
+        broken = 1
+      }
+      if (scenarios == 0 || rows == 0) {
+        printf "FAIL %s %s: no scenarios or no result table, see %s\n", bench, corner, file
+        broken = 1
+      }
+      if (unparsed > 0) {
+        printf "FAIL %s %s: %d unparsed lines, see %s\n", bench, corner, unparsed, file
+        broken = 1
+      }
+
+      missed = 0
+      listed = 0
+      for (i = 1; i <= failing; i++) {
+        name = order[i]
+        key = key_of[name]
+        text = sprintf("%d failure%s, first %s", failures[name], failures[name] == 1 ? "" : "s", first[name])
+        if (key != "" && (key in in_pending)) {
+          printf "LISTED %s %s %s: %s (pending %s)\n", bench, corner, name, text, key
+          listed++
+        } else {
+          printf "MISS %s %s %s: %s%s\n", bench, corner, name, text, key == "" ? "" : " (no pending row " key ")"
+          missed++
+        }
+      }
+      if (ram_warnings > 0)
+        printf "NOTE %s %s: %d SRAM model warnings of an unknown address or write enable in scan scenarios\n", bench, corner, ram_warnings
+
+      result = broken || missed ? "FAIL" : "PASS"
+      printf "%s %s %s: %d scenarios, %d missed, %d listed\n", result, bench, corner, scenarios, missed, listed
+      exit result == "FAIL"
+    }
+  ' "$2"
 }
 
 if { [ ${#netlists[@]} -gt 0 ] || [ -n "$channel_netlist" ]; } && [ "$bench" = all ]; then

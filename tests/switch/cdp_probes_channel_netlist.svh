@@ -22,3 +22,6 @@
 `define P3_CORE_CLK    dut.u_channel3.core_clk
 `define P3_RING_CLK    dut.u_channel3.ring_core_clk
 `define P3_SELECT      dut.u_channel3.mode_std
+
+`define CORRECTION_MEM(p, b) dut.u_channel``p``.u_correct_u_bank``b``_u_macro.mem
+`define HISTOGRAM_MEM(b)     dut.u_cal_histogram.u_bank``b``.u_macro.mem

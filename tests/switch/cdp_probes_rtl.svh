@@ -21,3 +21,6 @@
 `define P3_CORE_CLK    dut.u_channel3.u_clock_mux.core_clk
 `define P3_RING_CLK    dut.u_channel3.u_clock_mux.ring_core_clk
 `define P3_SELECT      dut.u_channel3.u_clock_mux.select_std
+
+`define CORRECTION_MEM(p, b) dut.u_channel``p``.u_correct.u_bank``b``.u_macro.mem
+`define HISTOGRAM_MEM(b)     dut.u_cal_histogram.u_bank``b``.u_macro.mem

@@ -16,8 +16,8 @@ module channel_switch_tb;
   // Device
   // ==========================================================================
 
-  // The column bus, the chains and scan stay idle, so their widths follow
-  // the partition's LANES.
+  // The column bus, the load and tap chains and scan_in stay idle, so their
+  // widths follow the partition's LANES.
   cdp_channel dut (
     .clk_fast        (clk_fast),
     .clk_std         (clk_std),
@@ -26,7 +26,7 @@ module channel_switch_tb;
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
     .scan_mode       (scan_mode),
-    .scan_en         (1'b0),
+    .scan_en         (scan_en),
     .scan_in         ('0),
     .scan_out        (),
     .col_code        ('0),

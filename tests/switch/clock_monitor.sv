@@ -211,6 +211,7 @@ module clock_monitor #(
     recording = 1'b0;
 
     window_switches++;
+    $display("switch %0s to %0s %0d ps limit %0d ps", label, name, found ? switch_ps : NONE, limit_ps);
     if (!found) begin
       switch_ps = NONE;
       window_worst_switch = LONGEST_PS;

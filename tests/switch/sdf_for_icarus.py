@@ -23,6 +23,7 @@ IOPATH = re.compile(r"^(\s*)\(IOPATH\s+(.*?)\s+((?:\((?:" + NUMBER + r")?:(?:" +
                     + NUMBER + r")?\)\s*)+)\)\s*$")
 BIT = re.compile(r"\[\d+\]")
 TIMESCALE = re.compile(r"\(TIMESCALE\s+(\d*\.?\d*)\s*(fs|ps|ns|us)\s*\)")
+CELLTYPE = re.compile(r'\(CELLTYPE\s+"([^"]+)"\)')
 INTERCONNECT = re.compile(r"^(\s*)\(INTERCONNECT\s+(\S+)\s+(\S+)\s+(.*)\)\s*$")
 
 # Icarus splits an SDF path at every divider, escaped or not, so a flattened
@@ -43,6 +44,20 @@ def plain_sdf_name(match):
     return plain(re.sub(r"\\(.)", r"\1", match.group(0)))
 
 
+# Index of the parenthesis that closes the group opened at start
+def group_end(text, start):
+    depth = 0
+    end = start
+    while True:
+        if text[end] == "(":
+            depth += 1
+        elif text[end] == ")":
+            depth -= 1
+            if depth == 0:
+                return end
+        end += 1
+
+
 # Every (KEYWORD ...) group with its nested groups
 def remove_blocks(text, keyword):
     parts = []
@@ -53,16 +68,7 @@ def remove_blocks(text, keyword):
         start = text.find(opening, position)
         if start < 0:
             break
-        depth = 0
-        end = start
-        while True:
-            if text[end] == "(":
-                depth += 1
-            elif text[end] == ")":
-                depth -= 1
-                if depth == 0:
-                    break
-            end += 1
+        end = group_end(text, start)
         parts.append(text[position:start])
         position = end + 1
         count += 1
@@ -136,7 +142,29 @@ def fill(low, typical, high):
     return low, typical, high
 
 
-def convert_sdf(source, target):
+# Every CELL entry of the given cell types, such as a hardened partition
+# whose own netlist is annotated from its own SDF
+def remove_cells(text, types):
+    kept = []
+    count = 0
+    position = 0
+    while True:
+        start = text.find("(CELL", position)
+        if start < 0:
+            break
+        end = group_end(text, start)
+        match = CELLTYPE.search(text, start, end)
+        kept.append(text[position:start])
+        if match and match.group(1) in types:
+            count += 1
+        else:
+            kept.append(text[start:end + 1])
+        position = end + 1
+    kept.append(text[position:])
+    return "".join(kept), count
+
+
+def convert_sdf(source, target, skipped_types=(), input_wires=False):
     text = open(source).read()
 
     match = TIMESCALE.search(text)
@@ -152,6 +180,13 @@ def convert_sdf(source, target):
 
     # Header triples (voltage, process, temperature) only need a typical value
     header = HEADER_TRIPLE.sub(lambda m: "{}:{}:{}".format(*fill(*m.groups())), header)
+
+    # A skipped cell type is simulated from its own netlist and SDF
+    removed = 0
+    if skipped_types:
+        cells, removed = remove_cells(cells, set(skipped_types))
+        if removed == 0:
+            sys.exit(f"FAIL no CELL entry of {', '.join(skipped_types)} in {source}")
 
     # Icarus has no timing checks, so none are kept
     cells, checks = remove_blocks(cells, "TIMINGCHECK")
@@ -178,7 +213,9 @@ def convert_sdf(source, target):
 
     # A wire that ends on a port of the annotated module has no place to go in
     # Icarus. It either fails or leaves the driven cell at X, so it is left
-    # out and its largest delay reported.
+    # out and its largest delay reported. Wires from the input ports are left
+    # out too, unless input_wires is set. That is done for the top, whose
+    # unbuffered scan_mode net has wires of up to 1 ns.
     lines = []
     dropped = 0
     dropped_ps = 0.0
@@ -188,7 +225,7 @@ def convert_sdf(source, target):
             lines.append(cell_delays(line))
             continue
         indent, driver, load, delays = match.groups()
-        if "." not in driver or "." not in load:
+        if ("." not in driver and not input_wires) or "." not in load:
             dropped += 1
             for number in re.findall(NUMBER, delays):
                 dropped_ps = max(dropped_ps, float(number) * scale * 1e3)
@@ -196,8 +233,9 @@ def convert_sdf(source, target):
         lines.append(f"{indent}(INTERCONNECT {driver} {load} {wire_delays(delays)})\n")
 
     open(target, "w").write(header + "".join(lines))
+    skipped = f"{removed} cells of {', '.join(skipped_types)} left out, " if skipped_types else ""
     print(f"SDF {target}: {conditions} conditional arcs merged, {checks} timing checks left out, "
-          f"{dropped} port wires left out (largest {dropped_ps:.1f} ps)")
+          f"{skipped}{dropped} port wires left out (largest {dropped_ps:.1f} ps)")
 
 
 def convert_netlist(source, target):
@@ -217,9 +255,22 @@ def convert_netlist(source, target):
 
 if __name__ == "__main__":
     arguments = sys.argv[1:]
-    if len(arguments) == 3 and arguments[0] == "--netlist":
-        convert_netlist(arguments[1], arguments[2])
-    elif len(arguments) == 2:
-        convert_sdf(arguments[0], arguments[1])
+    skipped = []
+    input_wires = False
+    netlist = False
+    while arguments and arguments[0].startswith("--"):
+        option = arguments.pop(0)
+        if option == "--netlist":
+            netlist = True
+        elif option == "--input-wires":
+            input_wires = True
+        elif option == "--skip-cell" and arguments:
+            skipped = arguments.pop(0).split(",")
+        else:
+            sys.exit(f"FAIL unknown option {option}")
+    if len(arguments) != 2:
+        sys.exit("usage: sdf_for_icarus.py [--netlist | [--skip-cell TYPE[,TYPE]] [--input-wires]] SOURCE TARGET")
+    if netlist:
+        convert_netlist(*arguments)
     else:
-        sys.exit("usage: sdf_for_icarus.py [--netlist] SOURCE TARGET")
+        convert_sdf(*arguments, skipped, input_wires)

@@ -26,9 +26,11 @@
   logic clk_std;
   logic scan_clk;
   logic ring_clk;
-  logic rst_n     = 1'b0;
-  logic scan_mode = 1'b0;
-  logic armed     = 1'b0;
+  logic rst_n      = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_mode  = 1'b0;
+  logic scan_en    = 1'b0;
+  logic armed      = 1'b0;
 
   clock_source #(.HIGH_PS(500),  .LOW_PS(500),  .START_PS(0))    u_fast (.clock(clk_fast));
   clock_source #(.HIGH_PS(625),  .LOW_PS(625),  .START_PS(333))  u_std  (.clock(clk_std));
@@ -116,7 +118,7 @@
 
   function automatic string row(input string output_name, input longint high, input longint low,
                                 input longint worst, input int switches);
-    return $sformatf("%-24s %0s %12s %12s %16s %9d", scenario, padded(output_name),
+    return $sformatf("%-28s %0s %12s %12s %16s %9d", scenario, padded(output_name),
                      show(high == LONGEST_PS ? NONE : high),
                      show(low == LONGEST_PS ? NONE : low),
                      show(worst), switches);
@@ -124,7 +126,7 @@
 
   task automatic report(input string bench, input int failures);
     $display("");
-    $display("%-24s %0s %12s %12s %16s %9s", "scenario", padded("output"), "min_high_ps",
+    $display("%-28s %0s %12s %12s %16s %9s", "scenario", padded("output"), "min_high_ps",
              "min_low_ps", "worst_switch_ps", "switches");
     for (int i = 0; i < rows.size(); i++)
       $display("%0s", rows[i]);

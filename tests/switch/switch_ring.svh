@@ -5,7 +5,6 @@
   localparam int         RING_WAIT = 400;
   localparam logic [7:0] MODE      = 8'h01;
 
-  logic        ring_rst_n    = 1'b0;
   logic        ring_in_valid = 1'b0;
   logic [31:0] ring_in_data  = '0;
   logic        ring_out_valid;

@@ -44,6 +44,8 @@
 
   task automatic begin_scenario(input string name);
     scenario = name;
+    $display("scenario %0s at %0t ps", name, $time);
+    $fflush;
     u_core_monitor.open_window();
     u_ring_monitor.open_window();
   endtask
@@ -106,19 +108,36 @@
     end_scenario();
   endtask
 
-  // scan_mode changes only under rst_n, offset_ps after a scan_clk rising
-  // edge, and the switch is timed from the change.
-  task automatic set_scan_mode(input logic value, input longint offset_ps, input int index,
-                               input string name);
+  // scan_mode changes offset_ps after a scan_clk rising edge, with rst_n
+  // asserted and, where the sequence follows the specification, ring_rst_n
+  // too. scan_en changes one scan_clk cycle earlier or later at the same
+  // offset. The switch is timed from the scan_mode change.
+  task automatic set_scan_mode(input logic value, input longint offset_ps, input bit ring_reset,
+                               input bit enable_first, input int index, input string name);
     @(posedge scan_clk);
     rst_n = 1'b0;
+    if (ring_reset)
+      ring_rst_n = 1'b0;
     #(offset_ps);
+    if (enable_first) begin
+      scan_en = value;
+      @(posedge scan_clk);
+      #(offset_ps);
+    end
     scan_mode = value;
     fork
       measure_all(index, SCAN_LIMIT_PS, name);
       begin
+        if (!enable_first) begin
+          @(posedge scan_clk);
+          #(offset_ps);
+          scan_en = value;
+        end
+      end
+      begin
         #(RESET_PS);
-        rst_n = 1'b1;
+        rst_n      = 1'b1;
+        ring_rst_n = 1'b1;
       end
     join
   endtask
@@ -126,18 +145,26 @@
   // The changes are placed at several points of the ring_clk and scan_clk
   // cycles, since the ring scan mux is a plain mux. ring_clk rises 1.6 ns
   // after scan_clk, so an exit 5.1 ns after a scan_clk rising edge meets
-  // ring_clk high just after scan_clk has fallen.
+  // ring_clk high just after scan_clk has fallen, and one 2.9 ns after it
+  // meets both high. scan_en leads scan_mode on entry and lags it on exit,
+  // or the other way round.
   task automatic run_scan(input string name, input longint entry_ps, input longint exit_ps,
-                          input bit from_std);
+                          input bit from_std, input bit ring_reset, input bit enable_leads);
     begin_scenario(name);
     if (from_std)
       enter_standard();
-    set_scan_mode(1'b1, entry_ps, SCAN, "scan_clk");
+    set_scan_mode(1'b1, entry_ps, ring_reset, enable_leads, SCAN, "scan_clk");
 
-    // shift and capture
-    #100000;
+    // shift, capture, shift
+    repeat (4) @(posedge scan_clk);
+    #(entry_ps);
+    scan_en = 1'b0;
+    @(posedge scan_clk);
+    #(entry_ps);
+    scan_en = 1'b1;
+    repeat (4) @(posedge scan_clk);
 
-    set_scan_mode(1'b0, exit_ps, FAST, "clk_fast");
+    set_scan_mode(1'b0, exit_ps, ring_reset, !enable_leads, FAST, "clk_fast");
     #20000;
     check_mode(1'b0);
     end_scenario();
@@ -147,9 +174,15 @@
     run_phase_sweep();
     run_reset_running();
     run_reset_stopped("reset_std_stopped_low", 1'b0);
-    run_reset_stopped("reset_std_stopped_high", 1'b1);
     run_std_stop_start();
-    run_scan("scan_from_fast", 1300, 7100, 1'b0);
-    run_scan("scan_from_standard", 8700, 2900, 1'b1);
-    run_scan("scan_exit_after_edge", 1300, 5100, 1'b0);
+    run_scan("scan_enable_leads", 1300, 7100, 1'b0, 1'b1, 1'b1);
+    run_scan("scan_enable_lags", 1300, 7100, 1'b0, 1'b1, 1'b0);
+    run_scan("scan_standard_enable_leads", 8700, 7100, 1'b1, 1'b1, 1'b1);
+    run_scan("scan_exit_ring_high", 1300, 5100, 1'b0, 1'b1, 1'b0);
+
+    // Outside the specification's conditions: clk_std stopped high, and
+    // scan_mode falling with ring_rst_n released
+    run_reset_stopped("reset_std_stopped_high", 1'b1);
+    run_scan("scan_from_standard", 8700, 2900, 1'b1, 1'b0, 1'b1);
+    run_scan("scan_exit_after_edge", 1300, 5100, 1'b0, 1'b0, 1'b1);
   endtask

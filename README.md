@@ -51,16 +51,16 @@ section). Figures that rest on the typical-only SRAM models are estimates.
 | Clock-pin slew | 60 ps at TT | partition met; top 45.4 ps | signoff R4, T15 | met |
 | Slew, load, port buffers | library limits, a buffer at every port | met at both levels | signoff R4, T15 | met |
 | Gate simulation | every run from random and all-ones starts | 20 of 20 at both levels | signoff R4, T15 | met |
-| Capture-mode timing | not negative, SS and FF | partition +4.33 / +5.59 ps (setup / hold at FF) | make capture-timing on R4 | met |
+| Capture-mode timing | not negative, SS and FF | partition +4.3 / +5.6 ps, flat top +343.5 / +5.6 ps (setup at SS / hold at FF) | make capture-timing on R4, T15 | met |
 | Starting utilization | 52% | 52.3% at both levels, as the flow counts them | check_floorplan on R4, T15 | met |
 | Channel between partitions | at most 12 um | 9.96 to 10.01 um | check_floorplan on T15 | met |
 | Aspect ratio of the strip | 8:1 | 699.84 x 87.48 um, 8.00:1 | check_floorplan on T15 | met |
 | Die area goals | 6,500 um2 partition, 64,800 um2 top | 6,125 and 61,222 um2 | signoff R4, T15 | met |
-| SLVT share of cells | at most 32% | partition 23.5%, top's own cells 26.3%, whole design 23.8% | make slvt-share on R4, T15 | met |
+| SLVT share of cells | at most 32% | partition 23.5%, top's own cells 25.3%, whole design 23.7% | make slvt-share on R4, T15 | met |
 | Coverage | 90% of lines and branches | 99.4% / 99.0% (top), 100% (partition) | signoff function checks | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 20 of 20 (partition) | signoff function checks | met |
 | Clock switch | within 12 clk_std cycles, no phase under 450 ps | whole routed hierarchy at most 4.5 cycles, core clocks 452 ps low at SS; ring_core_clk 61 ps in the listed scan exit with ring_clk high | make switch-sim-top on T15 | three listed misses |
-| Scan chains | eight a level, shift through every chain | 8 x 197 flops (partition), full top chains 874 and 875 | scripts/run_scan_shift.sh | met at placement |
+| Scan chains | eight a level, shift through every chain | 8 x 197 flops (partition), full top chains 874 and 875 | make scan-shift-final on R4, T15 | met |
 
 ## What is closed and what is open
 
