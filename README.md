@@ -32,8 +32,8 @@ figure, with the run that made it. The partition's figures come from its
 whole sign-off run R4 (extracted parasitics, SS and FF, 5% OCV), the top's
 from its routed run T15 and the project's scripts on it. Each run is
 recorded in `runs/README.rst`. The flow and RTL behind R4 are those of commit
-deff634, and behind T15 those of the commit that records it (see the release
-section). Figures that rest on the typical-only SRAM models are estimates.
+deff634, and behind T15 those of commit d776ef1. Figures that rest on the
+typical-only SRAM models are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -104,6 +104,15 @@ Open, each listed in `signoff/pending` with its figure and cause:
   a mode write with clk_std stopped after five edges) use the RTL's own
   cycle timing, which the specification leaves free, so they must be
   re-measured if the engine or the ring handshake changes.
+
+## Release
+
+Release 1.0 is not made yet. It needs `make signoff` from a clean checkout
+of the final commit, every level rebuilt with its ECO stages, its verdicts
+compared with this README, and `signoff run --release` at both levels. R4
+and T15 were built by the Makefile's stages in a working build folder, and
+T13 to T15 ran the stages after global routing one by one with the commands
+of their Makefile rules.
 
 ## Building and testing
 
