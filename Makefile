@@ -253,7 +253,7 @@ sweep:
 	python3 model/sweep_r4.py
 
 xcheck:
-	scripts/run_xcheck.sh
+	FLOW_HOME=$(FLOW_HOME) scripts/run_xcheck.sh
 
 switch-sim:
 	scripts/run_switch_sim.sh --bench all
@@ -311,7 +311,7 @@ signoff:
 	signoff run signoff/cdp_channel.toml || status=1; \
 	$(MAKE) --no-print-directory LEVEL=greiz_cdp gds || status=1; \
 	signoff run signoff/greiz_cdp.toml || status=1; \
-	$(MAKE) --no-print-directory -k xcheck switch-sim switch-sim-layout switch-sim-top scan-shift-final flat-timing capture-timing ir-total slvt-share || status=1; \
+	$(MAKE) --no-print-directory -k xcheck xcheck-final switch-sim switch-sim-layout switch-sim-top scan-shift-final flat-timing capture-timing ir-total slvt-share || status=1; \
 	$(MAKE) --no-print-directory LEVEL=cdp_channel check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory LEVEL=greiz_cdp check-floorplan-final || status=1; \
 	exit $$status
@@ -371,6 +371,12 @@ switch-sim-layout: $(PARTITION_BUILD)/12_final.v $(PARTITION_BUILD)/12_final.spe
 	  done; \
 	done; \
 	exit $$status
+
+# The four-state check on the routed netlists of both levels
+.PHONY: xcheck-final
+xcheck-final: $(PARTITION_BUILD)/12_final.v $(TOP_BUILD)/12_final.v
+	FLOW_HOME=$(FLOW_HOME) scripts/run_xcheck.sh --name final \
+	  --netlist $(TOP_BUILD)/12_final.v --netlist $(PARTITION_BUILD)/12_final.v
 
 # The clock switch on the routed top with its four routed partitions, with
 # delays at SS and FF. A miss fails unless its key stands in signoff/pending.

@@ -6,7 +6,8 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 [--replace FILE]... [--plusarg ARG]... [--name NAME]"
+  echo "usage: $0 [--replace FILE]... [--netlist FILE]... [--plusarg ARG]... [--name NAME]"
+  echo "A netlist stands in for every RTL file that defines one of its modules."
   exit 2
 }
 
@@ -15,12 +16,15 @@ cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 rams=$FLOW_HOME/platforms/asap7/verilog
 
 declare -A replaced=()
+netlists=()
 plusargs=()
 name=rtl
 
 while [ $# -gt 0 ]; do
   case $1 in
     --replace) replaced[$(basename "$2")]=$(realpath "$2"); shift 2 ;;
+    --netlist) [ -f "$2" ] || { echo "FAIL netlist $2 not found"; exit 1; }
+               netlists+=("$(realpath "$2")"); shift 2 ;;
     --plusarg) plusargs+=("$2"); shift 2 ;;
     --name)    name=$2; shift 2 ;;
     *)         usage ;;
@@ -65,17 +69,48 @@ rtl_file() {
   echo "${replaced[$1]:-$root/rtl/$1}"
 }
 
+module_names() {
+  sed -nE 's/^ *module +([A-Za-z0-9_]+).*/\1/p' "$1"
+}
+
+declare -A rtl_modules=()
+for file in "$root"/rtl/*.sv; do
+  for module in $(module_names "$(rtl_file "$(basename "$file")")"); do
+    rtl_modules[$module]=$(basename "$file")
+  done
+done
+
+# Netlists in place of RTL
+# A netlist that replaces no RTL module would leave the RTL checked under
+# its name, so it is refused.
+declare -A dropped=()
+for netlist in "${netlists[@]}"; do
+  count=0
+  for module in $(module_names "$netlist"); do
+    [ -n "${rtl_modules[$module]:-}" ] || continue
+    dropped[${rtl_modules[$module]}]=1
+    count=$((count + 1))
+  done
+  [ $count -gt 0 ] || { echo "FAIL netlist $netlist defines no RTL module"; exit 1; }
+  echo "netlist $netlist"
+done
+[ ${#dropped[@]} -eq 0 ] || echo "RTL left out: ${!dropped[*]}"
+
 files=("$(rtl_file cdp_pkg.sv)")
 for file in "$root"/rtl/*.sv; do
-  [ "$(basename "$file")" = cdp_pkg.sv ] || files+=("$(rtl_file "$(basename "$file")")")
+  case $(basename "$file") in
+    cdp_pkg.sv) ;;
+    *) [ -n "${dropped[$(basename "$file")]:-}" ] || files+=("$(rtl_file "$(basename "$file")")") ;;
+  esac
 done
+files+=("${netlists[@]}")
 
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
 
-if ! iverilog -g2012 -s xcheck_tb -o "$build/sim.vvp" "$root/tests/xcheck/xcheck_tb.sv" \
-     "${files[@]}" "${models[@]}" > "$build/compile.log" 2>&1; then
+if ! iverilog -g2012 -s xcheck_tb -o "$build/sim.vvp" "${files[@]}" "$root/tests/xcheck/xcheck_tb.sv" \
+     "${models[@]}" > "$build/compile.log" 2>&1; then
   grep -i "error" "$build/compile.log" | head -40
   echo "FAIL four-state bench did not compile, see $build/compile.log"
   echo "XCHECK FAIL"

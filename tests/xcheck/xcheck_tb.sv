@@ -6,6 +6,13 @@
 
 module xcheck_tb;
 
+  import cdp_pkg::LANES;
+  import cdp_pkg::CODE_BITS;
+  import cdp_pkg::PIXEL_BITS;
+
+  localparam int     SLOTS       = (LANES + 1) / 2;
+  localparam int     CONTROLS    = 4 * SLOTS + 17;
+
   localparam longint RESET_PS    = 40000;
   localparam longint UNKNOWN_PS  = 10000;
   localparam int     STEPS       = 256;
@@ -41,28 +48,28 @@ module xcheck_tb;
 
   // Every input starts unknown. The test controls are the only inputs known
   // from the start, because they are static.
-  logic         rst_n           = 1'bx;
-  logic         ring_rst_n      = 1'bx;
-  logic         scan_mode       = 1'b0;
-  logic         scan_en         = 1'b0;
-  logic [7:0]   scan_in         = 'x;
-  logic [255:0] col_code        = 'x;
-  logic [3:0]   col_valid       = 'x;
-  logic [3:0]   col_signal      = 'x;
-  logic [3:0]   col_line_start  = 'x;
-  logic [3:0]   col_frame_start = 'x;
-  logic         ring_in_valid   = 1'bx;
-  logic [31:0]  ring_in_data    = 'x;
+  logic                          rst_n           = 1'bx;
+  logic                          ring_rst_n      = 1'bx;
+  logic                          scan_mode       = 1'b0;
+  logic                          scan_en         = 1'b0;
+  logic [7:0]                    scan_in         = 'x;
+  logic [4*LANES*CODE_BITS-1:0]  col_code        = 'x;
+  logic [3:0]                    col_valid       = 'x;
+  logic [3:0]                    col_signal      = 'x;
+  logic [3:0]                    col_line_start  = 'x;
+  logic [3:0]                    col_frame_start = 'x;
+  logic                          ring_in_valid   = 1'bx;
+  logic [31:0]                   ring_in_data    = 'x;
 
-  logic [7:0]   scan_out;
-  logic [95:0]  isp_pixel;
-  logic [7:0]   isp_valid;
-  logic [3:0]   isp_line_start;
-  logic [3:0]   isp_line_end;
-  logic [3:0]   isp_frame_start;
-  logic [3:0]   isp_frame_end;
-  logic         ring_out_valid;
-  logic [31:0]  ring_out_data;
+  logic [7:0]                    scan_out;
+  logic [4*SLOTS*PIXEL_BITS-1:0] isp_pixel;
+  logic [4*SLOTS-1:0]            isp_valid;
+  logic [3:0]                    isp_line_start;
+  logic [3:0]                    isp_line_end;
+  logic [3:0]                    isp_frame_start;
+  logic [3:0]                    isp_frame_end;
+  logic                          ring_out_valid;
+  logic [31:0]                   ring_out_data;
 
   greiz_cdp dut (
     .clk_fast        (clk_fast),
@@ -96,8 +103,8 @@ module xcheck_tb;
   // Control output check
   // ==========================================================================
 
-  wire [24:0] control = {isp_valid, isp_line_start, isp_line_end, isp_frame_start, isp_frame_end,
-                         ring_out_valid};
+  wire [CONTROLS-1:0] control = {isp_valid, isp_line_start, isp_line_end, isp_frame_start,
+                                 isp_frame_end, ring_out_valid};
 
   bit     checking  = 1'b0;
   int     failures  = 0;
@@ -170,8 +177,8 @@ module xcheck_tb;
         if (unknown_codes)
           col_code = 'x;
         else
-          for (int lane = 0; lane < 16; lane++)
-            col_code[lane * 16 +: 16] = $urandom & 16'h9fff;
+          for (int lane = 0; lane < 4 * LANES; lane++)
+            col_code[lane * CODE_BITS +: CODE_BITS] = $urandom & 16'h9fff;
       end
       if (k % 64 == 63)
         idle(3);

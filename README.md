@@ -51,6 +51,7 @@ typical-only SRAM models are estimates.
 | Clock-pin slew | 60 ps at TT | partition met; top 45.4 ps | signoff R4, T15 | met |
 | Slew, load, port buffers | library limits, a buffer at every port | met at both levels | signoff R4, T15 | met |
 | Gate simulation | every run from random and all-ones starts | 20 of 20 at both levels | signoff R4, T15 | met |
+| Four-state simulation | no control output unknown after reset | RTL and both routed netlists pass | make xcheck, make xcheck-final on R4, T15 | met |
 | Capture-mode timing | not negative, SS and FF | partition +4.3 / +5.6 ps, flat top +343.5 / +5.6 ps (setup at SS / hold at FF) | make capture-timing on R4, T15 | met |
 | Starting utilization | 52% | 52.3% at both levels, as the flow counts them | check_floorplan on R4, T15 | met |
 | Channel between partitions | at most 12 um | 9.96 to 10.01 um | check_floorplan on T15 | met |
@@ -100,6 +101,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - The core clocks' low phase at SS is 452 to 458 ps at the mux outputs in
   the switch simulation, 2 to 8 ps above the limit, because the trunks and
   trees narrow clk_fast's low phase.
+- The four-state simulation runs without delays, and its stimulus sends
+  256 column steps a line where LANES = 6 gives 171, so each line also
+  takes the specification's length-error path.
 - Some bench checks (load collisions, a STATUS write racing a FORMAT event,
   a mode write with clk_std stopped after five edges) use the RTL's own
   cycle timing, which the specification leaves free, so they must be
@@ -127,7 +131,7 @@ Tcl with tcllib (for the summed IR script).
     make signoff                             # every level, the sign-off command and the scripts
     make handoff                             # hand-off views of both levels under build/handoff
     make bench-lanes4 switch-sim switch-sim-layout switch-sim-top xcheck sweep scan-shift
-    make flat-timing capture-timing ir-total slvt-share
+    make flat-timing capture-timing ir-total slvt-share xcheck-final scan-shift-final
     signoff run signoff/greiz_cdp.toml --only lock,design,bench
 
 `make ci` runs the R4 rounding sweep, the four-state simulation, the bench at
@@ -136,7 +140,8 @@ stitched global placement with its placement gate, both levels through
 placement with the floorplan check, `signoff run --early` on both placed
 levels and the scan shift simulation. `make signoff` builds every level to
 GDS, the ECO stages included, and runs the sign-off command and the project's
-own scripts: the four-state simulation, the switch simulation on RTL, on the
+own scripts: the four-state simulation on RTL and on the routed netlists of
+both levels, the switch simulation on RTL, on the
 routed partition and on the whole routed hierarchy at SS and FF, the scan
 shift simulation, flat timing of the top with its partitions in every mode
 at SS and FF with insertion delay and skew, capture-mode timing of both
