@@ -113,10 +113,17 @@ Open, each listed in `signoff/pending` with its figure and cause:
 
 Release 1.0 is not made yet. It needs `make signoff` from a clean checkout
 of the final commit, every level rebuilt with its ECO stages, its verdicts
-compared with this README, and `signoff run --release` at both levels. R4
-and T15 were built by the Makefile's stages in a working build folder, and
-T13 to T15 ran the stages after global routing one by one with the commands
-of their Makefile rules.
+compared with this README, and the release run at both levels. R4 and T15
+were built by the Makefile's stages in a working build folder, and T13 to
+T15 ran the stages after global routing one by one with the commands of
+their Makefile rules.
+
+What has been run towards it: `signoff run --release` gives SIGNOFF PASS on
+the partition R4 (29 checks) and on the top T15 (30 checks). A clean
+checkout of commit d776ef1 rebuilt the partition from synthesis through its
+ECO stages to GDS and its sign-off run gave SIGNOFF PASS with the figures of
+R4 exactly (setup +4.327 ps, hold +5.594 ps, 85,730 um of wire). The top's
+rebuild in that checkout had not finished when these figures were taken.
 
 ## Building and testing
 
