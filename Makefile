@@ -8,6 +8,8 @@ SHELL       := bash
 LEVEL     ?= cdp_channel
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+# The simulation scripts read the platform's cell models from FLOW_HOME.
+export FLOW_HOME
 OPENROAD  ?= openroad
 
 PROJECT := $(CURDIR)

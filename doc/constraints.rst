@@ -97,7 +97,12 @@ capture     clk_fast, clk_std, ring_clk
 
 Two further modes serve the flow. ``flow`` is read by placement, the clock
 tree and repair. It is the fast mode with scan_en free and no disabled
-inputs, so that the shift paths get hold repair on the one tree. ``views``
+inputs, so that the shift paths get hold repair on the one tree. Because
+scan_en is free there, the flow's own report of the final stage times the
+scan_en paths at clk_fast and ring_clk: at T15 it reads a setup slack of
+-809.8 ps, and the worst paths of clk_fast and ring_clk in its report start at
+scan_en. No sign-off mode times those paths at those clocks, so that figure
+is no sign-off figure; each mode's own run is. ``views``
 writes the partition's timing views. It holds nothing and leaves out the
 uncertainty, the budgets, the crossings and the port driver, so the views
 cover every mode and carry the partition's own tree.
