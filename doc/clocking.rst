@@ -291,7 +291,8 @@ output it lists the shortest high and low phase in ps, and each switch time
 in the order of the run, in cycles of the slower clock of the switch (scan_clk
 for scan entry and exit, clk_std otherwise). It is written by the script
 into ``build/switchtop/switch_top_table.rst``. "none" marks a switch that did
-not end.
+not end. The release run RL1, on the same layouts rebuilt from a clean
+checkout, wrote the same table line for line.
 
 ==========================  ======================  =============  =============  ================================  ================================
 Scenario                    Output                  SS high / low  FF high / low  SS switches                       FF switches

@@ -17,7 +17,8 @@ reach, so those columns read "not run". Area is the die. The record named in
 the last column holds the tool lines and the diagnosis. LANES was set to 6
 after run S1, so the rows at LANES = 4 are kept for their findings only.
 Rows R1 to R4 are routed runs of the partition, and T10 to T15 runs of
-the top past its tree. T13 to T15 are the top with upright histogram banks. The figures of the
+the top past its tree. RL1 is release 1.0, both levels rebuilt from a clean
+checkout to the layouts of R4 and T15. T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -466,6 +467,19 @@ at FF, the worst of the three modes in the hold column.
      - 0
      - 61222
      - top_upright.rst
+   * - RL1
+     - both
+     - 6
+     - release: make signoff from a clean checkout
+     - +4.5 / +159.8 (partition / top)
+     - +4.5 / +288.9 (partition / top)
+     - see record
+     - 0.0
+     - +5.6 / +11.5 (partition / top)
+     - 0
+     - 0
+     - 6125 / 61222
+     - release_1_0.rst
 
 2. Other records
 ----------------

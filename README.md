@@ -15,15 +15,16 @@ RTL takes LANES = 6 lanes per partition.
 
 ![Routed top level: the four upright histogram SRAMs at the west end, the four partitions under the north band, and the east end](runs/greiz_cdp_routed.png)
 
-Both levels give SIGNOFF PASS in their whole sign-off runs: the partition
-`cdp_channel` in run R4, and the top `greiz_cdp`, a strip of 699.84 x 87.48 um
-with its histogram SRAMs upright and its four partitions, in run T15. The
-project's own scripts pass on these layouts. The switch simulation passes
-with three listed misses, sequences of the clock mux's inputs that the
-specification excludes or that the plain ring scan mux cannot meet (see
-below), so the block is **not signed off** while they stand. The runs were
-made stage by stage, and the clean-checkout `make signoff` of a release has not
-been run yet.
+Release 1.0 is commit 99c17d9. `make signoff` from a clean checkout (run
+RL1) rebuilt both levels from synthesis to GDS, the same layouts as runs R4
+and T15, and gave SIGNOFF PASS at both levels: the partition `cdp_channel`
+and the top `greiz_cdp`, a strip of 699.84 x 87.48 um with its histogram
+SRAMs upright and its four partitions. `signoff run --release` passes at
+both levels too. The project's own scripts pass on these layouts. The switch
+simulation passes only with three listed misses, sequences of the clock
+mux's inputs that the specification excludes or that the plain ring scan mux
+cannot meet (see below). One of them lies inside the specification's
+conditions, so the clock-switch target is **not met** while it stands.
 
 ## Targets and results
 
@@ -32,8 +33,10 @@ figure, with the run that made it. The partition's figures come from its
 whole sign-off run R4 (extracted parasitics, SS and FF, 5% OCV), the top's
 from its routed run T15 and the project's scripts on it. Each run is
 recorded in `runs/README.rst`. The flow and RTL behind R4 are those of commit
-deff634, and behind T15 those of commit d776ef1. Figures that rest on the
-typical-only SRAM models are estimates.
+deff634, and behind T15 those of commit d776ef1. The release run RL1, from a
+clean checkout of commits 223372c and 99c17d9, rebuilt the same databases
+and gave every figure of the table again (`runs/release_1_0.rst`). Figures
+that rest on the typical-only SRAM models are estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -60,7 +63,7 @@ typical-only SRAM models are estimates.
 | SLVT share of cells | at most 32% | partition 23.5%, top's own cells 25.3%, whole design 23.7% | make slvt-share on R4, T15 | met |
 | Coverage | 90% of lines and branches | 99.4% / 99.0% (top), 100% (partition) | signoff function checks | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (top); 30 of 30, 20 of 20 (partition) | signoff function checks | met |
-| Clock switch | within 12 clk_std cycles, no phase under 450 ps | whole routed hierarchy at most 4.5 cycles, core clocks 452 ps low at SS; ring_core_clk 61 ps in the listed scan exit with ring_clk high | make switch-sim-top on T15 | three listed misses |
+| Clock switch | within 12 clk_std cycles, no phase under 450 ps | whole routed hierarchy at most 4.5 cycles, core clocks 452 ps low at SS; ring_core_clk 63 ps (SS) and 79 ps (FF) at P2 in the listed scan exit with ring_clk high | make switch-sim-top on T15 | three listed misses |
 | Scan chains | eight a level, shift through every chain | 8 x 197 flops (partition), full top chains 874 and 875 | make scan-shift-final on R4, T15 | met |
 
 ## What is closed and what is open
@@ -71,16 +74,18 @@ the self-checking bench with its runs, coverage and mutants at both levels,
 the constraints of the three modes and of scan capture at both levels, the
 flow from synthesis to GDS with a timing ECO at both levels, the partition's
 sign-off (SIGNOFF PASS, run R4), the top on the upright-bank floorplan with
-every sign-off check passing (T15), the hand-off views (`make handoff`), and
-the project's scripts for flat timing, insertion and skew, capture timing,
-summed IR, SLVT share, the floorplan on the routed layout and scan shift.
+every sign-off check passing (T15), release 1.0 with `make signoff` from a
+clean checkout and the release runs of both levels (RL1), the hand-off views
+(`make handoff`), and the project's scripts for flat timing, insertion and
+skew, capture timing, summed IR, SLVT share, the floorplan on the routed
+layout and scan shift.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
 - `switch_sim_ring_mux_reset`: with both resets asserted, as the test-entry
   rule asks, scan_mode falling while ring_clk is high still gives the plain
-  AO22 ring scan mux a short ring_core_clk phase (61 ps at SS, 78 ps at FF at
-  P2 in T15). The ring flops are held in reset, but the 450 ps target is
+  AO22 ring scan mux a short ring_core_clk phase (63 ps at SS, 79 ps at FF at
+  P2 in T15 and RL1). The ring flops are held in reset, but the 450 ps target is
   missed. A synchronized ring clock select, or ring_clk held low while
   scan_mode changes, would remove it. The RTL is frozen, so neither is made.
 - `switch_sim_ring_mux`: scan_mode falling with ring_rst_n released, a
@@ -111,19 +116,33 @@ Open, each listed in `signoff/pending` with its figure and cause:
 
 ## Release
 
-Release 1.0 is not made yet. It needs `make signoff` from a clean checkout
-of the final commit, every level rebuilt with its ECO stages, its verdicts
-compared with this README, and the release run at both levels. R4 and T15
-were built by the Makefile's stages in a working build folder, and T13 to
-T15 ran the stages after global routing one by one with the commands of
-their Makefile rules.
+Release 1.0 is commit 99c17d9, recorded in `runs/release_1_0.rst` (run
+RL1). A clean checkout of commit 223372c, with no build folder, ran
+`make signoff` in an empty environment at 8 threads: 3 h 8 min, both levels
+from synthesis through their ECO stages to GDS, the partition's views one
+corner per session, the sign-off command on each level and the project's
+scripts on the routed databases.
 
-What has been run towards it: `signoff run --release` gives SIGNOFF PASS on
-the partition R4 (29 checks) and on the top T15 (30 checks). A clean
-checkout of commit d776ef1 rebuilt the partition from synthesis through its
-ECO stages to GDS and its sign-off run gave SIGNOFF PASS with the figures of
-R4 exactly (setup +4.327 ps, hold +5.594 ps, 85,730 um of wire). The top's
-rebuild in that checkout had not finished when these figures were taken.
+- Both levels: SIGNOFF PASS (28 and 29 checks there; the lock check needs
+  the specification's locked limits, which are not part of the repository).
+- The top's routed, ECO and final databases are byte for byte those of T15,
+  and the partition's netlist and parasitics those of R4, so every figure of
+  the table above came out again.
+- Every project script passed except `make switch-sim`, which stopped on an
+  unset FLOW_HOME. Commit 99c17d9 exports FLOW_HOME from the Makefile.
+
+The same checkout, brought to 99c17d9 with `git pull`, ran `make signoff`
+again in the same environment. No stage was rebuilt, since every stage's
+inputs hashed to the same content, and the target ended with exit status 0
+after 1 h 53 min: SIGNOFF PASS at both levels and every project script
+passing, the switch simulations with their listed scenarios only. The
+layout figures in this README are those of RL1.
+
+`signoff run --release` on the release databases gives SIGNOFF PASS at both
+levels: the partition with 29 checks and the top with 30, the locked
+limits compared. The release bars compare each figure with
+`runs/signoff.csv`, which holds the figures of R4 and T15 and was not
+rewritten for the release.
 
 ## Building and testing
 
