@@ -246,11 +246,36 @@ picture: $(B)/$(PICTURE_STAGE).odb
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(B)/picture.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd out=runs/$(LEVEL)_$(PICTURE_NAME).png -rd width=1600
 
+# The routed top with its cells coloured by unit, from the ECO layouts. The
+# targets name no database as a prerequisite, so they never start a build.
+PYTHON_EXE ?= python3
+UNIT_TOP       ?= build/eco_ring_mux/greiz_cdp
+UNIT_PARTITION ?= build/eco_ring_mux/cdp_channel
+UNIT_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef \
+  fakeram7_256x32.lef) $(UNIT_PARTITION)/views/cdp_channel.lef
+
+.PHONY: unit-picture clock-stages
+unit-picture:
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(UNIT_TOP)/12_final.def \
+	  --partition-def $(UNIT_PARTITION)/12_final.def $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) \
+	  --out runs/greiz_cdp_units.png --width 1600
+
+# Rise and fall delay of each stage from clk_fast to the five core muxes
+clock-stages:
+	mkdir -p $(UNIT_TOP)/clock_stages
+	for corner in SS FF; do \
+	  STAGE_CORNER=$$corner STAGE_OUT=$(UNIT_TOP)/clock_stages FLOW_HOME=$(FLOW_HOME) SDC_DIR=$(abspath $(ECO_SRC))/constraints \
+	  TOP_NETLIST=$(UNIT_TOP)/12_final.v TOP_SPEF=$(UNIT_TOP)/12_final.spef \
+	  PARTITION_NETLIST=$(UNIT_PARTITION)/12_final.v PARTITION_SPEF=$(UNIT_PARTITION)/12_final.spef \
+	    sta -no_init -no_splash -exit scripts/clock_stages.tcl > $(UNIT_TOP)/clock_stages/$$corner.log 2>&1 || exit 1; \
+	done
+
 # ----------------------------------------------------------------------------
 # Own simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: picture sweep xcheck switch-sim bench-lanes4 function early ci signoff
+.PHONY: picture sweep xcheck switch-sim bench-lanes4 function early ci signoff signoff-1.0
 sweep:
 	python3 model/sweep_r4.py
 
@@ -279,12 +304,17 @@ bench-lanes4:
 # ----------------------------------------------------------------------------
 
 # Function checks of both levels, each in its own sign-off folder, beside the
-# partition's flow through placement.
+# partition's flow through placement, and the bench on the ECO's patched RTL.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
+ECO_FUNCTION_CHECKS = lock,design,bench
 
 function:
 	signoff run signoff/greiz_cdp.toml --only $(FUNCTION_CHECKS)
 	signoff run signoff/cdp_channel.toml --only $(FUNCTION_CHECKS)
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/greiz_cdp_ring_mux.toml --only $(ECO_FUNCTION_CHECKS)
+	signoff run signoff/cdp_channel_ring_mux.toml --only $(ECO_FUNCTION_CHECKS)
 
 early:
 	signoff run signoff/cdp_channel.toml --early build/cdp_channel/9_place.odb
@@ -304,10 +334,25 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level to GDS, the partition's views from its routed block, then the
-# sign-off command on each level and the project's own simulations. Every
-# step runs, and the target fails if any of them failed.
+# Release 1.1: both levels of release 1.0 to GDS, the ring scan mux ECO on
+# each, the sign-off command on the ECO configurations and the project's
+# own checks on the ECO layouts. Every step runs, and the target fails if
+# any of them failed.
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=cdp_channel gds views || status=1; \
+	$(MAKE) --no-print-directory LEVEL=greiz_cdp gds || status=1; \
+	$(MAKE) --no-print-directory eco-partition || status=1; \
+	signoff run signoff/cdp_channel_ring_mux.toml || status=1; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
+	signoff run signoff/greiz_cdp_ring_mux.toml || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) || status=1; \
+	exit $$status
+
+# Release 1.0: every level to GDS, the partition's views from its routed
+# block, then the sign-off command on each level and the project's own
+# simulations.
+signoff-1.0:
 	status=0; \
 	$(MAKE) --no-print-directory LEVEL=cdp_channel gds views || status=1; \
 	signoff run signoff/cdp_channel.toml || status=1; \
@@ -394,3 +439,4 @@ ir-total:
 FORCE:
 
 include flow/handoff.mk
+include eco/ring_mux/eco.mk

@@ -36,10 +36,17 @@ OpenSTA.
 ==========  =========  =======  ===================================  ==========  =============
 Mode        scan_mode  scan_en  Gate enables held at 0               core_clk    ring_core_clk
 ==========  =========  =======  ===================================  ==========  =============
-fast        0          0        u_gate_std, u_gate_scan              clk_fast    ring_clk
-standard    0          0        u_gate_fast, u_gate_scan             clk_std     ring_clk
-shift       1          1        u_gate_fast, u_gate_std              scan_clk    scan_clk
+fast        0          0        u_gate_std, u_gate_scan,             clk_fast    ring_clk
+                                u_ring_mux/u_gate_scan
+standard    0          0        u_gate_fast, u_gate_scan,            clk_std     ring_clk
+                                u_ring_mux/u_gate_scan
+shift       1          1        u_gate_fast, u_gate_std,             scan_clk    scan_clk
+                                u_ring_mux/u_gate_ring
 ==========  =========  =======  ===================================  ==========  =============
+
+The ring scan mux's gates are those of release 1.1, and capture holds the
+same enables as shift. In release 1.0 the ring scan mux is a plain cell that
+follows scan_mode, and each mode disables its unused input instead.
 
 Each mode defines all four clocks, because the mux synchronizers of the
 closed inputs still clock registers. Stuck-at capture runs on scan_clk with
@@ -50,22 +57,26 @@ timed paths. They are timed at the SS and FF corners by a capture constraint
 set in the project's own timing script. The Greiz-CDP design review gives
 the status of that check.
 
-3 Glitch-free mux
-=================
+3 Glitch-free muxes
+===================
+
+3.1 Core clock mux
+------------------
 
 Each level has one ``u_clock_mux``. Each of its three inputs (clk_fast,
 clk_std and scan_clk) has an enable synchronizer of two flops in that clock
 (``u_sync_fast``, ``u_sync_std``, ``u_sync_scan``) and a clock gate
 (``u_gate_fast``, ``u_gate_std``, ``u_gate_scan``). The three gated clocks are
 combined by one OR3 kit cell, ``u_combine``, whose output pin ``u_combine/Y``
-is the root of the level's core tree. The ring clock passes a plain two-input
-mux, ``u_ring_mux``, which selects scan_clk in scan_mode. A plain mux is used
-there because scan_mode changes only while both resets are asserted, as
-section 5 states.
+is the root of the level's core tree. The same module holds the ring scan mux
+``u_ring_mux`` of section 3.2.
 
 An input is requested as the following table gives. Its synchronizer samples
 the request together with the condition that the other two enables are low,
-so an input opens only after the other two gates have closed.
+so an input opens only after the other two gates have closed. A latch,
+``u_open_scan``, copies the scan gate's latch. A scan_clk high phase of 5 ns
+outlasts the two-flop wait of the PLL inputs, so these are admitted only once
+the scan gate has taken its low enable while scan_clk was low.
 
 =========  =========  ==========  =====================  ==============================
 scan_mode  rst_n      select_std  Input requested        Enables cleared at once
@@ -85,11 +96,126 @@ The test inputs of the gates inside the mux are tied low.
 
 An enable changes just after a rising edge of its input clock, while the gate
 latch is closed, so each pulse that leaves the mux is a whole pulse of one
-input. The one exception is the asynchronous clear: if rst_n asserts within
-the latch setup window of a rising edge of the input being cleared, that one
-pulse can be shortened. This happens only while a level runs on clk_std as
-rst_n asserts, and the SRAMs of that level should then be idle, because a
-shortened pulse can corrupt a write in progress.
+input. The exceptions are the clears without a clock of section 3.4.
+
+3.2 Ring scan mux
+-----------------
+
+In release 1.1 the ring clock passes a glitch-free mux of ring_clk and
+scan_clk, ``u_clock_mux/u_ring_mux`` (module ``cdp_ring_mux``), built as the
+core mux with one input fewer. Each input has an enable synchronizer of two
+flops in its own clock (``u_sync_ring``, ``u_sync_scan``), a clock gate
+(``u_gate_ring``, ``u_gate_scan``) and a DLLx1 latch that copies the gate's
+latch (``u_open_ring``, ``u_open_scan``). An input is requested only while the
+other input's enable and latch copy are both low, so it opens only after the
+other gate has taken its low enable while its clock was low. The two gated
+clocks are combined by an OR2 kit cell, ``u_ring_mux/u_combine``, which drives
+ring_core_clk, the root of the level's ring tree. The select is scan_mode,
+and the gates' test inputs are tied low. The request and the clear are given
+in the following table.
+
+=========  ==========  ===============  ==============================
+scan_mode  ring_rst_n  Input requested  Enable cleared at once
+=========  ==========  ===============  ==============================
+0          1           ring_clk         none
+0          0           ring_clk         scan_clk
+1          any         scan_clk         none
+=========  ==========  ===============  ==============================
+
+The ring side has no clear and is switched only through its synchronizer, in
+both directions. ring_clk runs while ring_rst_n is asserted, so a clear
+without a clock could land near a ring_clk edge and cut a pulse. The scan
+side is cleared by ring_rst_n while scan_mode is 0, so a stopped scan_clk
+cannot hold the ring clock after test. That clear acts only at test exit,
+when scan_clk is held low (section 5), and then lands while the scan gate's
+latch is open and its output low.
+
+At test entry, with both resets asserted, the mux switches from ring_clk to
+scan_clk in the following steps, counted from the rise of scan_mode:
+
+1. u_sync_ring carries the dropped request in two ring_clk edges, and the
+   ring gate suppresses the next ring_clk edge.
+2. u_open_ring falls with the next falling edge of ring_clk.
+3. u_sync_scan samples the request within one scan_clk period and carries it
+   in two scan_clk edges.
+4. The scan gate passes the next scan_clk edge.
+
+That is at most 2.5 ring_clk and 3 scan_clk periods, about 55 ns or 5.5 cycles
+of the 10 ns clocks. At test exit, with both resets asserted and scan_clk
+held low, ring_rst_n clears the scan enable as scan_mode falls, and
+u_open_scan follows at once because scan_clk is low. u_sync_ring then samples
+the request within one ring_clk period and carries it in two ring_clk edges,
+and the ring gate passes the next ring_clk edge. That is at most 3 ring_clk
+periods, about 30 ns. Both are design estimates against the limit of 12
+cycles of the slower clock. ring_clk must run through the entry and the exit,
+and scan_clk through the entry. The switch simulation times each
+ring_core_clk switch as it times core_clk (section 4.4).
+
+The new flops are synchronizers and stay off the scan chains, as the core
+mux's do.
+
+3.3 Release 1.0 ring scan mux
+-----------------------------
+
+Release 1.0 keeps a plain AO22 kit cell as ``u_ring_mux``, with an inverter on
+scan_mode. It passes scan_clk in scan_mode and ring_clk otherwise, at once and
+without a synchronizer, and its output ``u_ring_mux/Y`` is the root of the
+ring tree. A scan_mode change that meets ring_clk high can therefore cut a
+phase of ring_core_clk short, as section 4.5 shows. The release 1.0 databases
+and their sign-off are unchanged.
+
+3.4 Clears without a clock
+--------------------------
+
+Four enables are cleared asynchronously, as the following table gives.
+
+=======================  ========================================  ==========================
+Enable cleared           Event                                     Input clock at the clear
+=======================  ========================================  ==========================
+core mux, clk_fast       scan_mode rises with rst_n asserted       may run
+core mux, clk_std        rst_n asserts with clk_std selected       may run
+core mux, scan_clk       scan_mode falls with rst_n asserted       held low
+ring mux, scan_clk       scan_mode falls with ring_rst_n asserted  held low
+=======================  ========================================  ==========================
+
+The last two land while the gate's latch is open and its output is low, so
+they cut no pulse. The first two must not wait for a PLL clock, because test
+is entered without one and rst_n must bring a level with a stopped clk_std
+back to clk_fast. They therefore stay asynchronous. If such a clear lands
+inside the clock gate's enable window around a rising edge of the running
+clock, the latch output falls while the clock rises, and that one pulse
+leaves the mux shortened or as a runt. The window is the enable setup and
+hold of ICGx1_ASAP7_75t_SL for a falling ENA, read from the kit's SLVT
+Liberty by OpenSTA at the slews of the routed top T15 and partitions R4
+(``u_gate_fast`` and ``u_gate_std`` of the top, P0 and P3). The slews are
+those of the clocked change of the same pins, since the clear drives the same
+output stage. The following table gives the figures in ps.
+
+======  ===========  ========  ========  ============  ==============  ============
+Corner  Gate         ENA slew  CLK slew  Setup         Hold            Window
+======  ===========  ========  ========  ============  ==============  ============
+SS      u_gate_fast  10 to 29  9 to 23   29.3 to 34.2  -13.2 to -19.3  14.9 to 16.1
+SS      u_gate_std   28 to 31  15 to 22  33.9 to 34.3  -19.3 to -19.4  14.6 to 15.0
+FF      u_gate_fast  5 to 16   6 to 15   19.3 to 21.7  -9.5 to -9.9    9.8 to 11.8
+FF      u_gate_std   14 to 16  9 to 14   21.8 to 22.1  -9.0 to -9.9    11.9 to 13.1
+======  ===========  ========  ========  ============  ==============  ============
+
+The hold is negative, so the window lies wholly before the rising edge. At
+SS it opens 29 to 34 ps before the edge and closes 13 to 19 ps before it. A
+clear earlier than the window removes the pulse, and a later one leaves it
+whole. Against the periods of clk_fast and clk_std, a clear at a random phase
+meets the window in about 1.6% of scan entries at each level and 1.2% of
+rst_n assertions in standard mode. Both
+happen with rst_n asserted, while the core flops are in synchronous reset and
+are reset again by the following edges. A shortened pulse can still corrupt an
+SRAM write in progress, so the calibration must be idle and no coefficients
+may be loading when rst_n asserts. The window is listed as a weakness of both
+releases. The switch simulation sweeps scan entry over the clk_fast phase
+(scenario scan_entry_fast_phase) and rst_n over the clk_std phase
+(reset_std_phase), and the shortest core_clk phase that these sweeps give on
+the ECO layouts is to be measured. Icarus models the latch without its
+setup and hold, so these sweeps show the pulse that the cell delays give and
+not a latch that resolves late.
 
 4 Clock switch
 ==============
@@ -133,9 +259,10 @@ takes at most 2 clk_std and 3 clk_fast periods. Each high phase at the mux
 output is a whole high phase of an input, and the gap between the last pulse
 of the old input and the first of the new one is longer than either clock's
 low phase. The shortest phase at any mux output is therefore the shortest
-phase of the inputs, which must be at least 450 ps. These figures are design
-estimates. The measured switch times and phases come from the switch
-simulation of sections 4.4 to 4.6.
+phase of the inputs, which must be at least 450 ps. The ring scan mux of
+release 1.1 switches at test entry and exit only, within the times of
+section 3.2. These figures are design estimates. The measured switch times
+and phases come from the switch simulation of sections 4.4 to 4.7.
 
 4.3 Switch during traffic
 -------------------------
@@ -149,10 +276,11 @@ through the ring node's timeout.
 ---------------------
 
 The switch simulation runs the bench clocks of section 1 into the muxes and
-watches every mux output (``u_combine/Y`` and ``u_ring_mux/Y``) with a period
-and pulse-width monitor after the one in the PlTbUtils Components library. A
-switch is timed from the change of the level's select (MODE bit 0, rst_n or
-scan_mode) to the first output edge that lines up with an edge of the new
+watches every mux output (``u_combine/Y`` and the ring scan mux output,
+``u_ring_mux/u_combine/Y`` in release 1.1 and ``u_ring_mux/Y`` in release
+1.0) with a period and pulse-width monitor after the one in the PlTbUtils
+Components library. A switch is timed from the change of the level's select
+(MODE bit 0, rst_n or scan_mode) to the first output edge that lines up with an edge of the new
 clock and is followed by two more such edges one period apart. On the layout
 an output edge lines up when it comes within 400 ps after the input edge, which
 covers the delay from the pin to the mux output. In the PLL
@@ -189,6 +317,32 @@ reset_std_stopped_high (rst_n with clk_std stopped high while selected), and
 scan_from_standard and scan_exit_after_edge, in which scan_mode changes with
 rst_n asserted and ring_rst_n released.
 
+The benches of release 1.1 time each ring_core_clk switch as they time
+core_clk's, against the same limits, and add the scenarios of the following
+table to the cdp bench. Each places a change at a set phase of the running
+clocks.
+
+=========================  ===============================================================
+Scenario                   Change and phases
+=========================  ===============================================================
+scan_sweep_ring_phase      entry and exit at ten phases of ring_clk, from just after its
+                           rise to just before the next, scan_clk held low at exit
+scan_sweep_scan_phase      entry at ten phases of a running scan_clk, exit at ten points
+                           from just after the fall of a scan_clk held low, ring_clk high
+scan_entry_fast_phase      scan entry at ten phases of clk_fast, from 1 ps to 995 ps
+                           after its rising edge (section 3.4)
+reset_std_phase            rst_n asserted at ten phases of clk_std in standard mode, from
+                           1 ps to 1,245 ps after its rising edge (section 3.4)
+scan_exit_scan_high        scan_clk stopped high while scan_mode falls, outside the
+                           specification's conditions
+=========================  ===============================================================
+
+The switch simulation of the ECO layouts reads its own pending list, which
+keeps only the scenarios outside the specification's conditions with a known
+miss: reset_std_stopped_high (key switch_sim_stopped_high) and
+scan_exit_scan_high (key switch_sim_scan_stopped_high). scan_exit_ring_high
+must therefore pass there.
+
 In the traffic scenario each partition receives three frames of two lines,
 in fast mode, in standard mode and in fast mode again, and the switches are
 made in the blanking between the frames as section 4.1 gives. The 16
@@ -218,8 +372,9 @@ FF, without OCV derates. The SDF is rewritten for Icarus by
 4.5 Results of the single-level benches
 ---------------------------------------
 
-The RTL runs are ``scripts/run_switch_sim.sh --bench all``. The partition
-runs take the routed partition of run R4 with its SDF at SS and FF, as
+Sections 4.5 and 4.6 give the results of release 1.0, with the AO22 ring scan
+mux of section 3.3. The RTL runs are ``scripts/run_switch_sim.sh --bench
+all``. The partition runs take the routed partition of run R4 with its SDF at SS and FF, as
 ``make switch-sim-layout`` makes them. In the cdp bench of that target the
 top is RTL around the four routed partitions, and it was run at SS only. The
 following table gives the results. Switch times are the longest of each run,
@@ -463,47 +618,80 @@ scan_exit_after_edge        switch_sim_ring_mux         outside the specificatio
 scan_exit_ring_high         switch_sim_ring_mux_reset   inside the specification's conditions
 ==========================  ==========================  =====================================
 
+4.7 Results of release 1.1
+--------------------------
+
+The switch simulation of release 1.1 runs the cdp bench on the ECO layouts of
+the top and the partition, at SS and FF, as section 4.6 describes. Its figures
+are to be measured on the ECO layouts, and the following table holds their
+places.
+
+=============================================  ===============  ===============  ===================
+Figure                                         SS               FF               Limit
+=============================================  ===============  ===============  ===================
+longest PLL switch                             to be measured   to be measured   12 clk_std cycles
+longest core_clk switch at entry and exit      to be measured   to be measured   12 scan_clk cycles
+longest ring_core_clk switch                   to be measured   to be measured   12 cycles
+shortest core_clk phase                        to be measured   to be measured   450 ps
+shortest ring_core_clk phase                   to be measured   to be measured   450 ps
+=============================================  ===============  ===============  ===================
+
 5 Test entry and exit
 =====================
 
 scan_mode is a static test-mode input. It changes only while rst_n and
-ring_rst_n are both asserted. rst_n clears the enables of the inputs that are
-not selected, so test is entered and left without depending on a PLL clock.
-ring_rst_n holds the ring nodes in reset while ``u_ring_mux`` changes its
-input. scan_en may change one scan_clk cycle before or after scan_mode. Test
-is entered as follows:
+ring_rst_n are both asserted, and it falls only while scan_clk is held low.
+rst_n clears the enables of the core mux's inputs that are not selected, so
+test is entered and left without depending on a PLL clock. ring_rst_n holds
+the ring nodes in reset while ``u_ring_mux`` changes its input, and clears the
+ring mux's scan_clk enable at exit. scan_en may change one scan_clk cycle
+before or after scan_mode. Test is entered as follows:
 
 1. Assert rst_n and ring_rst_n.
-2. Raise scan_mode. The clk_fast and clk_std enables are cleared at once, the
-   reset synchronizers are bypassed, and ring_core_clk follows scan_clk.
-3. Run scan_clk. u_sync_scan opens the scan_clk gate two scan_clk edges later,
-   while rst_n is still low, so the synchronous resets act on scan_clk.
+2. Raise scan_mode, with ring_clk and scan_clk running. The clk_fast and
+   clk_std enables are cleared at once and the reset synchronizers are
+   bypassed.
+3. u_sync_scan of the core mux opens the scan_clk gate two scan_clk edges
+   later, while rst_n is still low, so the synchronous resets act on
+   scan_clk. The ring mux closes its ring_clk side and opens its scan_clk
+   side within about 55 ns (section 3.2).
 4. Release rst_n and ring_rst_n after at least 40 ns.
-5. Shift with scan_en at 1 and capture with scan_en at 0, on scan_clk.
+5. Shift with scan_en at 1 and capture with scan_en at 0, on scan_clk, from
+   the sixth scan_clk cycle after scan_mode rose, when both muxes pass
+   scan_clk.
 
 Test is left as follows:
 
 1. Assert rst_n and ring_rst_n.
-2. Lower scan_mode, which clears the scan_clk enable and returns ring_core_clk
-   to ring_clk.
-3. Release both resets after at least 40 ns, with clk_fast and ring_clk
-   running.
+2. Stop scan_clk low.
+3. Lower scan_mode. The scan_clk enables of both muxes are cleared at once,
+   the core mux returns to clk_fast within three clk_fast cycles and the ring
+   mux to ring_clk within about 30 ns.
+4. Release both resets after at least 40 ns, with clk_fast and ring_clk
+   running. scan_clk may run again once scan_mode has fallen.
 
 The functional state after test is that of rst_n and ring_rst_n together.
 The switch simulation of section 4.4 runs entry, shift, capture and exit in
 this order, with scan_en leading and lagging scan_mode by one cycle.
 
-The rule does not make ``u_ring_mux`` glitch-free. If scan_mode reaches the
-mux while ring_clk is high and shortly after scan_clk has fallen,
-ring_core_clk gets a short low phase, also with both resets asserted
-(scenario scan_exit_ring_high, down to 90 ps on the layout). The ring flops
-are then held in reset, so no ring state is used, but the phase is below the
-450 ps limit and is kept as a listed miss. Lowering scan_mode with ring_rst_n
-released is outside the specification's conditions, because the ring flops
-are then live on the short phase and keep the data shifted into them
-(scenarios scan_exit_after_edge and scan_from_standard). A clk_std that stops
-high while it is selected is outside them too, and the chip's PLL outputs
-must stop low (scenario reset_std_stopped_high).
+A scan_clk stopped high while scan_mode falls is outside the specification's
+conditions. Both scan gates' latches are then closed with their enables high,
+so core_clk and ring_core_clk stay high at every level until scan_clk falls,
+and resets released meanwhile act on no clock edge (scenario
+scan_exit_scan_high). A clk_std that stops high while it is selected is
+outside them too, and the chip's PLL outputs must stop low (scenario
+reset_std_stopped_high). Lowering scan_mode with ring_rst_n released is also
+outside them, because the ring flops then keep the data shifted into them
+(scenarios scan_exit_after_edge and scan_from_standard).
+
+In release 1.0 the exit rule has no condition on scan_clk, and the plain
+``u_ring_mux`` is not glitch-free. If scan_mode reaches it while ring_clk is
+high and shortly after scan_clk has fallen, ring_core_clk gets a short low
+phase, also with both resets asserted (scenario scan_exit_ring_high, down to
+63 ps at P2 at SS on T15). The ring flops are then held in reset, so no ring
+state is used, but the phase is below the 450 ps limit and is a listed miss
+of release 1.0. With ring_rst_n released the ring flops are live on the short
+phase.
 
 6 Clock tree
 ============
@@ -517,14 +705,25 @@ one tap for each level. All taps of a trunk are matched to the delay of the
 farthest one, at P3. Each level pays the delay to P3, and the levels start
 equal. Each tap drops from the band to the level's mux, which stands at the
 centre of the level's registers. The tree builder then builds the leaf tree
-below each ``u_combine/Y`` and below each ``u_ring_mux``. The SRAM clock pins
-join the register tree of their level, not a separate macro tree.
+below each ``u_combine/Y`` and below each ring scan mux output. The SRAM clock
+pins join the register tree of their level, not a separate macro tree.
 
 Clock cells are SLVT. The trunks run on M6 in the band with a double-width,
 double-spacing rule, and the leaf trees are estimated with the wire resistance
 of M5. In shift, the ring flops and the core flops of a level both run on
 scan_clk, and each level's ring tree is therefore built to the latency of its
 core tree.
+
+The release 1.0 ring tree of each level was padded by the tree stage with
+delay buffers to within 4 ps of the core tree's mean arrival in shift, with
+the AO22 in its path. The clock gate of the release 1.1 ring mux adds about
+20 ps at SS (10 ps at FF) to the ring path, by estimate. The ECO therefore
+removes or resizes ring delay buffers at each level, each named in the ECO's
+frozen-design table with its reason, until the ring tree's mean arrival is
+again within 4 ps of the core tree's in shift. This is checked in the ECO's
+timing report before routing, because the partition's ring_out setup in shift
+(+4.3 ps in R4) and the core-to-ring hold paths have no margin for a 20 ps
+shift.
 
 6.2 Insertion delay and skew
 ----------------------------
@@ -548,3 +747,39 @@ between any partition and the top, in each mode. Hold must close in all three
 modes on the one tree, and across the levels. The trunk trial, the achieved
 insertion delay and skew of each level and mode, and the flat skew across
 levels are measured by the project's scripts and recorded in runs/.
+
+6.3 Low phase at the mux outputs
+--------------------------------
+
+The muxes pass whole phases, but each cell from the clk_fast port to a mux
+output passes the rising edge at a delay of its own and the falling edge at
+another. The low phase at the output is therefore the half period less the
+difference of the two path delays, and the high phase gains the same amount.
+The following table gives the rise and fall delay of each group of stages at
+SS, in ps, from the port's ideal edges to the OR3 output of each level. A
+stage is a cell with the wire to the next cell. The figures come from
+``scripts/clock_stages.tcl`` on the routed top T15 with the partitions of R4
+in mode fast (OpenSTA, extracted parasitics, nominal delays without the OCV
+derates). The script also lists each cell of every path with its slews.
+
+=====================  ==============  ==============  ==============  ==============  ==============
+Stages                 Top             P0              P1              P2              P3
+=====================  ==============  ==============  ==============  ==============  ==============
+trunk buffers          87.1 / 96.2     134.6 / 149.1   171.1 / 189.0   171.1 / 189.0   224.8 / 249.1
+tap and pad buffers    178.2 / 201.7   118.9 / 134.1   73.8 / 83.0     80.9 / 90.0     none
+partition port buffer  none            23.8 / 26.4     25.0 / 27.9     24.5 / 27.0     70.4 / 77.8
+clock gate, ICGx1      37.7 / 31.8     32.3 / 28.8     32.3 / 28.8     32.3 / 28.8     32.8 / 29.9
+OR3x2                  31.6 / 53.5     27.6 / 46.8     27.6 / 46.8     27.6 / 46.8     27.6 / 46.9
+total                  334.5 / 383.2   337.2 / 385.3   329.7 / 375.5   336.3 / 381.5   355.6 / 403.7
+low phase, STA         451.3           452.0           454.2           454.8           452.0
+low phase, simulation  452             452             455             454             457
+=====================  ==============  ==============  ==============  ==============  ==============
+
+The last row is the switch simulation of section 4.6 at SS. The two agree
+within 1 ps at four levels and within 5 ps at P3. The OR3 narrows the low
+phase most, by 19 to 22 ps, because its output falls through the rise of its
+internal NOR3 stage, with three transistors in series. The trunk, tap, pad
+and port buffers narrow it by 1 to 8 ps each, 30 to 33 ps in all, and the
+clock gate widens it by 3 to 6 ps. At FF the same run gives low phases of 459
+to 474 ps, the shortest at P3, where the trunk buffers narrow it most.
+

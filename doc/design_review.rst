@@ -13,7 +13,10 @@ second review of the fixed architecture found five more cases, S1 to S5. The
 fixes are part of the block specification and of the clocking and floorplan
 documents. Implementation found one more fault of the architecture, S6, a
 histogram bank that cannot be reached on its side. The architecture's change
-to upright banks was reviewed in the same way, which gave F1 to F5.
+to upright banks was reviewed in the same way, which gave F1 to F5. Release
+1.1, which replaces the ring scan mux of every level through a functional
+ECO, was reviewed against the requirements, the ECO's plan and the released
+RTL, constraints, flow and switch benches, which gave G1 to G6 (section 3).
 
 2 Findings
 ==========
@@ -275,3 +278,91 @@ plusargs. A test or run that has not yet been built or made is marked open.
        clk_std stopped high.
      - Switch simulation's entry and exit sequences with both resets, on
        RTL and on the routed netlists of both levels at SS and FF.
+
+3 Release 1.1 ring scan mux ECO
+===============================
+
+The following table lists the findings on the ECO, in the form of section 2.
+The ECO's plan was fixed as the table's fixes give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The release 1.0 ring tree is padded to the core tree's latency with
+       the AO22 in its path. The new clock gate adds about 20 ps at SS to
+       every ring sink, so in shift the partition's ring_out setup (+4.3 ps
+       in R4) goes to about -15 ps, and core-to-ring hold in shift and
+       capture at FF loses about 10 ps.
+     - serious
+     - The ECO removes or resizes ring delay buffers at each level, named in
+       its frozen-design table, until the ring tree's mean is within 4 ps of
+       the core tree's in shift, checked before routing.
+     - The ECO's timing report before routing. Sign-off of
+       signoff/cdp_channel_ring_mux.toml and signoff/greiz_cdp_ring_mux.toml
+       in shift at SS and FF. make eco-flat-timing and
+       eco-capture-timing.
+   * - G2
+     - The mode constraints, the flow SDC, the top switch script and the mux
+       bench name the AO22's pins. With the cell removed the constraints
+       cannot be read, and without new settings both clocks reach every ring
+       flop through the OR2, and scan_clk paths into the core synchronizers
+       are unbounded in fast mode.
+     - serious
+     - Patched copies of the constraints, flow SDC, benches and scripts. Each
+       mode holds the unused ring gate's enable at 0 and disables its OR2
+       input, and the ring mux's first synchronizer stages are bounded as the
+       core mux's are.
+     - The checks constrained, sdc, exceptions and crossings of both ECO
+       sign-off configurations.
+   * - G3
+     - At test entry, ring_rst_n with scan_mode high would clear the ring
+       enable at once. Landing about 10 ps before a ring_clk rising edge,
+       inside the gate's enable setup window, it cuts a high phase to tens
+       of ps. Icarus with ideal latches does not show it.
+     - serious
+     - The ring side is switched only through its synchronizer. The scan
+       side is cleared without a clock only while scan_mode is 0, and the
+       exit rule holds scan_clk low while scan_mode falls.
+     - Switch simulation of the patched RTL and of the ECO layouts at SS and
+       FF, scenarios scan_sweep_ring_phase and scan_sweep_scan_phase. The
+       rule in the Greiz-CDP clocking document, sections 3.2 and 5.
+   * - G4
+     - The switch script accepts every scenario whose key stands in the
+       pending list, which still holds scan_exit_ring_high, so the ECO's run
+       could never fail on the case it exists to fix. The ring mux's switch
+       time is never measured.
+     - serious
+     - The ECO's switch simulation reads its own pending list with only the
+       scenarios outside the specification's conditions, and the benches time
+       each ring_core_clk switch as core_clk's.
+     - Switch simulation on the ECO layouts (scan_exit_ring_high judged), and
+       the same script run once on the release 1.0 netlist, where it must
+       fail.
+   * - G5
+     - A scan_clk stopped high at test exit holds the scan gate's latch at 1,
+       so ring_core_clk stays high after both resets are released. The core
+       mux hangs the same way.
+     - minor
+     - The exit rule holds scan_clk low while scan_mode falls. The stopped
+       case stays in the simulation, listed as outside the specification's
+       conditions.
+     - Switch simulation, scenario scan_exit_scan_high, pending row
+       switch_sim_scan_stopped_high.
+   * - G6
+     - The core mux clears the clk_fast enable without a clock as scan_mode
+       rises with rst_n asserted, and the clk_std enable as rst_n asserts
+       with clk_std selected, while that clock may run.
+     - minor (release 1.0)
+     - Kept asynchronous, since neither change may wait for a PLL clock. The
+       window is stated as the clock gate's enable setup and hold, 14.6 to
+       16.1 ps at SS and 9.8 to 13.1 ps at FF, and listed as a weakness.
+     - Switch simulation, scenarios scan_entry_fast_phase and
+       reset_std_phase. The window in the Greiz-CDP clocking document,
+       section 3.4.

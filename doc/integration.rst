@@ -23,11 +23,18 @@ T13 and repairs hold in its ECO with a margin of 15 ps. The function, the
 ports and the registers are specified in the Greiz-CDP block specification
 and the Greiz-CDP interface document.
 
-The block is not signed off, because the switch simulation still misses in
+Release 1.0 is not signed off, because the switch simulation still misses in
 the cases listed in section 11. The partition passes its whole sign-off run
 (R4, SIGNOFF PASS). The first whole sign-off run of the top on T15 passes
 every check apart from record, and the rerun that records the figures of T15
 ends as SIGNOFF PASS.
+
+Release 1.1 replaces the plain ring scan mux of every level by a glitch-free
+mux, through a functional ECO on the release 1.0 databases, to remove the miss
+that lies inside the specification's conditions. Its pins, outline and port
+budgets are those of release 1.0, and it adds one condition to the test exit
+(section 4.4). Figures of the ECO layouts are given where they have been
+measured.
 
 2 Outline and supply
 ====================
@@ -133,6 +140,12 @@ The PLL outputs must stop low. A clk_std that stops high while it is selected
 holds the core clock high at all five muxes, and rst_n then cannot return the
 block to clk_fast.
 
+Each level also passes the ring clock through a scan mux, which selects
+scan_clk in scan_mode. In release 1.1 it is glitch-free, with a synchronizer
+and a clock gate for each input, and it changes its input only at test entry
+and exit, within about 55 ns and 30 ns. In release 1.0 it is a plain AO22
+cell, which passes either clock at once.
+
 4.2 Insertion delay and skew
 ----------------------------
 
@@ -205,38 +218,57 @@ PLL switch, longest                    4.5 clk_std cycles    12 cycles of the
                                        5,670 ps at FF)
 scan entry and exit, longest           2.3 scan_clk cycles   12 cycles
 shortest core clock phase              452 ps (top, P0, SS)  450 ps
-shortest ring clock phase              63 ps (P2, SS)        450 ps
+shortest ring phase, release 1.0       63 ps (P2, SS)        450 ps
 pixels per frame through two switches  2,048 per partition   all pixels
 SRAM words after two switches          all unchanged         all unchanged
 =====================================  ====================  ==================
 
-The shortest ring clock phase comes from a test exit with ring_clk high. It is
-a miss inside the specification's conditions and is described in section 11,
-with the scenarios that lie outside them.
+The shortest ring clock phase of release 1.0 comes from a test exit with
+ring_clk high. It is a miss inside the specification's conditions and is
+described in section 11, with the scenarios that lie outside them. The
+switch figures of the release 1.1 ECO layouts are to be measured.
 
 4.4 Test entry and exit
 -----------------------
 
 scan_mode is a static test-mode input. It changes only while rst_n and
-ring_rst_n are both asserted. rst_n clears the mux enables of the inputs that
+ring_rst_n are both asserted, and in release 1.1 it falls only while
+scan_clk is held low. rst_n clears the core mux enables of the inputs that
 are not selected, and test is entered without a PLL clock. ring_rst_n holds
 the ring nodes while the ring clock's scan mux changes its input. scan_en may
 change one scan_clk cycle before or after scan_mode. Test is entered as
 follows:
 
 1. Assert rst_n and ring_rst_n.
-2. Raise scan_mode and run scan_clk.
+2. Raise scan_mode, with scan_clk and ring_clk running.
 3. Release both resets after at least 40 ns.
-4. Shift with scan_en at 1 and capture with scan_en at 0, both on scan_clk.
+4. Shift with scan_en at 1 and capture with scan_en at 0, both on scan_clk,
+   from the sixth scan_clk cycle after scan_mode rose.
 
 Test is left as follows:
 
 1. Assert rst_n and ring_rst_n.
-2. Lower scan_mode.
-3. Release both resets after at least 40 ns, with clk_fast and ring_clk
-   running.
+2. Stop scan_clk low.
+3. Lower scan_mode.
+4. Release both resets after at least 40 ns, with clk_fast and ring_clk
+   running. scan_clk may run again.
 
 The block leaves test in the state that rst_n and ring_rst_n give together.
+ring_clk must run through the entry and the exit, because the release 1.1
+ring mux switches through its synchronizers. A scan_clk that is high while
+scan_mode falls holds the clock gate latches of both scan inputs closed, so
+core_clk and ring_core_clk stay high at all five levels until scan_clk
+falls, and resets released meanwhile act on no clock edge. The tester must
+therefore stop scan_clk low before it lowers scan_mode. In release 1.0 the
+exit has no condition on scan_clk, and the first shift may follow the reset
+release.
+
+The core mux clears its clk_fast enable without a clock as scan_mode rises,
+so that the entry does not wait for clk_fast. If that clear lands within the
+clock gate's enable window before a rising edge of clk_fast at the mux, 15 to
+16 ps wide at SS and 10 to 12 ps at FF, one core clock pulse of that level can
+be shortened while rst_n is asserted (Greiz-CDP clocking, section 3.4). The
+core flops are in reset then, and the following edges reset them again.
 
 5 Resets
 ========
@@ -278,9 +310,12 @@ ring frames             returned with error while the     lost, no response
                         level is in reset
 ======================  ================================  ================================
 
-If rst_n is asserted while a level runs on clk_std, the clk_std pulse in
-flight at that mux can be shortened. The calibration must then be idle and no
-coefficients may be loading, since a short pulse can corrupt an SRAM write.
+If rst_n is asserted while a level runs on clk_std, the clk_std enable of that
+mux is cleared without a clock, and a clk_std pulse can be shortened when the
+clear lands within the clock gate's enable window, 15 ps wide at SS and
+12 to 13 ps at FF, before a rising edge. The calibration must then be idle and
+no coefficients may be loading, since a short pulse can corrupt an SRAM
+write.
 
 6 Port budgets
 ==============
@@ -362,14 +397,15 @@ Chains    Top (T15)       Partitions (R4)    Total
 others    87 scan flops   4 x 197            875
 ========  ==============  =================  ===============
 
-Fifty flops are on no chain, ten at each level: the enable synchronizers of
-the clock mux and the reset synchronizers, which use DFFASRHQNx1. Test entry
-and exit follow section 4.4. Stuck-at capture runs on scan_clk with scan_en
-at 0 and is not a sign-off mode. Its flat timing (``make capture-timing``)
-passes on T15 with its four partitions at +343.5 ps of setup at SS (at
-scan_out[7]) and +5.6 ps of hold at FF (at u_channel0/u_ring_node/reg_addr[2]),
-and on the partition R4 alone at +4.3 ps of setup (at tap_out_data[8]) and
-+5.6 ps of hold.
+Fifty flops are on no chain in release 1.0, ten at each level: the enable
+synchronizers of the clock mux and the reset synchronizers, which use
+DFFASRHQNx1. The ring scan mux of release 1.1 adds four enable synchronizer
+flops at each level, which gives 70. Test entry and exit follow section 4.4.
+Stuck-at capture runs on scan_clk with scan_en at 0 and is not a sign-off
+mode. Its flat timing (``make capture-timing``) passes on T15 with its four
+partitions at +343.5 ps of setup at SS (at scan_out[7]) and +5.6 ps of hold at
+FF (at u_channel0/u_ring_node/reg_addr[2]), and on the partition R4 alone at
++4.3 ps of setup (at tap_out_data[8]) and +5.6 ps of hold.
 
 9 Power and IR drop
 ===================
@@ -485,7 +521,7 @@ u_ring_node/in_frame[9], and the worst flat hold path ends at
 u_channel0/u_ring_node/reg_addr[2]. Flat timing of T15 ends as FLAT TIMING
 PASS.
 
-The misses of the block are given in the following table, with the script
+The misses of release 1.0 are given in the following table, with the script
 that found each and its cause. All three are misses of the switch simulation
 (``make switch-sim-top``), stand in the pending list of the sign-off
 configuration under the names given, and are accepted by the switch
@@ -513,3 +549,20 @@ switch_sim_ring_mux_reset  ring_core_clk low phase of    scan_mode falls on the 
 scan_exit_ring_high)       at FF, 109 to 283 ps at the   ring_clk is high. Both resets are asserted and no
                            other partitions, on T15      ring state is used, but the phase is below 450 ps.
 =========================  ============================  ======================================================
+
+In release 1.1 the switch simulation of the ECO layouts reads its own
+pending list, which keeps switch_sim_stopped_high and one new row,
+switch_sim_scan_stopped_high, for a scan_clk stopped high while scan_mode
+falls (section 4.4). Both lie outside the specification's conditions.
+scan_exit_ring_high must pass on the ECO layouts, and the scenarios of
+switch_sim_ring_mux are judged like any other. Their results are to be
+measured.
+
+Two weaknesses stay in both releases without a pending row. A clear of the
+clk_fast enable at scan entry, or of the clk_std enable as rst_n asserts,
+can shorten one core clock pulse within the clock gate's enable window
+(sections 4.4 and 5). The core clocks' low phase at SS is 452 to 457 ps at
+the mux outputs in the switch simulation of T15, 2 to 7 ps above the limit,
+because the trunk buffers, the partitions' port buffers and the OR3 pass the
+rising edge of clk_fast faster than the falling one (section 4.1 and
+Greiz-CDP clocking, section 6.3).

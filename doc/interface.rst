@@ -35,12 +35,14 @@ Port                Dir  Width  Formula         Clock     Description
 ==================  ===  =====  ==============  ========  ===========================================
 clk_fast            in   1      1               clock     sensor PLL, 1.0 GHz
 clk_std             in   1      1               clock     second PLL output, 800 MHz
-ring_clk            in   1      1               clock     register ring, 100 MHz
-scan_clk            in   1      1               clock     tester, 100 MHz, shift and capture
+ring_clk            in   1      1               clock     register ring, 100 MHz, runs through test
+                                                          entry and exit
+scan_clk            in   1      1               clock     tester, 100 MHz, shift and capture, held
+                                                          low while scan_mode falls (release 1.1)
 rst_n               in   1      1               async     core reset, active low
 ring_rst_n          in   1      1               async     ring reset, active low
 scan_mode           in   1      1               static    test mode, changes only while rst_n and
-                                                          ring_rst_n are both asserted
+                                                          ring_rst_n are both asserted (section 2.5)
 scan_en             in   1      1               scan_clk  scan shift enable
 scan_in             in   8      8               scan_clk  chain inputs
 scan_out            out  8      8               scan_clk  chain outputs
@@ -116,6 +118,57 @@ The levels are joined as follows:
 
 The data words of the ring and of the load and tap chains (``*_data``) are
 meaningful only in a cycle whose valid is 1.
+
+2.4 Clock mux
+-------------
+
+Each level holds one ``cdp_clock_mux`` (``u_clock_mux``), whose ports are
+listed in the following table. All its inputs come straight from the level's
+own inputs, except ``select_std``, which is MODE bit 0 of the level. The
+input ``ring_rst_n`` is new in release 1.1. It takes the level's
+unsynchronized ring_rst_n and clears the ring scan mux's scan_clk enable while
+scan_mode is 0.
+
+=============  ===  ========  ==================================================
+Port           Dir  Clock     Description
+=============  ===  ========  ==================================================
+clk_fast       in   clock     PLL clock, fast mode
+clk_std        in   clock     PLL clock, standard mode
+scan_clk       in   clock     tester clock
+ring_clk       in   clock     register ring clock
+rst_n          in   async     core reset, forces clk_fast (scan_clk in scan_mode)
+ring_rst_n     in   async     ring reset, release 1.1 only
+scan_mode      in   static    selects scan_clk for both outputs
+select_std     in   core_clk  MODE bit 0, selects clk_std
+core_clk       out  clock     the level's core clock, root of its core tree
+ring_core_clk  out  clock     the level's ring clock, root of its ring tree
+=============  ===  ========  ==================================================
+
+2.5 Test entry and exit
+-----------------------
+
+The test inputs must follow the order of the following table at every
+level's ports. The Greiz-CDP clocking document, section 5, gives what each
+step does inside the muxes.
+
+=====  ==========================================  ==========================================
+Step   Entry                                       Exit
+=====  ==========================================  ==========================================
+1      assert rst_n and ring_rst_n                 assert rst_n and ring_rst_n
+2      raise scan_mode, scan_clk and ring_clk      stop scan_clk low (release 1.1)
+       running
+3      release both resets after at least 40 ns    lower scan_mode
+4      shift and capture from the sixth scan_clk   release both resets after at least 40 ns,
+       cycle after scan_mode rose                  clk_fast and ring_clk running
+=====  ==========================================  ==========================================
+
+scan_en may change one scan_clk cycle before or after scan_mode. After the
+exit the block is in the state that rst_n and ring_rst_n give together. A
+scan_clk that is high while scan_mode falls leaves core_clk and ring_core_clk
+high at every level until scan_clk falls. A change of scan_mode with
+ring_rst_n released leaves the ring nodes with the data shifted into them.
+Release 1.0 has no condition on scan_clk at exit, and its ring scan mux
+passes a short ring_core_clk phase when scan_mode falls with ring_clk high.
 
 3 Register ring
 ===============

@@ -46,6 +46,8 @@ greiz_cdp       u_cal_histogram      read-modify-write of the fine-code histogra
 greiz_cdp       u_cal_engine         clear, accumulate, derive and load commands
 greiz_cdp       u_cal_regs           top registers
 both            u_clock_mux          glitch-free three-input core clock mux and ring scan mux
+both            u_clock_mux/         ring scan mux, glitch-free with two inputs (release 1.1),
+                u_ring_mux           plain AO22 cell (release 1.0)
 both            u_core_reset         core reset synchronizer
 both            u_ring_reset         ring reset synchronizer
 both            u_ring_node          register ring node and core register handshake
@@ -420,6 +422,8 @@ Item                        rst_n alone                             ring_rst_n a
 ==========================  ======================================  =========================================
 core clock                  each mux to clk_fast (scan_clk in       unchanged
                             scan_mode)
+ring clock                  unchanged                               unchanged, the ring mux's scan_clk
+                                                                    enable cleared (release 1.1)
 registers of both levels    reset values, MODE to fast              unchanged
 TABLE_VALID, STATUS,        cleared                                 unchanged
 BLACK_MEASURED
@@ -515,10 +519,22 @@ u_core_reset                              reset sync      2
 u_ring_reset                              reset sync      2
 ========================================  ==============  =========
 
-That is 10 flops at each level and 50 in the design. The synchronizers of the
-ring node's handshake are scan flops. Chain lengths come from scan insertion
-and are recorded in runs/. A scan shift simulation runs a pattern through
-each chain of the routed netlist.
+That is 10 flops at each level and 50 in the design in release 1.0. The ring
+scan mux of release 1.1 adds the four flops of the following table at each
+level, which gives 14 flops at each level and 70 in the design.
+
+========================================  ==============  =========
+Instance (at each level, release 1.1)     Function        Flops
+========================================  ==============  =========
+u_clock_mux/u_ring_mux/u_sync_ring        enable sync     2
+u_clock_mux/u_ring_mux/u_sync_scan        enable sync     2
+========================================  ==============  =========
+
+The latches that copy the mux gates' latches (``u_open_scan`` of the core mux,
+and ``u_open_ring`` and ``u_open_scan`` of the release 1.1 ring mux) are not
+on a chain either. The synchronizers of the ring node's handshake are scan
+flops. Chain lengths come from scan insertion and are recorded in runs/. A
+scan shift simulation runs a pattern through each chain of the routed netlist.
 
 10 Power
 ========
@@ -595,3 +611,15 @@ The RTL of both levels is frozen at commit f194e0f, the last change to
 or a failing test, and is recorded with that reason. Coverage of lines and
 branches is checked at both levels on every landing, with at least 90%
 required.
+
+Release 1.1 changes the RTL in one place. The ring scan mux of every level,
+a plain AO22 cell in release 1.0, becomes the glitch-free two-input mux
+``cdp_ring_mux`` described in the Greiz-CDP clocking document, section 3.2,
+and ``cdp_clock_mux`` gains the input ``ring_rst_n``. The reason is a scan
+exit that meets ring_clk high, which gives the release 1.0 ring scan mux a
+low phase of 63 ps at SS (switch simulation of T15), against the 450 ps
+limit, inside the specification's test-exit rule. The frozen RTL, constraints and flow stay as they are, so that
+the release 1.0 databases are rebuilt exactly. The change is held as patches
+under ``eco/ring_mux/``, which make applies to a copy, and the release 1.1
+databases come from a functional ECO on the release 1.0 databases. The test
+exit gains one condition: scan_clk is held low while scan_mode falls.

@@ -2,12 +2,17 @@
 # handoff.mk : hand-off views of both levels from their final databases
 # ============================================================================
 
-# Level folders to take the final databases from, and the hand-off folder.
-# A final database is hashed and never named as a prerequisite, because the
-# flow's own rule for it would then rebuild a level that is out of date.
+# Level folders to take the final databases from, their constraints, and
+# the hand-off folder. A final database is hashed and never named as a
+# prerequisite, because the flow's own rule for it would then rebuild a
+# level that is out of date. The default is release 1.1, the ring scan mux
+# ECO. Release 1.0's views are written with
+#   make handoff HANDOFF=build/handoff_1_0 HANDOFF_PARTITION=build/cdp_channel \
+#     HANDOFF_TOP=build/greiz_cdp HANDOFF_SDC=constraints
 HANDOFF           ?= build/handoff
-HANDOFF_PARTITION ?= build/cdp_channel
-HANDOFF_TOP       ?= build/greiz_cdp
+HANDOFF_PARTITION ?= build/eco_ring_mux/cdp_channel
+HANDOFF_TOP       ?= build/eco_ring_mux/greiz_cdp
+HANDOFF_SDC       ?= build/eco_ring_mux/src/constraints
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = fast standard shift
@@ -17,7 +22,7 @@ HO_WORK    := $(HO)/work
 HO_CHANNEL := $(HO)/cdp_channel
 HO_TOP     := $(HO)/greiz_cdp
 
-HO_RUN = FLOW_HOME=$(FLOW_HOME) SDC_DIR=$(SDC_DIR) PARTITION_VIEWS=$(HO_CHANNEL) \
+HO_RUN = FLOW_HOME=$(FLOW_HOME) SDC_DIR=$(abspath $(HANDOFF_SDC)) PARTITION_VIEWS=$(HO_CHANNEL) \
   $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
 
 HO_SCRIPTS = $(addprefix $(PROJECT)/flow/scripts/,common.tcl handoff_export.tcl handoff_views.tcl handoff_sdc.tcl)
@@ -35,7 +40,7 @@ define handoff_level
 $(HO)/stamps/$(1).sha: FORCE
 	@test -f $(2)/12_final.odb || { echo "no final database $(2)/12_final.odb"; exit 1; }
 	@$$(STAMP) $$@ "" $(abspath $(2))/12_final.odb $(HO_SCRIPTS) \
-	  $(PROJECT)/flow/$(1)/settings.tcl $(PROJECT)/flow/$(1)/backend.tcl $(wildcard $(SDC_DIR)/*)
+	  $(PROJECT)/flow/$(1)/settings.tcl $(PROJECT)/flow/$(1)/backend.tcl $(wildcard $(abspath $(HANDOFF_SDC))/*)
 
 $(HO)/$(1)/$(1).v $(HO)/$(1)/$(1).spef $(HO_WORK)/$(1)/12_final.def &: $(HO)/stamps/$(1).sha
 	mkdir -p $(HO)/$(1) $(HO_WORK)/$(1) $(HO)/logs

@@ -1,0 +1,252 @@
+# ============================================================================
+# eco.mk : release 1.1 ring scan mux ECO on the release 1.0 databases
+# ============================================================================
+
+ECO_ROOT  := $(abspath build/eco_ring_mux)
+ECO_SRC   := $(ECO_ROOT)/src
+ECO_PATCH := $(sort $(wildcard $(PROJECT)/eco/ring_mux/*.patch))
+
+# The copy holds every folder that a patch may touch. It is made again
+# whenever a patch or a copied file changes.
+ECO_COPIED := rtl constraints tb tests scripts designs flow
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/.applied
+
+$(ECO_SRC)/.applied: $(ECO_PATCH) $(shell git -C $(PROJECT) ls-files $(ECO_COPIED) 2>/dev/null)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cd $(PROJECT) && cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCH); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+ECO_PARTITION := $(ECO_ROOT)/cdp_channel
+ECO_TOP       := $(ECO_ROOT)/greiz_cdp
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO layouts
+# ----------------------------------------------------------------------------
+
+# The patched benches and scripts run from the patched copy, and write
+# their results under it. The flat timing reads the patched constraints.
+.PHONY: eco-xcheck eco-xcheck-final eco-scan-shift-final eco-flat-timing eco-capture-timing
+.PHONY: eco-ir-total eco-slvt-share eco-check-floorplan eco-switch-sim eco-switch-sim-layout eco-switch-sim-top
+
+ECO_CHECKS = eco-xcheck eco-xcheck-final eco-switch-sim eco-switch-sim-layout eco-switch-sim-top \
+  eco-scan-shift-final eco-flat-timing eco-capture-timing eco-ir-total eco-slvt-share eco-check-floorplan
+
+eco-xcheck: eco-src
+	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_xcheck.sh
+
+eco-xcheck-final: eco-src $(ECO_TOP)/12_final.v $(ECO_PARTITION)/12_final.v
+	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_xcheck.sh --name final \
+	  --netlist $(ECO_TOP)/12_final.v --netlist $(ECO_PARTITION)/12_final.v
+
+eco-scan-shift-final: eco-src $(ECO_PARTITION)/12_final.odb $(ECO_TOP)/12_final.odb
+	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_scan_shift.sh \
+	  --db $(ECO_PARTITION)/12_final.odb --db $(ECO_TOP)/12_final.odb
+
+# The switch benches read the ECO's own pending list, which holds only the
+# sequences outside the specification's conditions. A cdp bench run on the
+# partition netlists takes about 45 minutes.
+eco-switch-sim: eco-src
+	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_switch_sim.sh --bench all \
+	  --pending $(ECO_SRC)/tests/switch/pending --build $(ECO_ROOT)/switch
+
+ECO_SWITCH_SDF = $(ECO_ROOT)/switchsdf
+
+eco-switch-sim-layout: eco-src $(ECO_PARTITION)/12_final.v $(ECO_PARTITION)/12_final.spef
+	mkdir -p $(ECO_SWITCH_SDF)/logs
+	cp $(ECO_PARTITION)/12_final.v $(ECO_PARTITION)/12_final.spef $(ECO_SWITCH_SDF)/
+	status=0; \
+	for pair in slow:ss fast:ff; do \
+	  corner=$${pair%:*}; name=$${pair#*:}; \
+	  LEVEL=cdp_channel BUILD=$(ECO_SWITCH_SDF) FLOW_HOME=$(FLOW_HOME) SDF_CORNER=$$corner \
+	    SDF_NETLIST=$(ECO_SWITCH_SDF)/12_final.v SDF_SPEF=$(ECO_SWITCH_SDF)/12_final.spef \
+	    SDF_FILE=$(ECO_SWITCH_SDF)/cdp_channel_$$corner.sdf \
+	    $(OPENROAD) -no_init -no_splash -exit $(ECO_SRC)/scripts/write_sdf.tcl \
+	    > $(ECO_SWITCH_SDF)/logs/write_sdf_$$corner.log 2>&1 || status=1; \
+	  for bench in channel cdp; do \
+	    FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_switch_sim.sh --bench $$bench \
+	      --channel-netlist $(ECO_SWITCH_SDF)/12_final.v --channel-sdf $(ECO_SWITCH_SDF)/cdp_channel_$$corner.sdf \
+	      --probes $(ECO_SRC)/tests/switch/cdp_probes_channel_netlist.svh --window 400 --tolerance 5 \
+	      --pending $(ECO_SRC)/tests/switch/pending --corner $$name --build $(ECO_SWITCH_SDF) \
+	      --time-limit 9000 || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+eco-switch-sim-top: eco-src
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(ECO_SRC)/scripts/run_switch_top.sh \
+	  --top-build $(ECO_TOP) --partition-build $(ECO_PARTITION) \
+	  --pending $(ECO_SRC)/tests/switch/pending --out $(ECO_ROOT)/switchtop
+
+ECO_FLAT = scripts/run_flat_timing.sh --sdc-dir $(ECO_SRC)/constraints \
+  --top-netlist $(ECO_TOP)/12_final.v --top-spef $(ECO_TOP)/12_final.spef \
+  --partition-netlist $(ECO_PARTITION)/12_final.v --partition-spef $(ECO_PARTITION)/12_final.spef
+
+eco-flat-timing: eco-src
+	$(ECO_FLAT) --level greiz_cdp --out $(ECO_ROOT)/flat/greiz_cdp
+
+eco-capture-timing: eco-src
+	status=0; \
+	$(ECO_FLAT) --level cdp_channel --modes capture --out $(ECO_ROOT)/flat/cdp_channel_capture || status=1; \
+	$(ECO_FLAT) --level greiz_cdp --modes capture --out $(ECO_ROOT)/flat/greiz_cdp_capture || status=1; \
+	exit $$status
+
+eco-ir-total:
+	scripts/ir_total.tcl cdp_channel build/signoff/cdp_channel_ring_mux/report.json \
+	  greiz_cdp build/signoff/greiz_cdp_ring_mux/report.json
+
+eco-slvt-share:
+	PARTITION_BUILD=$(ECO_PARTITION) TOP_BUILD=$(ECO_TOP) \
+	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/slvt_share.tcl
+
+# Utilization is read from the release 1.0 macro stage, which the ECO keeps.
+eco-check-floorplan: eco-src
+	status=0; \
+	for level in cdp_channel greiz_cdp; do \
+	  ln -sfn $(abspath build)/$$level/3_macros.odb $(ECO_ROOT)/$$level/3_macros.odb; \
+	  CHECK_STAGE=12_final LEVEL=$$level BUILD=$(ECO_ROOT)/$$level FLOW_HOME=$(FLOW_HOME) \
+	    SDC_DIR=$(ECO_SRC)/constraints PARTITION_VIEWS=$(ECO_PARTITION)/views \
+	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Stages
+
+# ----------------------------------------------------------------------------
+# ECO stages on the release 1.0 databases
+# ----------------------------------------------------------------------------
+
+# Each level is synthesized again from the patched copy, as the release
+# flow does, and the ECO stages then work on the level's release database,
+# one database a stage. The release databases are hashed into the first
+# stage's stamp and never named as prerequisites, because the flow's own
+# rule for them would rebuild a level that is out of date.
+ECO_CORES    ?= 6
+ECO_SCRIPTS  := $(PROJECT)/eco/ring_mux
+ECO_RELEASE  := $(abspath build)
+ECO_VIEWS    := $(ECO_PARTITION)/views
+ECO_RTL       = $(ECO_SRC)/rtl/cdp_pkg.sv $(filter-out %/cdp_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+ECO_SDC       = $(wildcard $(ECO_SRC)/constraints/$(1)_*.sdc $(ECO_SRC)/constraints/*.tcl)
+
+eco_run = LEVEL=$(1) BUILD=$(ECO_ROOT)/$(1) RELEASE_BUILD=$(ECO_RELEASE)/$(1) FLOW_HOME=$(FLOW_HOME) \
+  SDC_DIR=$(ECO_SRC)/constraints PARTITION_VIEWS=$(ECO_VIEWS)
+
+eco_files = $(addprefix $(PROJECT)/flow/scripts/,common.tcl corners.tcl) \
+  $(wildcard $(PROJECT)/flow/$(1)/*.tcl) $(ECO_SCRIPTS)/eco_common.tcl $(call ECO_SDC,$(1)) \
+  $(if $(filter greiz_cdp,$(1)),$(addprefix $(ECO_VIEWS)/cdp_channel,.lef _slow.lib _fast.lib _typical.lib))
+
+# eco_stage LEVEL, DATABASE, SCRIPT, DATABASE BEFORE, SETTINGS
+define eco_stage
+$(ECO_ROOT)/$(1)/stamps/$(2).sha: FORCE $(ECO_SRC)/.applied
+	@$$(STAMP) $$@ "ECO_CORES=$(ECO_CORES) $(5)" $(3) $$(call eco_files,$(1))
+
+$(ECO_ROOT)/$(1)/$(2).odb: $(ECO_ROOT)/$(1)/stamps/$(2).sha $(ECO_ROOT)/$(1)/$(4).odb
+	mkdir -p $(ECO_ROOT)/$(1)/logs
+	$$(call eco_run,$(1)) STAGE_FROM=$(4) STAGE_TO=$(2) $(5) \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit $(3) 2>&1 | tee $(ECO_ROOT)/$(1)/logs/$(2).log
+endef
+
+define eco_level
+# Synthesis of the patched RTL, the equivalence reference and the source of
+# the new cells. The top reads the partition's release views as its black
+# box, and -o keeps the flow from bringing them up to date.
+$(ECO_ROOT)/$(1)/1_synth.v: FORCE $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory LEVEL=$(1) BUILD=$(ECO_ROOT)/$(1) NUM_CORES=$(ECO_CORES) \
+	  RTL_FILES="$$(ECO_RTL)" PARTITION_BUILD=$(ECO_RELEASE)/cdp_channel \
+	  -o $(ECO_RELEASE)/cdp_channel/views/cdp_channel.lef -o $(ECO_RELEASE)/cdp_channel/views/cdp_channel.lib synth
+
+$(ECO_ROOT)/$(1)/stamps/cells.sha: FORCE
+	@$$(STAMP) $$@ "" $(ECO_SCRIPTS)/netlist.tcl $(PROJECT)/flow/scripts/common.tcl
+
+$(ECO_ROOT)/$(1)/ring_mux_cells.tcl: $(ECO_ROOT)/$(1)/stamps/cells.sha $(ECO_ROOT)/$(1)/1_synth.v
+	$$(call eco_run,$(1)) $(OPENROAD) -no_init -no_splash -exit $(ECO_SCRIPTS)/netlist.tcl \
+	  2>&1 | tee $(ECO_ROOT)/$(1)/logs/ring_mux_cells.log
+
+# The swap reads the release database, whose content is in its stamp. The
+# top waits for the partition's new views.
+$(ECO_ROOT)/$(1)/stamps/11_ring_swap.sha: FORCE $(ECO_SRC)/.applied $(if $(filter greiz_cdp,$(1)),$(ECO_VIEW_FILES))
+	@$$(STAMP) $$@ "ECO_CORES=$(ECO_CORES)" $(ECO_SCRIPTS)/swap.tcl $$(call eco_files,$(1)) \
+	  $(ECO_ROOT)/$(1)/ring_mux_cells.tcl $(ECO_RELEASE)/$(1)/12_final.odb
+
+$(ECO_ROOT)/$(1)/11_ring_swap.odb: $(ECO_ROOT)/$(1)/stamps/11_ring_swap.sha $(ECO_ROOT)/$(1)/ring_mux_cells.tcl
+	mkdir -p $(ECO_ROOT)/$(1)/logs
+	$$(call eco_run,$(1)) STAGE_TO=11_ring_swap \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit $(ECO_SCRIPTS)/swap.tcl 2>&1 | tee $(ECO_ROOT)/$(1)/logs/11_ring_swap.log
+
+# Hold and slew repair of the touched nets, one session a mode
+$(call eco_stage,$(1),11_ring_repair_fast,$(ECO_SCRIPTS)/repair.tcl,11_ring_swap,ECO_MODE=fast)
+$(call eco_stage,$(1),11_ring_repair_standard,$(ECO_SCRIPTS)/repair.tcl,11_ring_repair_fast,ECO_MODE=standard)
+$(call eco_stage,$(1),11_ring_repair_shift,$(ECO_SCRIPTS)/repair.tcl,11_ring_repair_standard,ECO_MODE=shift)
+$(call eco_stage,$(1),11_ring_repair_capture,$(ECO_SCRIPTS)/repair.tcl,11_ring_repair_shift,ECO_MODE=capture)
+
+# Routing, then the release's access, detailed route and finish stages
+$(call eco_stage,$(1),11_ring_guides,$(ECO_SCRIPTS)/guides.tcl,11_ring_repair_capture,)
+
+$(ECO_ROOT)/$(1)/stamps/11_ring_access.sha: FORCE
+	@$$(STAMP) $$@ "ECO_CORES=$(ECO_CORES)" $(PROJECT)/flow/scripts/access.py
+
+$(ECO_ROOT)/$(1)/11_ring_access.odb: $(ECO_ROOT)/$(1)/stamps/11_ring_access.sha $(ECO_ROOT)/$(1)/11_ring_guides.odb
+	STAGE_FROM=11_ring_guides STAGE_TO=11_ring_access LEVEL=$(1) BUILD=$(ECO_ROOT)/$(1) \
+	  $(OPENROAD) -python -threads $(ECO_CORES) $(PROJECT)/flow/scripts/access.py 2>&1 | tee $(ECO_ROOT)/$(1)/logs/11_ring_access.log
+
+$(call eco_stage,$(1),11_eco,$(PROJECT)/flow/scripts/detail_route.tcl,11_ring_access,)
+$(call eco_stage,$(1),12_final,$(PROJECT)/flow/scripts/finish.tcl,11_eco,)
+
+# Tree and port timing before routing: the release database with the
+# release constraints, and the swap with the patched ones
+$(ECO_ROOT)/$(1)/reports/ring_release_%.rpt: $(ECO_ROOT)/$(1)/stamps/11_ring_swap.sha $(ECO_SCRIPTS)/report.tcl
+	$$(call eco_run,$(1)) SDC_DIR=$(PROJECT)/constraints PARTITION_VIEWS=$(ECO_RELEASE)/cdp_channel/views \
+	  ECO_MODE=$$* REPORT_LABEL=release REPORT_DB=$(ECO_RELEASE)/$(1)/12_final \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit $(ECO_SCRIPTS)/report.tcl 2>&1 | tee $(ECO_ROOT)/$(1)/logs/ring_release_$$*.log
+
+$(ECO_ROOT)/$(1)/reports/ring_swap_%.rpt: $(ECO_ROOT)/$(1)/11_ring_swap.odb $(ECO_SCRIPTS)/report.tcl
+	$$(call eco_run,$(1)) ECO_MODE=$$* REPORT_LABEL=swap REPORT_DB=11_ring_swap \
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit $(ECO_SCRIPTS)/report.tcl 2>&1 | tee $(ECO_ROOT)/$(1)/logs/ring_swap_$$*.log
+
+ECO_REPORTS_$(1) = $(foreach stage,release swap,$(foreach mode,shift capture,$(ECO_ROOT)/$(1)/reports/ring_$(stage)_$(mode).rpt))
+
+# GDS as the release streams it, with the ECO partition's layout at the top
+$(ECO_ROOT)/$(1)/12_final.gds: $(ECO_ROOT)/$(1)/12_final.odb $(if $(filter greiz_cdp,$(1)),$(ECO_PARTITION)/12_final.gds)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(ECO_ROOT)/$(1)/klayout.lyt \
+	  --lef-files $(KIT_LEFS) $(if $(filter greiz_cdp,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(ECO_VIEWS)/cdp_channel.lef,$(PLATFORM_DIR)/lef/fakeram7_256x32.lef) \
+	  --reference-dir $(ECO_ROOT)/$(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=$(1) -rd in_def=$(ECO_ROOT)/$(1)/12_final.def \
+	  -rd in_files="$(KIT_GDS) $(if $(filter greiz_cdp,$(1)),$(ECO_PARTITION)/12_final.gds)" -rd seal_file="" \
+	  -rd out_file=$$@ -rd tech_file=$(ECO_ROOT)/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_ROOT)/$(1)/logs/12_gds.log
+endef
+
+$(eval $(call eco_level,cdp_channel))
+$(eval $(call eco_level,greiz_cdp))
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# LEF and one Liberty a corner, each corner in a session of its own, as the
+# release writes them. Pins and outline must match release 1.0's LEF.
+ECO_VIEW_FILES = $(addprefix $(ECO_VIEWS)/cdp_channel,.lef .lib _slow.lib _typical.lib _fast.lib)
+
+$(ECO_VIEW_FILES) &: $(ECO_PARTITION)/12_final.odb $(PROJECT)/flow/scripts/views.tcl
+	mkdir -p $(ECO_VIEWS)
+	for corner in slow typical fast; do \
+	  $(call eco_run,cdp_channel) VIEW_CORNER=$$corner VIEWS_STAGE=12_final \
+	    $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit $(PROJECT)/flow/scripts/views.tcl \
+	    2>&1 | tee $(ECO_PARTITION)/logs/views_$$corner.log; \
+	done
+	cp $(ECO_VIEWS)/cdp_channel_slow.lib $(ECO_VIEWS)/cdp_channel.lib
+	BUILD=$(ECO_PARTITION) RELEASE_LEF=$(ECO_RELEASE)/cdp_channel/views/cdp_channel.lef \
+	  tclsh $(ECO_SCRIPTS)/compare_lef.tcl 2>&1 | tee $(ECO_PARTITION)/logs/compare_lef.log
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-partition eco-top
+eco-partition: $(ECO_PARTITION)/12_final.gds $(ECO_VIEW_FILES) $(ECO_REPORTS_cdp_channel)
+eco-top: eco-partition $(ECO_TOP)/12_final.gds $(ECO_REPORTS_greiz_cdp)
