@@ -233,6 +233,66 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_t
 # Cells changed by the ECO
 # ----------------------------------------------------------------------------
 
+reason = "the ECO replaces the AO22 ring scan mux by the glitch-free two-input mux and brings the ring tree back to the core tree's latency in shift"
+except = [
+  # Removed: the release's AO22 ring scan mux
+  "u_clock_mux.u_ring_mux",
+
+  # Added: the glitch-free ring scan mux, from the resynthesized netlist.
+  # Its eight gates and three tie cells change no register, clock cell or
+  # start cell, so sign-off counts them under cells_added alone.
+  "u_clock_mux.u_ring_mux.u_combine",              # OR2 that drives ring_core_clk
+  "u_clock_mux.u_ring_mux.u_gate_ring.u_cell",     # ring_clk clock gate
+  "u_clock_mux.u_ring_mux.u_gate_scan.u_cell",     # scan_clk clock gate
+  "u_clock_mux.u_ring_mux.u_open_ring",            # copy of the ring_clk gate latch
+  "u_clock_mux.u_ring_mux.u_open_scan",            # copy of the scan_clk gate latch
+  "u_clock_mux.u_ring_mux.u_sync_ring.u_stage1",   # ring_clk enable synchronizer, first stage
+  "u_clock_mux.u_ring_mux.u_sync_ring.u_stage2",   # ring_clk enable synchronizer, second stage
+  "u_clock_mux.u_ring_mux.u_sync_scan.u_stage1",   # scan_clk enable synchronizer, first stage
+  "u_clock_mux.u_ring_mux.u_sync_scan.u_stage2",   # scan_clk enable synchronizer, second stage
+
+  # Removed: the new gate adds about 13 ps to the ring tree in shift, and
+  # without this BUFx2 its mean lies within 4 ps of the core tree's
+  "ring_delay_2",
+
+  # Input net changed: the remaining delay buffer now hangs on u_combine
+  "ring_delay_1",
+
+  # Resized BUFx4 to BUFx5 and moved by one row: the port buffer carries the
+  # new mux's four scan_clk pins, and the core mux's scan gate keeps its
+  # release arrival
+  "scan_clk_port_buffer",
+
+  # Logic changed: the ring tree's registers and lockup latches are clocked
+  # through the new gates in place of the AO22
+  "u_ring_node.*",
+  "u_ring_reset.*",
+  "scan_lockup_1_end",
+  "scan_lockup_2_end",
+  "scan_lockup_3_end",
+  "scan_lockup_4_end",
+]
+
 # ----------------------------------------------------------------------------
 # ECO goals
 # ----------------------------------------------------------------------------
+
+# The new mux's cells, and the two cells it replaces or makes redundant
+[[goal]]
+figure = "cells_added"
+max    = 19
+
+[[goal]]
+figure = "cells_removed"
+max    = 2
+
+[[goal]]
+figure = "cells_resized"
+max    = 1
+
+# Every signal net is routed again, since the detailed router stops on a
+# block whose untouched wires are kept. The bound is the partition's
+# 16,674 routed nets.
+[[goal]]
+figure = "nets_rerouted"
+max    = 16674

@@ -47,7 +47,7 @@ name = "fakeram7_256x32"
 name   = "cdp_channel"
 lef    = "$partition_views/cdp_channel.lef"
 gds    = "$partition_build/12_final.gds"
-report = "build/signoff_eco/cdp_channel/report.json"
+report = "build/signoff/cdp_channel_ring_mux/report.json"
 lib  = { slow = "$partition_views/cdp_channel_slow.lib", typical = "$partition_views/cdp_channel_typical.lib", fast = "$partition_views/cdp_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------

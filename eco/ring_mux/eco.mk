@@ -115,6 +115,11 @@ eco-check-floorplan: eco-src
 
 # Stages
 
+# The synthesis below calls the Makefile again for the ECO's own folder, and
+# that call must not see these rules for the same files.
+ifneq ($(ECO_SYNTH_CALL),1)
+
+
 # ----------------------------------------------------------------------------
 # ECO stages on the release 1.0 databases
 # ----------------------------------------------------------------------------
@@ -154,7 +159,7 @@ define eco_level
 # the new cells. The top reads the partition's release views as its black
 # box, and -o keeps the flow from bringing them up to date.
 $(ECO_ROOT)/$(1)/1_synth.v: FORCE $(ECO_SRC)/.applied
-	$(MAKE) --no-print-directory LEVEL=$(1) BUILD=$(ECO_ROOT)/$(1) NUM_CORES=$(ECO_CORES) \
+	$(MAKE) --no-print-directory LEVEL=$(1) BUILD=$(ECO_ROOT)/$(1) NUM_CORES=$(ECO_CORES) ECO_SYNTH_CALL=1 \
 	  RTL_FILES="$$(ECO_RTL)" PARTITION_BUILD=$(ECO_RELEASE)/cdp_channel \
 	  -o $(ECO_RELEASE)/cdp_channel/views/cdp_channel.lef -o $(ECO_RELEASE)/cdp_channel/views/cdp_channel.lib synth
 
@@ -167,8 +172,8 @@ $(ECO_ROOT)/$(1)/ring_mux_cells.tcl: $(ECO_ROOT)/$(1)/stamps/cells.sha $(ECO_ROO
 
 # The swap reads the release database, whose content is in its stamp. The
 # top waits for the partition's new views.
-$(ECO_ROOT)/$(1)/stamps/11_ring_swap.sha: FORCE $(ECO_SRC)/.applied $(if $(filter greiz_cdp,$(1)),$(ECO_VIEW_FILES))
-	@$$(STAMP) $$@ "ECO_CORES=$(ECO_CORES)" $(ECO_SCRIPTS)/swap.tcl $$(call eco_files,$(1)) \
+$(ECO_ROOT)/$(1)/stamps/11_ring_swap.sha: FORCE $(ECO_SRC)/.applied $(ECO_ROOT)/$(1)/ring_mux_cells.tcl $(if $(filter greiz_cdp,$(1)),$(ECO_VIEW_FILES))
+	@$$(STAMP) $$@ "ECO_CORES=$(ECO_CORES)" $(ECO_SCRIPTS)/swap.tcl $(ECO_SCRIPTS)/resize.tcl $$(call eco_files,$(1)) \
 	  $(ECO_ROOT)/$(1)/ring_mux_cells.tcl $(ECO_RELEASE)/$(1)/12_final.odb
 
 $(ECO_ROOT)/$(1)/11_ring_swap.odb: $(ECO_ROOT)/$(1)/stamps/11_ring_swap.sha $(ECO_ROOT)/$(1)/ring_mux_cells.tcl
@@ -250,3 +255,5 @@ $(ECO_VIEW_FILES) &: $(ECO_PARTITION)/12_final.odb $(PROJECT)/flow/scripts/views
 .PHONY: eco-partition eco-top
 eco-partition: $(ECO_PARTITION)/12_final.gds $(ECO_VIEW_FILES) $(ECO_REPORTS_cdp_channel)
 eco-top: eco-partition $(ECO_TOP)/12_final.gds $(ECO_REPORTS_greiz_cdp)
+
+endif
