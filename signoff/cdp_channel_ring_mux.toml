@@ -161,10 +161,8 @@ reason   = "each mux input is enabled only after the other two enables are seen 
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clock_mux.u_ring_mux.u_sync_ring.u_stage2", "u_clock_mux.u_ring_mux.u_open_ring",
-            "u_clock_mux.u_ring_mux.u_sync_scan.u_stage2", "u_clock_mux.u_ring_mux.u_open_scan"]
-gated_by = ["u_clock_mux.u_ring_mux.u_sync_ring.u_stage2", "u_clock_mux.u_ring_mux.u_open_ring",
-            "u_clock_mux.u_ring_mux.u_sync_scan.u_stage2", "u_clock_mux.u_ring_mux.u_open_scan"]
+from     = ["u_clock_mux.u_ring_mux.u_open_ring", "u_clock_mux.u_ring_mux.u_open_scan"]
+gated_by = ["u_clock_mux.u_ring_mux.u_open_ring", "u_clock_mux.u_ring_mux.u_open_scan"]
 reason   = "the ring scan mux admits each input only after the other input's enable and its gate latch copy are seen low in its own clock, and scan_mode, which is static, gates the request"
 
 [[crossing]]
@@ -233,7 +231,7 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_t
 # Cells changed by the ECO
 # ----------------------------------------------------------------------------
 
-reason = "the ECO replaces the AO22 ring scan mux by the glitch-free two-input mux and brings the ring tree back to the core tree's latency in shift"
+reason = "the ECO replaces the AO22 ring scan mux by the glitch-free two-input mux, brings the ring tree back to the core tree's latency in shift, and resizes the core mux's output cells for a wider low phase"
 except = [
   # Removed: the release's AO22 ring scan mux
   "u_clock_mux.u_ring_mux",
@@ -263,6 +261,22 @@ except = [
   # release arrival
   "scan_clk_port_buffer",
 
+  # Resized: the core mux's OR3x2 to OR3x1 and its three gates from ICGx1
+  # to ICGx2, which widen the low phase at the mux output by 5 to 6 ps at
+  # SS against the 450 ps limit. The scan gate moved by one site.
+  "u_clock_mux.u_combine",
+  "u_clock_mux.u_gate_fast.u_cell",
+  "u_clock_mux.u_gate_std.u_cell",
+  "u_clock_mux.u_gate_scan.u_cell",
+
+  # Resized: the core mux's OR3 (x2 to x1) and its three clock gates (x1 to
+  # x2) widen the core clock's low phase at SS; the wider scan gate takes
+  # the free site to its west
+  "u_clock_mux.u_combine",
+  "u_clock_mux.u_gate_fast.u_cell",
+  "u_clock_mux.u_gate_std.u_cell",
+  "u_clock_mux.u_gate_scan.u_cell",
+
   # Logic changed: the ring tree's registers and lockup latches are clocked
   # through the new gates in place of the AO22
   "u_ring_node.*",
@@ -286,9 +300,10 @@ max    = 19
 figure = "cells_removed"
 max    = 2
 
+# The scan_clk port buffer and the core mux's OR cell and three gates
 [[goal]]
 figure = "cells_resized"
-max    = 1
+max    = 5
 
 # Every signal net is routed again, since the detailed router stops on a
 # block whose untouched wires are kept. The bound is the partition's

@@ -125,10 +125,8 @@ reason   = "each mux input is enabled only after the other enables are seen low 
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clock_mux.u_ring_mux.u_sync_ring.u_stage2", "u_clock_mux.u_ring_mux.u_open_ring",
-            "u_clock_mux.u_ring_mux.u_sync_scan.u_stage2", "u_clock_mux.u_ring_mux.u_open_scan"]
-gated_by = ["u_clock_mux.u_ring_mux.u_sync_ring.u_stage2", "u_clock_mux.u_ring_mux.u_open_ring",
-            "u_clock_mux.u_ring_mux.u_sync_scan.u_stage2", "u_clock_mux.u_ring_mux.u_open_scan"]
+from     = ["u_clock_mux.u_ring_mux.u_open_ring", "u_clock_mux.u_ring_mux.u_open_scan"]
+gated_by = ["u_clock_mux.u_ring_mux.u_open_ring", "u_clock_mux.u_ring_mux.u_open_scan"]
 reason   = "the ring scan mux admits each input only after the other input's enable and its gate latch copy are seen low in its own clock, and scan_mode, which is static, gates the request"
 
 [[crossing]]
@@ -223,6 +221,82 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_t
 # Cells changed by the ECO
 # ----------------------------------------------------------------------------
 
+reason = "the ECO replaces the AO22 ring scan mux by the glitch-free two-input mux and brings the ring tree back to the core tree's latency in shift"
+except = [
+  # Removed: the release's AO22 ring scan mux
+  "u_clock_mux.u_ring_mux",
+
+  # Added: the glitch-free ring scan mux, from the resynthesized netlist.
+  # Its eight gates and three tie cells, and the two hold buffers that the
+  # repair put between the synchronizer stages (hold2712, hold2713), change
+  # no register, clock cell or start cell, so sign-off counts them under
+  # cells_added alone.
+  "u_clock_mux.u_ring_mux.u_combine",              # OR2 that drives ring_core_clk
+  "u_clock_mux.u_ring_mux.u_gate_ring.u_cell",     # ring_clk clock gate
+  "u_clock_mux.u_ring_mux.u_gate_scan.u_cell",     # scan_clk clock gate
+  "u_clock_mux.u_ring_mux.u_open_ring",            # copy of the ring_clk gate latch
+  "u_clock_mux.u_ring_mux.u_open_scan",            # copy of the scan_clk gate latch
+  "u_clock_mux.u_ring_mux.u_sync_ring.u_stage1",   # ring_clk enable synchronizer, first stage
+  "u_clock_mux.u_ring_mux.u_sync_ring.u_stage2",   # ring_clk enable synchronizer, second stage
+  "u_clock_mux.u_ring_mux.u_sync_scan.u_stage1",   # scan_clk enable synchronizer, first stage
+  "u_clock_mux.u_ring_mux.u_sync_scan.u_stage2",   # scan_clk enable synchronizer, second stage
+
+  # Removed: the new gate adds about 17 ps to the ring tree in shift, and
+  # without this BUFx2 its mean lies within 4 ps of the core tree's
+  "ring_delay_3",
+
+  # Input net changed: the first remaining delay buffer now hangs on u_combine
+  "ring_delay_2",
+
+  # Resized BUFx6f to BUFx12f and moved 0.8 um: the scan_clk trunk's tap
+  # at the top carries the new mux's four scan_clk pins, and the core mux's
+  # scan gate keeps its release arrival within 2 ps
+  "trunk_scan_clk_pad_top_5",
+
+  # Resized: the core mux's OR3x2 to OR3x1 and its three gates from ICGx1
+  # to ICGx2, which widen the low phase at the mux output by 5 to 6 ps at
+  # SS against the 450 ps limit
+  "u_clock_mux.u_combine",
+  "u_clock_mux.u_gate_fast.u_cell",
+  "u_clock_mux.u_gate_std.u_cell",
+  "u_clock_mux.u_gate_scan.u_cell",
+
+  # Logic changed: the ring tree's registers and lockup latches are clocked
+  # through the new gates in place of the AO22
+  "u_ring_node.*",
+  "u_ring_reset.*",
+  "ring_out_data*",
+  "ring_out_valid",
+  "scan_lockup_0_0",
+  "scan_lockup_1_0",
+  "scan_lockup_2_0",
+  "scan_lockup_5_0",
+  "scan_lockup_6_0",
+  "scan_lockup_7_0",
+]
+
 # ----------------------------------------------------------------------------
 # ECO goals
 # ----------------------------------------------------------------------------
+
+# The new mux's cells with two hold buffers, and the two cells it replaces
+# or makes redundant
+[[goal]]
+figure = "cells_added"
+max    = 21
+
+[[goal]]
+figure = "cells_removed"
+max    = 2
+
+# The scan_clk tap buffer and the core mux's OR cell and three gates
+[[goal]]
+figure = "cells_resized"
+max    = 5
+
+# Every signal net is routed again, since the detailed router stops on a
+# block whose untouched wires are kept. The bound is the top's 11,283
+# routed nets.
+[[goal]]
+figure = "nets_rerouted"
+max    = 11283

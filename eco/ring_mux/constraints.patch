@@ -22,8 +22,8 @@ diff -ruN -x build -x '*.orig' -x __pycache__ base/constraints/cdp_crossings.tcl
  # ----------------------------------------------------------------------------
 diff -ruN -x build -x '*.orig' -x __pycache__ base/constraints/cdp_modes.tcl work/constraints/cdp_modes.tcl
 --- base/constraints/cdp_modes.tcl	2026-12-26 17:00:00.217760218 +0000
-+++ work/constraints/cdp_modes.tcl	2026-12-26 18:03:04.886064797 +0000
-@@ -54,37 +54,58 @@
++++ work/constraints/cdp_modes.tcl	2026-12-26 21:10:42.666145158 +0000
+@@ -54,37 +54,60 @@
  }
  
  # ----------------------------------------------------------------------------
@@ -53,10 +53,12 @@ diff -ruN -x build -x '*.orig' -x __pycache__ base/constraints/cdp_modes.tcl wor
      fast -
      standard {
 -        # Functional modes: the ring mux passes ring_clk, chains are idle
++        # The closed scan_clk gate's OR2 input, for check_setup
 +        set_disable_timing [leaf_pins $ring_mux/u_combine/B]
 +    }
 +    shift -
 +    capture {
++        # The closed ring_clk gate's OR2 input, for check_setup
 +        set_disable_timing [leaf_pins $ring_mux/u_combine/A]
 +    }
 +}

@@ -29,6 +29,9 @@ ECO_TOP       := $(ECO_ROOT)/greiz_cdp
 
 # The patched benches and scripts run from the patched copy, and write
 # their results under it. The flat timing reads the patched constraints.
+# No rule names an ECO database as a prerequisite, since its stage rules
+# would then rebuild a level whose stamps have changed; make signoff builds
+# the ECO stages first.
 .PHONY: eco-xcheck eco-xcheck-final eco-scan-shift-final eco-flat-timing eco-capture-timing
 .PHONY: eco-ir-total eco-slvt-share eco-check-floorplan eco-switch-sim eco-switch-sim-layout eco-switch-sim-top
 
@@ -38,42 +41,48 @@ ECO_CHECKS = eco-xcheck eco-xcheck-final eco-switch-sim eco-switch-sim-layout ec
 eco-xcheck: eco-src
 	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_xcheck.sh
 
-eco-xcheck-final: eco-src $(ECO_TOP)/12_final.v $(ECO_PARTITION)/12_final.v
+eco-xcheck-final: eco-src
 	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_xcheck.sh --name final \
 	  --netlist $(ECO_TOP)/12_final.v --netlist $(ECO_PARTITION)/12_final.v
 
-eco-scan-shift-final: eco-src $(ECO_PARTITION)/12_final.odb $(ECO_TOP)/12_final.odb
-	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_scan_shift.sh \
+eco-scan-shift-final: eco-src
+	FLOW_HOME=$(FLOW_HOME) SCAN_ORDER_CDP_CHANNEL=$(ECO_RELEASE)/cdp_channel/scan_chains.txt \
+	  SCAN_ORDER_GREIZ_CDP=$(ECO_RELEASE)/greiz_cdp/scan_chains.txt $(ECO_SRC)/scripts/run_scan_shift.sh \
 	  --db $(ECO_PARTITION)/12_final.odb --db $(ECO_TOP)/12_final.odb
 
 # The switch benches read the ECO's own pending list, which holds only the
 # sequences outside the specification's conditions. A cdp bench run on the
-# partition netlists takes about 45 minutes.
+# partition netlists takes about 45 minutes, so the two corners run side by
+# side.
 eco-switch-sim: eco-src
 	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_switch_sim.sh --bench all \
 	  --pending $(ECO_SRC)/tests/switch/pending --build $(ECO_ROOT)/switch
 
 ECO_SWITCH_SDF = $(ECO_ROOT)/switchsdf
 
-eco-switch-sim-layout: eco-src $(ECO_PARTITION)/12_final.v $(ECO_PARTITION)/12_final.spef
+eco-switch-sim-layout: eco-src
 	mkdir -p $(ECO_SWITCH_SDF)/logs
 	cp $(ECO_PARTITION)/12_final.v $(ECO_PARTITION)/12_final.spef $(ECO_SWITCH_SDF)/
-	status=0; \
 	for pair in slow:ss fast:ff; do \
 	  corner=$${pair%:*}; name=$${pair#*:}; \
-	  LEVEL=cdp_channel BUILD=$(ECO_SWITCH_SDF) FLOW_HOME=$(FLOW_HOME) SDF_CORNER=$$corner \
-	    SDF_NETLIST=$(ECO_SWITCH_SDF)/12_final.v SDF_SPEF=$(ECO_SWITCH_SDF)/12_final.spef \
-	    SDF_FILE=$(ECO_SWITCH_SDF)/cdp_channel_$$corner.sdf \
-	    $(OPENROAD) -no_init -no_splash -exit $(ECO_SRC)/scripts/write_sdf.tcl \
-	    > $(ECO_SWITCH_SDF)/logs/write_sdf_$$corner.log 2>&1 || status=1; \
-	  for bench in channel cdp; do \
-	    FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_switch_sim.sh --bench $$bench \
-	      --channel-netlist $(ECO_SWITCH_SDF)/12_final.v --channel-sdf $(ECO_SWITCH_SDF)/cdp_channel_$$corner.sdf \
-	      --probes $(ECO_SRC)/tests/switch/cdp_probes_channel_netlist.svh --window 400 --tolerance 5 \
-	      --pending $(ECO_SRC)/tests/switch/pending --corner $$name --build $(ECO_SWITCH_SDF) \
-	      --time-limit 9000 || status=1; \
-	  done; \
+	  ( LEVEL=cdp_channel BUILD=$(ECO_SWITCH_SDF) FLOW_HOME=$(FLOW_HOME) SDF_CORNER=$$corner \
+	      SDF_NETLIST=$(ECO_SWITCH_SDF)/12_final.v SDF_SPEF=$(ECO_SWITCH_SDF)/12_final.spef \
+	      SDF_FILE=$(ECO_SWITCH_SDF)/cdp_channel_$$corner.sdf \
+	      $(OPENROAD) -no_init -no_splash -exit $(ECO_SRC)/scripts/write_sdf.tcl \
+	      > $(ECO_SWITCH_SDF)/logs/write_sdf_$$corner.log 2>&1 || exit 1; \
+	    status=0; \
+	    for bench in channel cdp; do \
+	      FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_switch_sim.sh --bench $$bench \
+	        --channel-netlist $(ECO_SWITCH_SDF)/12_final.v --channel-sdf $(ECO_SWITCH_SDF)/cdp_channel_$$corner.sdf \
+	        --probes $(ECO_SRC)/tests/switch/cdp_probes_channel_netlist.svh --window 400 --tolerance 5 \
+	        --pending $(ECO_SRC)/tests/switch/pending --corner $$name --build $(ECO_SWITCH_SDF) \
+	        --time-limit 9000 || status=1; \
+	    done; \
+	    exit $$status ) > $(ECO_SWITCH_SDF)/logs/switch_$$name.log 2>&1 & \
 	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(ECO_SWITCH_SDF)/logs/switch_ss.log $(ECO_SWITCH_SDF)/logs/switch_ff.log; \
 	exit $$status
 
 eco-switch-sim-top: eco-src
@@ -119,7 +128,6 @@ eco-check-floorplan: eco-src
 # that call must not see these rules for the same files.
 ifneq ($(ECO_SYNTH_CALL),1)
 
-
 # ----------------------------------------------------------------------------
 # ECO stages on the release 1.0 databases
 # ----------------------------------------------------------------------------
@@ -133,6 +141,7 @@ ECO_CORES    ?= 6
 ECO_SCRIPTS  := $(PROJECT)/eco/ring_mux
 ECO_RELEASE  := $(abspath build)
 ECO_VIEWS    := $(ECO_PARTITION)/views
+ECO_VIEW_FILES = $(addprefix $(ECO_VIEWS)/cdp_channel,.lef .lib _slow.lib _typical.lib _fast.lib)
 ECO_RTL       = $(ECO_SRC)/rtl/cdp_pkg.sv $(filter-out %/cdp_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_SDC       = $(wildcard $(ECO_SRC)/constraints/$(1)_*.sdc $(ECO_SRC)/constraints/*.tcl)
 
@@ -235,8 +244,6 @@ $(eval $(call eco_level,greiz_cdp))
 
 # LEF and one Liberty a corner, each corner in a session of its own, as the
 # release writes them. Pins and outline must match release 1.0's LEF.
-ECO_VIEW_FILES = $(addprefix $(ECO_VIEWS)/cdp_channel,.lef .lib _slow.lib _typical.lib _fast.lib)
-
 $(ECO_VIEW_FILES) &: $(ECO_PARTITION)/12_final.odb $(PROJECT)/flow/scripts/views.tcl
 	mkdir -p $(ECO_VIEWS)
 	for corner in slow typical fast; do \

@@ -19,3 +19,16 @@ diff -ruN -x build -x '*.orig' -x __pycache__ base/tests/scan/scan_shift_tb.sv w
    initial begin
      #(SCAN_PERIOD / 2);
      forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+--- base/scripts/run_scan_shift.sh	2026-12-26 17:00:00.261913261 +0000
++++ work/scripts/run_scan_shift.sh	2026-12-26 21:33:52.050628844 +0000
+@@ -97,8 +97,8 @@
+ 
+ # The chain order is written when the chains are stitched and holds for every
+ # later database of the level.
+-export SCAN_ORDER_CDP_CHANNEL=$root/build/cdp_channel/scan_chains.txt
+-export SCAN_ORDER_GREIZ_CDP=$root/build/greiz_cdp/scan_chains.txt
++export SCAN_ORDER_CDP_CHANNEL=${SCAN_ORDER_CDP_CHANNEL:-$root/build/cdp_channel/scan_chains.txt}
++export SCAN_ORDER_GREIZ_CDP=${SCAN_ORDER_GREIZ_CDP:-$root/build/greiz_cdp/scan_chains.txt}
+ export SCAN_FOLDER=$build/netlists
+ 
+ write_netlist() {
