@@ -200,6 +200,11 @@ FF      u_gate_fast  5 to 16   6 to 15   19.3 to 21.7  -9.5 to -9.9    9.8 to 11
 FF      u_gate_std   14 to 16  9 to 14   21.8 to 22.1  -9.0 to -9.9    11.9 to 13.1
 ======  ===========  ========  ========  ============  ==============  ============
 
+Release 1.1 resizes the three gates to ICGx2_ASAP7_75t_SL (section 6.3),
+whose tables give a window of 12 to 15 ps at SS and 7 to 12 ps at FF for ENA
+slews of 10 to 40 ps and clock slews of 10 to 40 ps, read from the Liberty
+tables and not at the routed slews.
+
 The hold is negative, so the window lies wholly before the rising edge. At
 SS it opens 29 to 34 ps before the edge and closes 13 to 19 ps before it. A
 clear earlier than the window removes the pulse, and a later one leaves it
@@ -212,8 +217,8 @@ SRAM write in progress, so the calibration must be idle and no coefficients
 may be loading when rst_n asserts. The window is listed as a weakness of both
 releases. The switch simulation sweeps scan entry over the clk_fast phase
 (scenario scan_entry_fast_phase) and rst_n over the clk_std phase
-(reset_std_phase), and the shortest core_clk phase that these sweeps give on
-the ECO layouts is to be measured. Icarus models the latch without its
+(reset_std_phase), and on the ECO layouts these sweeps give no core_clk
+phase under 456 ps at SS and 471 ps at FF. Icarus models the latch without its
 setup and hold, so these sweeps show the pulse that the cell delays give and
 not a latch that resolves late.
 
@@ -622,19 +627,31 @@ scan_exit_ring_high         switch_sim_ring_mux_reset   inside the specification
 --------------------------
 
 The switch simulation of release 1.1 runs the cdp bench on the ECO layouts of
-the top and the partition, at SS and FF, as section 4.6 describes. Its figures
-are to be measured on the ECO layouts, and the following table holds their
-places.
+the top (T16) and the partitions (R5), at SS and FF, as section 4.6 describes
+(``make eco-switch-sim-top``), and the channel bench on R5 alone
+(``make eco-switch-sim-layout``). The following table gives the figures over
+all five levels of the routed hierarchy.
 
 =============================================  ===============  ===============  ===================
 Figure                                         SS               FF               Limit
 =============================================  ===============  ===============  ===================
-longest PLL switch                             to be measured   to be measured   12 clk_std cycles
-longest core_clk switch at entry and exit      to be measured   to be measured   12 scan_clk cycles
-longest ring_core_clk switch                   to be measured   to be measured   12 cycles
-shortest core_clk phase                        to be measured   to be measured   450 ps
-shortest ring_core_clk phase                   to be measured   to be measured   450 ps
+longest core_clk switch                        4.5 cycles       4.5 cycles       12 cycles
+longest ring_core_clk switch                   5.3 cycles       5.3 cycles       12 cycles
+shortest core_clk phase                        456 ps (P0)      471 ps (P2)      450 ps
+shortest ring_core_clk phase                   4965 ps (top)    4981 ps (P3)     450 ps
+scan_exit_ring_high, ring_core_clk             4965 ps          4981 ps          450 ps
 =============================================  ===============  ===============  ===================
+
+The switch times count cycles of the slower clock of each switch. The
+channel bench on R5 alone gives 486 ps and 4994 ps as the shortest core and
+ring phases at SS. Four scenarios fail, and each is listed in the ECO's
+pending list as a sequence outside the specification's conditions:
+reset_std_stopped_high (clk_std stopped high), scan_exit_scan_high (scan_clk
+stopped high at exit) and, on the whole hierarchy only, scan_from_standard
+and scan_exit_after_edge, in which ring_rst_n is released as scan_mode falls.
+Those two keep every ring_core_clk phase whole on the ECO layouts, but the
+first ring frame after the exit returns wrong data at the top and at P0,
+because the ring flops are live while the ring mux changes source.
 
 5 Test entry and exit
 =====================
@@ -782,4 +799,21 @@ internal NOR3 stage, with three transistors in series. The trunk, tap, pad
 and port buffers narrow it by 1 to 8 ps each, 30 to 33 ps in all, and the
 clock gate widens it by 3 to 6 ps. At FF the same run gives low phases of 459
 to 474 ps, the shortest at P3, where the trunk buffers narrow it most.
+
+Release 1.1 resizes the OR3 to OR3x1 and the three clock gates to ICGx2 at
+every level, a change of sizes that the ECO's frozen-design table names. The
+smaller OR3 passes the rise and the fall closer together, and the larger gate
+drives it faster. The same script on the ECO layouts T16 and R5 gives the
+following low phases at the OR3 outputs, in ps.
+
+======  =====  =====  =====  =====  =====
+Corner  Top    P0     P1     P2     P3
+======  =====  =====  =====  =====  =====
+SS      457.1  456.4  458.7  459.8  459.3
+FF      477.9  476.4  474.1  469.5  465.3
+======  =====  =====  =====  =====  =====
+
+At SS that is 4.9 to 7.3 ps more than release 1.0, while the worst insertion
+falls from 545.5 to 530.2 ps and the skew stays at 45.1 ps in a partition and
+39.6 ps in the top (``make eco-flat-timing``).
 

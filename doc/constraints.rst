@@ -71,6 +71,29 @@ shift       u_gate_fast, u_gate_std         1         1       A, B           B1 
 capture     u_gate_fast, u_gate_std         1         0       A, B           B1           yes
 =========== =============================== ========= ======= ============== ============ =========
 
+The table gives release 1.0's constraints. In release 1.1 the patched copy
+(``eco/ring_mux/constraints.patch``) sets the glitch-free ring scan mux,
+``u_clock_mux/u_ring_mux``, as it sets the core mux: the unused gate's enable
+is held at 0 and the matching input of its OR2 ``u_ring_mux/u_combine`` is
+disabled, as the following table gives.
+
+=========== ====================== ================
+Mode        ENA held at 0          u_combine input
+                                   disabled
+=========== ====================== ================
+fast        u_gate_scan            B
+standard    u_gate_scan            B
+shift       u_gate_ring            A
+capture     u_gate_ring            A
+flow        u_gate_scan            none
+=========== ====================== ================
+
+The first stages of ``u_ring_mux/u_sync_ring`` and ``u_sync_scan`` sample the
+other side's enable and latch copy, so they are bounded to one core clock
+period from the other clock with their hold checks removed, as the core
+mux's first stages are. The flow SDC keeps repair off ``u_ring_mux/u_combine``
+in place of the AO22.
+
 Where scan_en is held at 0, every arc into the SI pin of a scan flop is
 disabled (``set_disable_timing -to SI``), because the kit's SDFH flops keep
 a default SI check that is not conditioned on SE. The proof is made at every

@@ -225,8 +225,11 @@ SRAM words after two switches          all unchanged         all unchanged
 
 The shortest ring clock phase of release 1.0 comes from a test exit with
 ring_clk high. It is a miss inside the specification's conditions and is
-described in section 11, with the scenarios that lie outside them. The
-switch figures of the release 1.1 ECO layouts are to be measured.
+described in section 11, with the scenarios that lie outside them. On the
+release 1.1 ECO layouts the same exit gives no ring_core_clk phase under
+4965 ps at SS and 4981 ps at FF, the shortest core clock phase is 456 ps at
+SS and 471 ps at FF, and the longest switch takes 5.3 cycles of the slower
+clock (the clocking document, section 4.7).
 
 4.4 Test entry and exit
 -----------------------
@@ -493,7 +496,13 @@ Level         Run                         Verdict         Failing checks
 cdp_channel   R4                          SIGNOFF PASS    none
 greiz_cdp     T15, first run              SIGNOFF FAIL    record
 greiz_cdp     T15, rerun with --record    SIGNOFF PASS    none
+cdp_channel   R5, ECO, with --record      SIGNOFF PASS    none
+greiz_cdp     T16, ECO, with --record     SIGNOFF PASS    none
 ============  ==========================  ==============  =========================
+
+R5 and T16 are release 1.1's ring scan mux ECO, run with the configurations
+``signoff/cdp_channel_ring_mux.toml`` and ``signoff/greiz_cdp_ring_mux.toml``
+(``runs/ring_mux_eco.rst``).
 
 The check record failed in the first run of T15 because the recorded figures
 of the top were still those of T12 (die 44,765 um2 against the 61,222 um2 of
@@ -551,12 +560,14 @@ scan_exit_ring_high)       at FF, 109 to 283 ps at the   ring_clk is high. Both 
 =========================  ============================  ======================================================
 
 In release 1.1 the switch simulation of the ECO layouts reads its own
-pending list, which keeps switch_sim_stopped_high and one new row,
-switch_sim_scan_stopped_high, for a scan_clk stopped high while scan_mode
-falls (section 4.4). Both lie outside the specification's conditions.
-scan_exit_ring_high must pass on the ECO layouts, and the scenarios of
-switch_sim_ring_mux are judged like any other. Their results are to be
-measured.
+pending list, which keeps switch_sim_stopped_high, switch_sim_ring_mux and
+one new row, switch_sim_scan_stopped_high, for a scan_clk stopped high while
+scan_mode falls (section 4.4). All three lie outside the specification's
+conditions. On the ECO layouts T16 with R5, scan_exit_ring_high passes at SS
+and FF with no ring_core_clk phase under 4965 ps. The scenarios of
+switch_sim_ring_mux keep every clock phase whole there, but the first ring
+frame after the exit still returns wrong data at the top and at P0, because
+ring_rst_n is released while the ring mux changes source, so that row stays.
 
 Two weaknesses stay in both releases without a pending row. A clear of the
 clk_fast enable at scan entry, or of the clk_std enable as rst_n asserts,
@@ -565,4 +576,5 @@ can shorten one core clock pulse within the clock gate's enable window
 the mux outputs in the switch simulation of T15, 2 to 7 ps above the limit,
 because the trunk buffers, the partitions' port buffers and the OR3 pass the
 rising edge of clk_fast faster than the falling one (section 4.1 and
-Greiz-CDP clocking, section 6.3).
+Greiz-CDP clocking, section 6.3). Release 1.1 resizes the OR3 and the clock
+gates, and its layouts give at least 456 ps at SS.

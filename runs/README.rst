@@ -18,7 +18,8 @@ the last column holds the tool lines and the diagnosis. LANES was set to 6
 after run S1, so the rows at LANES = 4 are kept for their findings only.
 Rows R1 to R4 are routed runs of the partition, and T10 to T15 runs of
 the top past its tree. RL1 is release 1.0, both levels rebuilt from a clean
-checkout to the layouts of R4 and T15. T13 to T15 are the top with upright histogram banks. The figures of the
+checkout to the layouts of R4 and T15. R5 and T16 are the ring scan mux ECO
+of release 1.1 on R4 and T15. T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -480,6 +481,32 @@ at FF, the worst of the three modes in the hold column.
      - 0
      - 6125 / 61222
      - release_1_0.rst
+   * - R5
+     - cdp_channel
+     - 6
+     - ring scan mux ECO on R4, GDS, views, sign-off
+     - +4.2
+     - +4.2
+     - see record
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 6125
+     - ring_mux_eco.rst
+   * - T16
+     - greiz_cdp
+     - 6
+     - ring scan mux ECO on T15, GDS, sign-off
+     - +152.5
+     - +267.8
+     - see record
+     - 0.0
+     - +8.7
+     - 0
+     - 0
+     - 61222
+     - ring_mux_eco.rst
 
 2. Other records
 ----------------

@@ -14,6 +14,21 @@ cdp_channel,setup_slack_ns,0.004327
 cdp_channel,synth_cells,12541
 cdp_channel,timed_endpoints,7446
 cdp_channel,wire_length_um,85730.5
+cdp_channel_ring_mux,bench_gpixel_per_s,11.985
+cdp_channel_ring_mux,bench_latency_cycles,10
+cdp_channel_ring_mux,cell_area_um2,2037.38
+cdp_channel_ring_mux,core_area_um2,5784.18
+cdp_channel_ring_mux,die_area_um2,6124.77
+cdp_channel_ring_mux,excepted_endpoints,730
+cdp_channel_ring_mux,exceptions,43
+cdp_channel_ring_mux,hold_slack_ns,0.007231
+cdp_channel_ring_mux,max_delays_ns,12.25
+cdp_channel_ring_mux,period_ns,1
+cdp_channel_ring_mux,power_mw,26.4807
+cdp_channel_ring_mux,setup_slack_ns,0.001105
+cdp_channel_ring_mux,synth_cells,12559
+cdp_channel_ring_mux,timed_endpoints,7469
+cdp_channel_ring_mux,wire_length_um,85893.1
 greiz_cdp,bench_gpixel_per_s,11.985
 greiz_cdp,bench_latency_cycles,10
 greiz_cdp,cell_area_um2,1181.11
@@ -29,3 +44,18 @@ greiz_cdp,setup_slack_ns,0.159781
 greiz_cdp,synth_cells,7731
 greiz_cdp,timed_endpoints,7742
 greiz_cdp,wire_length_um,137367
+greiz_cdp_ring_mux,bench_gpixel_per_s,11.985
+greiz_cdp_ring_mux,bench_latency_cycles,10
+greiz_cdp_ring_mux,cell_area_um2,1184.35
+greiz_cdp_ring_mux,core_area_um2,59526.1
+greiz_cdp_ring_mux,die_area_um2,61222
+greiz_cdp_ring_mux,excepted_endpoints,816
+greiz_cdp_ring_mux,exceptions,51
+greiz_cdp_ring_mux,hold_slack_ns,0.008688
+greiz_cdp_ring_mux,max_delays_ns,12.25
+greiz_cdp_ring_mux,period_ns,1
+greiz_cdp_ring_mux,power_mw,138.777
+greiz_cdp_ring_mux,setup_slack_ns,0.152508
+greiz_cdp_ring_mux,synth_cells,7749
+greiz_cdp_ring_mux,timed_endpoints,7765
+greiz_cdp_ring_mux,wire_length_um,137586

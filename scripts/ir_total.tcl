@@ -42,7 +42,8 @@ dict for {level path} $reports {
     fail "$level: $path is not readable JSON"
     continue
   }
-  if {![dict exists $report name] || [dict get $report name] ne $level} {
+  # A level's report comes from its own configuration or from the ECO's.
+  if {![dict exists $report name] || [dict get $report name] ni [list $level ${level}_ring_mux]} {
     fail "$level: $path is the report of another design"
     continue
   }
