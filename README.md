@@ -22,7 +22,11 @@ constraint and bench changes are patches under `eco/ring_mux/`, applied by
 make to a copy, so release 1.0's RTL, flow and databases are unchanged and
 `make signoff-1.0` still signs them off. On the ECO layouts the scan exit
 with ring_clk high, which release 1.0 missed, meets the 450 ps limit at
-every ring mux output. Both ECO configurations give SIGNOFF PASS on R5 and T16, and every project script passes on the ECO layouts, the partition's cdp switch bench excepted, whose verdict was not printed (see below). Release 1.1 has not yet been made from a clean checkout, so it is not signed off as a release.
+every ring mux output. Both ECO configurations give SIGNOFF PASS on R5 and
+T16, and every project script passes on the ECO layouts, except that the
+verdict of the partition's cdp switch bench was not printed (see below).
+Release 1.1 has not yet been made from a clean checkout, so it is not signed
+off as a release.
 
 Release 1.0 is commit 99c17d9, recorded in `runs/release_1_0.rst` (run
 RL1): SIGNOFF PASS at both levels from a clean checkout, with the ring scan
@@ -37,9 +41,8 @@ top's from the sign-off run of T16 and the project's scripts on R5 and T16.
 The ECO stages and patches behind R5 and T16 are those of commit 8957f3e,
 and the sign-off configurations those of commit 7aa666f, on the release 1.0
 databases of R4 and T15 (two reason comments of the constraints came after
-the stages ran). Each run is
-recorded in `runs/README.rst`, and `runs/ring_mux_eco.rst` compares the
-figures with release 1.0's. Figures that rest on the typical-only SRAM models
+the stages ran). Each run is recorded in `runs/README.rst`, and
+`runs/ring_mux_eco.rst` compares the figures with release 1.0's. Figures that rest on the typical-only SRAM models
 are estimates.
 
 | target | limit | measured | run | status |
@@ -94,6 +97,11 @@ Open, each listed in `signoff/pending` where it is a miss:
 - `switch_sim_scan_stopped_high`: scan_clk stopped high while scan_mode
   falls holds core_clk and ring_core_clk high until scan_clk falls. The new
   test-exit rule excludes it.
+- `switch_sim_ring_mux`: scan_mode falling with ring_rst_n released, outside
+  the specification's conditions, keeps every clock phase whole on the ECO
+  layouts, but the first ring frame after the exit returns wrong data at the
+  top and at P0, since the ring flops are live while the ring mux changes
+  source.
 - Release 1.1 has not yet been made from a clean checkout; see Release below.
 - `make eco-switch-sim-layout` ran its cdp bench to the end at both corners
   on R5, but its judging script was stopped before the verdict; the logs hold
