@@ -130,6 +130,11 @@ rows to ``runs/signoff.csv``::
     SIGNOFF PASS cdp_channel_ring_mux: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS greiz_cdp_ring_mux: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+``signoff run --release`` on both, with its own output folders, gave::
+
+    SIGNOFF PASS cdp_channel_ring_mux: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS greiz_cdp_ring_mux: 31 passed; not applicable: antenna, rebuilt, faults
+
 The frozen check compares each with its release 1.0 database. It finds 19
 cells added, 2 removed, 5 resized and 2 moved in the partition, and 21 added,
 2 removed and 5 resized at the top, each named in the configuration's frozen

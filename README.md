@@ -149,7 +149,8 @@ commits named above, and the sign-off command and every project script were
 run on them as `make signoff` runs them. `make handoff` wrote release 1.1's
 views from R5 and T16 (the partition's LEF and Liberty views, netlists,
 parasitics, the SDC of each mode and the GDS of both levels). `signoff run
---release` has not been run on the ECO configurations.
+--release` on the ECO configurations gives SIGNOFF PASS at both levels: the
+partition with 30 checks and the top with 31, the locked limits compared.
 
 Release 1.0 stays buildable and signed off from its own configurations:
 `make LEVEL=cdp_channel gds views`, `make LEVEL=greiz_cdp gds` and
