@@ -304,10 +304,10 @@ The ECO's plan was fixed as the table's fixes give.
      - The ECO removes or resizes ring delay buffers at each level, named in
        its frozen-design table, until the ring tree's mean is within 4 ps of
        the core tree's in shift, checked before routing.
-     - The ECO's timing report before routing. Sign-off of
+     - The ECO's timing report before routing (runs R5 and T16). Sign-off of
        signoff/cdp_channel_ring_mux.toml and signoff/greiz_cdp_ring_mux.toml
-       in shift at SS and FF. make eco-flat-timing and
-       eco-capture-timing.
+       in shift at SS and FF (R5, T16 and the release run RL2). make
+       eco-flat-timing and eco-capture-timing (RL2).
    * - G2
      - The mode constraints, the flow SDC, the top switch script and the mux
        bench name the AO22's pins. With the cell removed the constraints
@@ -320,7 +320,7 @@ The ECO's plan was fixed as the table's fixes give.
        input, and the ring mux's first synchronizer stages are bounded as the
        core mux's are.
      - The checks constrained, sdc, exceptions and crossings of both ECO
-       sign-off configurations.
+       sign-off configurations (R5, T16, RL2).
    * - G3
      - At test entry, ring_rst_n with scan_mode high would clear the ring
        enable at once. Landing about 10 ps before a ring_clk rising edge,
@@ -331,7 +331,8 @@ The ECO's plan was fixed as the table's fixes give.
        side is cleared without a clock only while scan_mode is 0, and the
        exit rule holds scan_clk low while scan_mode falls.
      - Switch simulation of the patched RTL and of the ECO layouts at SS and
-       FF, scenarios scan_sweep_ring_phase and scan_sweep_scan_phase. The
+       FF, scenarios scan_sweep_ring_phase and scan_sweep_scan_phase (make
+       eco-switch-sim, eco-switch-sim-layout and eco-switch-sim-top in RL2). The
        rule in the Greiz-CDP clocking document, sections 3.2 and 5.
    * - G4
      - The switch script accepts every scenario whose key stands in the
@@ -342,9 +343,9 @@ The ECO's plan was fixed as the table's fixes give.
      - The ECO's switch simulation reads its own pending list with only the
        scenarios outside the specification's conditions, and the benches time
        each ring_core_clk switch as core_clk's.
-     - Switch simulation on the ECO layouts (scan_exit_ring_high judged), and
-       the same script run once on the release 1.0 netlist, where it must
-       fail.
+     - Switch simulation on the ECO layouts (scan_exit_ring_high judged, RL2),
+       and the same script run once on the release 1.0 netlist R4, where it
+       fails (the ring mux ECO record, section 6).
    * - G5
      - A scan_clk stopped high at test exit holds the scan gate's latch at 1,
        so ring_core_clk stays high after both resets are released. The core

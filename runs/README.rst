@@ -19,7 +19,8 @@ after run S1, so the rows at LANES = 4 are kept for their findings only.
 Rows R1 to R4 are routed runs of the partition, and T10 to T15 runs of
 the top past its tree. RL1 is release 1.0, both levels rebuilt from a clean
 checkout to the layouts of R4 and T15. R5 and T16 are the ring scan mux ECO
-of release 1.1 on R4 and T15. T13 to T15 are the top with upright histogram banks. The figures of the
+of release 1.1 on R4 and T15, and RL2 is release 1.1, both levels and the
+ECO rebuilt from a clean checkout to the layouts of R5 and T16. T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -507,6 +508,19 @@ at FF, the worst of the three modes in the hold column.
      - 0
      - 61222
      - ring_mux_eco.rst
+   * - RL2
+     - both
+     - 6
+     - release 1.1: make signoff from a clean checkout
+     - +4.2 / +152.5 (partition / top)
+     - +4.2 / +267.8 (partition / top)
+     - see record
+     - 0.0
+     - +7.2 / +8.7 (partition / top)
+     - 0
+     - 0
+     - 6125 / 61222
+     - release_1_1.rst
 
 2. Other records
 ----------------

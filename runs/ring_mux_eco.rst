@@ -185,13 +185,25 @@ ran to its end at both corners, but its judging script was stopped by a kill
 of its process group before it printed a verdict. Its logs were read
 instead: every failure at SS and FF falls in reset_std_stopped_high,
 scan_exit_scan_high, scan_from_standard or scan_exit_after_edge, the three
-listed rows. That run is to be repeated by ``make signoff``.
+listed rows. The target was then run again on R5, alone, and printed its
+verdict::
+
+    PASS channel ss: 23 scenarios, 0 missed, 2 listed
+    PASS cdp ss: 20 scenarios, 0 missed, 4 listed
+    PASS channel ff: 23 scenarios, 0 missed, 2 listed
+    PASS cdp ff: 20 scenarios, 0 missed, 4 listed
+    SWITCH SIMULATION PASS
+
+The cdp bench lists four scenarios, the channel bench two: the cdp bench
+also runs scan_from_standard and scan_exit_after_edge, which release
+ring_rst_n as scan_mode falls (switch_sim_ring_mux).
 
 7. Not done or open
 -------------------
 
 * Incremental routing (section 3): every signal net was routed again.
 * T16 was repaired against the partition views written before the core mux
-  resize reached the partition, and signed off with the final ones. A
-  ``make eco-top`` from a clean build repairs against the final views, so its
-  hold repair can differ by the two buffers it adds.
+  resize reached the partition, and signed off with the final ones. The
+  release run RL2 (``runs/release_1_1.rst``) repaired against the final
+  views from a clean build and wrote the same netlist, DEF, SPEF and GDS, so
+  the two repairs agree.

@@ -22,11 +22,11 @@ constraint and bench changes are patches under `eco/ring_mux/`, applied by
 make to a copy, so release 1.0's RTL, flow and databases are unchanged and
 `make signoff-1.0` still signs them off. On the ECO layouts the scan exit
 with ring_clk high, which release 1.0 missed, meets the 450 ps limit at
-every ring mux output. Both ECO configurations give SIGNOFF PASS on R5 and
-T16, and every project script passes on the ECO layouts, except that the
-verdict of the partition's cdp switch bench was not printed (see below).
-Release 1.1 has not yet been made from a clean checkout, so it is not signed
-off as a release.
+every ring mux output. Release 1.1 is commit 33a8e25, made by `make signoff`
+from a clean checkout (run RL2, `runs/release_1_1.rst`): it rebuilt release
+1.0 unchanged and the ECO layouts equal to R5 and T16, gave SIGNOFF PASS on
+both ECO configurations, with `--release` too, and every project script
+passed on the ECO layouts.
 
 Release 1.0 is commit 99c17d9, recorded in `runs/release_1_0.rst` (run
 RL1): SIGNOFF PASS at both levels from a clean checkout, with the ring scan
@@ -38,12 +38,14 @@ The table gives each target of the specification against the figures of
 release 1.1, with the run that made them. The partition's figures come from
 the whole sign-off run of R5 (extracted parasitics, SS and FF, 5% OCV), the
 top's from the sign-off run of T16 and the project's scripts on R5 and T16.
-The ECO stages and patches behind R5 and T16 are those of commit 8957f3e,
-and the sign-off configurations those of commit 7aa666f, on the release 1.0
-databases of R4 and T15 (two reason comments of the constraints came after
-the stages ran). Each run is recorded in `runs/README.rst`, and
-`runs/ring_mux_eco.rst` compares the figures with release 1.0's. Figures that rest on the typical-only SRAM models
-are estimates.
+The release run RL2 (commit 33a8e25) rebuilt both layouts unchanged, gave
+the same sign-off figures and passed the same scripts
+(`runs/release_1_1.rst`). The ECO stages and patches behind R5 and T16 are
+those of commit 8957f3e, and the sign-off configurations those of commit
+7aa666f, on the release 1.0 databases of R4 and T15. Each run is recorded in
+`runs/README.rst`, and `runs/ring_mux_eco.rst` compares the figures with
+release 1.0's. Figures that rest on the typical-only SRAM models are
+estimates.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -76,8 +78,8 @@ the constraints of the three modes and of scan capture at both levels, the
 flow from synthesis to GDS with a timing ECO at both levels, release 1.0
 (RL1), the ring scan mux ECO of release 1.1 as patches and scripted stages
 on the release 1.0 databases (R5, T16), with its own sign-off
-configurations, the hand-off views (`make handoff`), and the project's
-scripts for flat timing, insertion and skew, capture timing, summed IR, SLVT
+configurations, release 1.1 from a clean checkout (RL2), the hand-off
+views (`make handoff`), and the project's scripts for flat timing, insertion and skew, capture timing, summed IR, SLVT
 share, the floorplan on the routed layout, scan shift and the clock switch.
 
 Changed from release 1.0: the ring scan mux of every level is a
@@ -102,10 +104,6 @@ Open, each listed in `signoff/pending` where it is a miss:
   layouts, but the first ring frame after the exit returns wrong data at the
   top and at P0, since the ring flops are live while the ring mux changes
   source.
-- Release 1.1 has not yet been made from a clean checkout; see Release below.
-- `make eco-switch-sim-layout` ran its cdp bench to the end at both corners
-  on R5, but its judging script was stopped before the verdict; the logs hold
-  failures in the listed scenarios only (`runs/ring_mux_eco.rst`, section 6).
 - The ECO routes every signal net again: the detailed router did not keep the
   untouched wires (`runs/ring_mux_eco.rst`, section 3).
 - The partition's ring_out setup in shift is +1.1 ps at SS, against +4.3 ps
@@ -116,10 +114,20 @@ Open, each listed in `signoff/pending` where it is a miss:
   SS before a rising edge, can shorten one pulse (`doc/clocking.rst`,
   section 3.4). Icarus cannot show it.
 - One mutant of the new mux survives at both levels: the clock of the latch
-  copy u_open_ring inverted. The bench cannot see it, since the switch
-  happens with both resets asserted. The switch simulation's
-  scan_slow_ring_clock scenario fails on it (ring_core_clk low phase of 1 ps)
-  and passes on the design.
+  copy u_open_ring inverted. The copy then falls at the ring_clk rise at
+  which the ring enable falls, half a ring_clk period early. The scan side
+  still needs two scan_clk rises to take its request and opens its gate at
+  the third, at least 15 ns after the ring gate's last pulse when both
+  clocks run at the specification's 100 MHz. The mutant matters only when a
+  ring_clk high phase outlasts two scan_clk periods, that is with ring_clk
+  at a quarter of scan_clk's rate or slower, outside the clock table, so the
+  bench, which runs the specification's clocks, cannot kill it. The RTL
+  switch simulation of a copy with this mutant (`make eco-switch-sim`'s
+  script with `--rtl` on the mutated copy) gives the design's verdict on
+  every scenario at the specification's clocks and fails
+  scan_slow_ring_clock, which runs ring_clk
+  at 25 MHz, with a ring_core_clk low phase of 1 ps at every level; the
+  design passes it.
 - Two of the top's mutants from release 1.0 survive: a product-tree bit that
   no loadable coefficient word reaches, and an engine gain load that differs
   only when an ABORT and a new DERIVE_LOAD meet within 15 core cycles. The
@@ -141,22 +149,33 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 ## Release
 
-Release 1.1 is to be made by `make signoff` from a clean checkout, which builds release
-1.0's databases, the ECO stages of both levels, runs the sign-off command on
-the ECO configurations and the project's scripts on the ECO layouts. That
-run has not been made yet. R5 and T16 were built stage by stage from the
-commits named above, and the sign-off command and every project script were
-run on them as `make signoff` runs them. `make handoff` wrote release 1.1's
-views from R5 and T16 (the partition's LEF and Liberty views, netlists,
-parasitics, the SDC of each mode and the GDS of both levels). `signoff run
---release` on the ECO configurations gives SIGNOFF PASS at both levels: the
-partition with 30 checks and the top with 31, the locked limits compared.
+Release 1.1 is commit 33a8e25, made by `make signoff` from a clean checkout
+in an empty environment (run RL2, `runs/release_1_1.rst`, 6 h 25 min, exit status 0).
+The run built release 1.0's databases, which are byte for byte those of release
+1.0 but for date fields, then the ECO stages of both levels, whose netlists,
+DEF, SPEF and GDS equal R5's and T16's but for date fields, so every figure
+above holds for the release. Its verdicts, grouped here one line per
+script:
 
-Release 1.0 stays buildable and signed off from its own configurations:
-`make LEVEL=cdp_channel gds views`, `make LEVEL=greiz_cdp gds` and
-`make signoff-1.0`. Its switch simulation now fails on scan_exit_ring_high,
-since `signoff/pending` no longer lists that release 1.0 miss.
+    SIGNOFF PASS cdp_channel_ring_mux: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS greiz_cdp_ring_mux: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    XCHECK PASS, XCHECK PASS          (patched RTL; both ECO netlists)
+    SWITCH SIMULATION PASS            (patched RTL; R5 at SS and FF)
+    SWITCH TOP PASS                   (whole routed hierarchy at SS and FF)
+    SCAN SHIFT PASS, FLAT TIMING PASS (every mode and capture), IR TOTAL PASS
+    SLVT SHARE PASS, CHECK FLOORPLAN PASS (both levels)
 
+`signoff run --release` on the release's databases, with the locked limits
+compared, gives SIGNOFF PASS at both levels: the partition with 30 checks
+and the top with 31. `make handoff` in the release checkout wrote release
+1.1's views (the partition's LEF and Liberty views, netlists, parasitics,
+the SDC of each mode and the GDS of both levels).
+
+Release 1.0 (commit 99c17d9, run RL1) stays buildable and signed off from
+its own configurations: `make LEVEL=cdp_channel gds views`,
+`make LEVEL=greiz_cdp gds` and `make signoff-1.0`. Its switch simulation
+now fails on scan_exit_ring_high, since `signoff/pending` no longer lists
+that release 1.0 miss.
 
 ## Building and testing
 
