@@ -275,15 +275,20 @@ clock-stages:
 # Own simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: picture sweep xcheck switch-sim bench-lanes4 function early ci signoff signoff-1.0
+.PHONY: picture sweep xcheck switch-sim bench-lanes4 function early ci signoff signoff-1.0 signoff-1.1
 sweep:
 	python3 model/sweep_r4.py
 
 xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/run_xcheck.sh
 
+# Release 1.0's scripts read release 1.0's own list of the switch sequences
+# outside the specification's conditions; signoff/pending holds the open
+# items of the current release.
+PENDING_1_0 = $(PROJECT)/tests/switch/listed_1_0.txt
+
 switch-sim:
-	scripts/run_switch_sim.sh --bench all
+	scripts/run_switch_sim.sh --bench all --pending $(PENDING_1_0)
 
 .PHONY: scan-shift
 scan-shift:
@@ -304,7 +309,7 @@ bench-lanes4:
 # ----------------------------------------------------------------------------
 
 # Function checks of both levels, each in its own sign-off folder, beside the
-# partition's flow through placement, and the bench on the ECO's patched RTL.
+# partition's flow through placement, and the bench on each ECO's patched RTL.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 ECO_FUNCTION_CHECKS = lock,design,bench
@@ -315,6 +320,9 @@ function:
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/greiz_cdp_ring_mux.toml --only $(ECO_FUNCTION_CHECKS)
 	signoff run signoff/cdp_channel_ring_mux.toml --only $(ECO_FUNCTION_CHECKS)
+	$(MAKE) --no-print-directory power-src
+	signoff run signoff/greiz_cdp_power.toml --only $(ECO_FUNCTION_CHECKS)
+	signoff run signoff/cdp_channel_power.toml --only $(ECO_FUNCTION_CHECKS)
 
 early:
 	signoff run signoff/cdp_channel.toml --early build/cdp_channel/9_place.odb
@@ -334,11 +342,20 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# Release 1.2: both levels of release 1.0 to GDS, the ring scan mux ECO and
+# the power ECO on each, the sign-off command on the power configurations
+# (the frame's window, and the whole run) and the project's own checks on
+# the power layouts, with independent steps side by side. Every step runs,
+# and the target fails if any of them failed; build/release/ holds each
+# step's log and times.
+signoff:
+	eco/power/release.sh
+
 # Release 1.1: both levels of release 1.0 to GDS, the ring scan mux ECO on
 # each, the sign-off command on the ECO configurations and the project's
 # own checks on the ECO layouts. Every step runs, and the target fails if
 # any of them failed.
-signoff:
+signoff-1.1:
 	status=0; \
 	$(MAKE) --no-print-directory LEVEL=cdp_channel gds views || status=1; \
 	$(MAKE) --no-print-directory LEVEL=greiz_cdp gds || status=1; \
@@ -414,7 +431,7 @@ switch-sim-layout: $(PARTITION_BUILD)/12_final.v $(PARTITION_BUILD)/12_final.spe
 	    FLOW_HOME=$(FLOW_HOME) scripts/run_switch_sim.sh --bench $$bench \
 	      --channel-netlist $(SWITCH_BUILD)/12_final.v --channel-sdf $(SWITCH_BUILD)/cdp_channel_$$corner.sdf \
 	      --probes tests/switch/cdp_probes_channel_netlist.svh --window 400 --tolerance 5 \
-	      --corner $$name --build $(SWITCH_BUILD) --time-limit 5400 || status=1; \
+	      --corner $$name --build $(SWITCH_BUILD) --time-limit 5400 --pending $(PENDING_1_0) || status=1; \
 	  done; \
 	done; \
 	exit $$status
@@ -430,7 +447,7 @@ xcheck-final: $(PARTITION_BUILD)/12_final.v $(TOP_BUILD)/12_final.v
 .PHONY: switch-sim-top
 switch-sim-top:
 	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) scripts/run_switch_top.sh \
-	  --top-build $(TOP_BUILD) --partition-build $(PARTITION_BUILD) --out build/switchtop
+	  --top-build $(TOP_BUILD) --partition-build $(PARTITION_BUILD) --out build/switchtop --pending $(PENDING_1_0)
 
 # The static drops of both levels, each from its own sign-off run
 ir-total:
@@ -440,3 +457,4 @@ FORCE:
 
 include flow/handoff.mk
 include eco/ring_mux/eco.mk
+include eco/power/eco.mk

@@ -222,6 +222,51 @@ phase under 456 ps at SS and 471 ps at FF. Icarus models the latch without its
 setup and hold, so these sweeps show the pulse that the cell delays give and
 not a latch that resolves late.
 
+3.5 SRAM clock gates
+--------------------
+
+Release 1.2 puts a clock gate in front of each of the 20 SRAM macros, inside
+its wrapper (``u_correct/u_bank0..3/u_gate`` in each partition,
+``u_cal_histogram/u_bank0..3/u_gate`` at the top). The gate is the design's
+cdp_icg wrapper, an ICG cell whose latch is open while the clock is low:
+
+========  ===========================================================
+Pin       Net
+========  ===========================================================
+CLK       the level's core clock, on the leaf net that fed the macro's
+          own leaf buffer in release 1.1
+ENA       the macro's enable, the net that also drives ce_in
+SE        scan_en, as at every clock gate that synthesis infers
+GCLK      the macro's clock pin
+========  ===========================================================
+
+The enable is made by registers on the same core clock and changes just
+after a rising edge, while the latch is closed, so every gated pulse is
+whole. The macro sees a rising edge only in a cycle in which its enable is
+high, and ce_in still carries the same enable, so a read or a write behaves
+as in release 1.1.
+
+In the functional modes and in stuck-at capture scan_en is 0 and the gate
+follows the access. The enable is timed at the gate's ENA pin against the
+gate's own setup, at the gate's clock pin, in place of ce_in at the macro
+pin against the macro's 55 ps (50 ps with the 10% derate). In release 1.1
+the ce_in slack in fast mode at SS was at least +254 ps in the partition
+(R5) and +441 ps at the top (T16), far above the 55 ps that the review of
+the plan asked for before a gate could take ce_in itself, so no shallower
+enable is used. In shift, scan_en is 1 and holds every gate open, so each
+macro takes every scan_clk edge, as in release 1.1. OpenSTA passes no
+rising edge through an ICG cell whose SE is held at 1, so the project's own
+timing (the ECO repair, the flat timing script) releases scan_en in shift,
+as it does for the inferred gates; the sign-off command times the gates
+with SE held.
+
+Each gate stands at the place of the macro's own leaf buffer, which it
+replaces, and is of the ICGx5 class. Its clock-to-output delay into the
+macro's 25 fF clock pin is a few ps longer than that of the BUFx8 it
+replaces; the arrival at each macro clock pin is compared with release
+1.1's by ``make power-macro-insertion``, and the figures stand in the
+power ECO's record under runs/.
+
 4 Clock switch
 ==============
 

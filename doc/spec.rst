@@ -271,6 +271,21 @@ clock-to-output time of 218 ps, and setup and hold times of 50 ps. They have a
 typical view only. Their timing carries a 10% derate and any figure that
 depends on them is an estimate. Their pins are on one long edge, on M4.
 
+In release 1.2 each wrapper gates its macro's clock (``u_gate``, the
+design's cdp_icg clock gate): the gate's enable is the macro's own enable,
+the same net as ce_in, so the macro sees a clock edge only in a cycle with a
+read or a write. The typical views charge a macro's internal power on every
+clock edge whatever ce_in is, so an idle macro then draws none of it. With
+the gate an idle macro's output holds the last word read, where an ungated
+macro takes an edge with ce_in low; the design reads a bank's output only in
+the cycle after its read (chan_correct, cal_histogram and cal_engine), so
+no output of the block changes. The gate's test enable is scan_en, as at
+every clock gate that synthesis infers, so in shift every macro is clocked
+on each scan_clk edge as in release 1.1 (Greiz-CDP clocking, section 3.5).
+A coefficient bank is enabled in 75% of the cycles while a line streams and
+in none between lines; the histogram banks are enabled only by a clear,
+calibration pairs, engine reads and debug reads.
+
 7 Calibration
 =============
 

@@ -20,9 +20,6 @@ $(ECO_SRC)/.applied: $(ECO_PATCH) $(shell git -C $(PROJECT) ls-files $(ECO_COPIE
 	for patch in $(ECO_PATCH); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
 	touch $@
 
-ECO_PARTITION := $(ECO_ROOT)/cdp_channel
-ECO_TOP       := $(ECO_ROOT)/greiz_cdp
-
 # ----------------------------------------------------------------------------
 # Own checks on the ECO layouts
 # ----------------------------------------------------------------------------
@@ -31,96 +28,106 @@ ECO_TOP       := $(ECO_ROOT)/greiz_cdp
 # their results under it. The flat timing reads the patched constraints.
 # No rule names an ECO database as a prerequisite, since its stage rules
 # would then rebuild a level whose stamps have changed; make signoff builds
-# the ECO stages first.
-.PHONY: eco-xcheck eco-xcheck-final eco-scan-shift-final eco-flat-timing eco-capture-timing
-.PHONY: eco-ir-total eco-slvt-share eco-check-floorplan eco-switch-sim eco-switch-sim-layout eco-switch-sim-top
+# the ECO stages first. The same checks serve each ECO:
+# eco_checks PREFIX, COPY TARGET, COPY, ROOT, PARTITION BUILD, TOP BUILD,
+# PARTITION CONFIGURATION, TOP CONFIGURATION
+define eco_checks
+.PHONY: $(1)-xcheck $(1)-xcheck-final $(1)-scan-shift-final $(1)-flat-timing $(1)-capture-timing
+.PHONY: $(1)-ir-total $(1)-slvt-share $(1)-check-floorplan $(1)-switch-sim $(1)-switch-sim-layout $(1)-switch-sim-top
 
-ECO_CHECKS = eco-xcheck eco-xcheck-final eco-switch-sim eco-switch-sim-layout eco-switch-sim-top \
-  eco-scan-shift-final eco-flat-timing eco-capture-timing eco-ir-total eco-slvt-share eco-check-floorplan
+$(1)-xcheck: $(2)
+	FLOW_HOME=$$(FLOW_HOME) $(3)/scripts/run_xcheck.sh
 
-eco-xcheck: eco-src
-	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_xcheck.sh
+$(1)-xcheck-final: $(2)
+	FLOW_HOME=$$(FLOW_HOME) $(3)/scripts/run_xcheck.sh --name final \
+	  --netlist $(6)/12_final.v --netlist $(5)/12_final.v
 
-eco-xcheck-final: eco-src
-	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_xcheck.sh --name final \
-	  --netlist $(ECO_TOP)/12_final.v --netlist $(ECO_PARTITION)/12_final.v
-
-eco-scan-shift-final: eco-src
-	FLOW_HOME=$(FLOW_HOME) SCAN_ORDER_CDP_CHANNEL=$(ECO_RELEASE)/cdp_channel/scan_chains.txt \
-	  SCAN_ORDER_GREIZ_CDP=$(ECO_RELEASE)/greiz_cdp/scan_chains.txt $(ECO_SRC)/scripts/run_scan_shift.sh \
-	  --db $(ECO_PARTITION)/12_final.odb --db $(ECO_TOP)/12_final.odb
+$(1)-scan-shift-final: $(2)
+	FLOW_HOME=$$(FLOW_HOME) SCAN_ORDER_CDP_CHANNEL=$$(abspath build)/cdp_channel/scan_chains.txt \
+	  SCAN_ORDER_GREIZ_CDP=$$(abspath build)/greiz_cdp/scan_chains.txt $(3)/scripts/run_scan_shift.sh \
+	  --db $(5)/12_final.odb --db $(6)/12_final.odb
 
 # The switch benches read the ECO's own pending list, which holds only the
 # sequences outside the specification's conditions. A cdp bench run on the
 # partition netlists takes about 45 minutes, so the two corners run side by
 # side.
-eco-switch-sim: eco-src
-	FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_switch_sim.sh --bench all \
-	  --pending $(ECO_SRC)/tests/switch/pending --build $(ECO_ROOT)/switch
+$(1)-switch-sim: $(2)
+	FLOW_HOME=$$(FLOW_HOME) $(3)/scripts/run_switch_sim.sh --bench all \
+	  --pending $(3)/tests/switch/pending --build $(4)/switch
 
-ECO_SWITCH_SDF = $(ECO_ROOT)/switchsdf
-
-eco-switch-sim-layout: eco-src
-	mkdir -p $(ECO_SWITCH_SDF)/logs
-	cp $(ECO_PARTITION)/12_final.v $(ECO_PARTITION)/12_final.spef $(ECO_SWITCH_SDF)/
+$(1)-switch-sim-layout: $(2)
+	mkdir -p $(4)/switchsdf/logs
+	cp $(5)/12_final.v $(5)/12_final.spef $(4)/switchsdf/
 	for pair in slow:ss fast:ff; do \
-	  corner=$${pair%:*}; name=$${pair#*:}; \
-	  ( LEVEL=cdp_channel BUILD=$(ECO_SWITCH_SDF) FLOW_HOME=$(FLOW_HOME) SDF_CORNER=$$corner \
-	      SDF_NETLIST=$(ECO_SWITCH_SDF)/12_final.v SDF_SPEF=$(ECO_SWITCH_SDF)/12_final.spef \
-	      SDF_FILE=$(ECO_SWITCH_SDF)/cdp_channel_$$corner.sdf \
-	      $(OPENROAD) -no_init -no_splash -exit $(ECO_SRC)/scripts/write_sdf.tcl \
-	      > $(ECO_SWITCH_SDF)/logs/write_sdf_$$corner.log 2>&1 || exit 1; \
+	  corner=$$$${pair%:*}; name=$$$${pair#*:}; \
+	  ( LEVEL=cdp_channel BUILD=$(4)/switchsdf FLOW_HOME=$$(FLOW_HOME) SDF_CORNER=$$$$corner \
+	      SDF_NETLIST=$(4)/switchsdf/12_final.v SDF_SPEF=$(4)/switchsdf/12_final.spef \
+	      SDF_FILE=$(4)/switchsdf/cdp_channel_$$$$corner.sdf \
+	      $$(OPENROAD) -no_init -no_splash -exit $(3)/scripts/write_sdf.tcl \
+	      > $(4)/switchsdf/logs/write_sdf_$$$$corner.log 2>&1 || exit 1; \
 	    status=0; \
 	    for bench in channel cdp; do \
-	      FLOW_HOME=$(FLOW_HOME) $(ECO_SRC)/scripts/run_switch_sim.sh --bench $$bench \
-	        --channel-netlist $(ECO_SWITCH_SDF)/12_final.v --channel-sdf $(ECO_SWITCH_SDF)/cdp_channel_$$corner.sdf \
-	        --probes $(ECO_SRC)/tests/switch/cdp_probes_channel_netlist.svh --window 400 --tolerance 5 \
-	        --pending $(ECO_SRC)/tests/switch/pending --corner $$name --build $(ECO_SWITCH_SDF) \
+	      FLOW_HOME=$$(FLOW_HOME) $(3)/scripts/run_switch_sim.sh --bench $$$$bench \
+	        --channel-netlist $(4)/switchsdf/12_final.v --channel-sdf $(4)/switchsdf/cdp_channel_$$$$corner.sdf \
+	        --probes $(3)/tests/switch/cdp_probes_channel_netlist.svh --window 400 --tolerance 5 \
+	        --pending $(3)/tests/switch/pending --corner $$$$name --build $(4)/switchsdf \
 	        --time-limit 9000 || status=1; \
 	    done; \
-	    exit $$status ) > $(ECO_SWITCH_SDF)/logs/switch_$$name.log 2>&1 & \
+	    exit $$$$status ) > $(4)/switchsdf/logs/switch_$$$$name.log 2>&1 & \
 	done; \
 	status=0; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	cat $(ECO_SWITCH_SDF)/logs/switch_ss.log $(ECO_SWITCH_SDF)/logs/switch_ff.log; \
-	exit $$status
+	for job in $$$$(jobs -p); do wait $$$$job || status=1; done; \
+	cat $(4)/switchsdf/logs/switch_ss.log $(4)/switchsdf/logs/switch_ff.log; \
+	exit $$$$status
 
-eco-switch-sim-top: eco-src
-	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) $(ECO_SRC)/scripts/run_switch_top.sh \
-	  --top-build $(ECO_TOP) --partition-build $(ECO_PARTITION) \
-	  --pending $(ECO_SRC)/tests/switch/pending --out $(ECO_ROOT)/switchtop
+$(1)-switch-sim-top: $(2)
+	FLOW_HOME=$$(FLOW_HOME) OPENROAD=$$(OPENROAD) $(3)/scripts/run_switch_top.sh \
+	  --top-build $(6) --partition-build $(5) \
+	  --pending $(3)/tests/switch/pending --out $(4)/switchtop
 
-ECO_FLAT = scripts/run_flat_timing.sh --sdc-dir $(ECO_SRC)/constraints \
-  --top-netlist $(ECO_TOP)/12_final.v --top-spef $(ECO_TOP)/12_final.spef \
-  --partition-netlist $(ECO_PARTITION)/12_final.v --partition-spef $(ECO_PARTITION)/12_final.spef
+$(1)-flat-timing: $(2)
+	scripts/run_flat_timing.sh --sdc-dir $(3)/constraints \
+	  --top-netlist $(6)/12_final.v --top-spef $(6)/12_final.spef \
+	  --partition-netlist $(5)/12_final.v --partition-spef $(5)/12_final.spef \
+	  --level greiz_cdp --out $(4)/flat/greiz_cdp
 
-eco-flat-timing: eco-src
-	$(ECO_FLAT) --level greiz_cdp --out $(ECO_ROOT)/flat/greiz_cdp
-
-eco-capture-timing: eco-src
-	status=0; \
-	$(ECO_FLAT) --level cdp_channel --modes capture --out $(ECO_ROOT)/flat/cdp_channel_capture || status=1; \
-	$(ECO_FLAT) --level greiz_cdp --modes capture --out $(ECO_ROOT)/flat/greiz_cdp_capture || status=1; \
-	exit $$status
-
-eco-ir-total:
-	scripts/ir_total.tcl cdp_channel build/signoff/cdp_channel_ring_mux/report.json \
-	  greiz_cdp build/signoff/greiz_cdp_ring_mux/report.json
-
-eco-slvt-share:
-	PARTITION_BUILD=$(ECO_PARTITION) TOP_BUILD=$(ECO_TOP) \
-	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/slvt_share.tcl
-
-# Utilization is read from the release 1.0 macro stage, which the ECO keeps.
-eco-check-floorplan: eco-src
+$(1)-capture-timing: $(2)
 	status=0; \
 	for level in cdp_channel greiz_cdp; do \
-	  ln -sfn $(abspath build)/$$level/3_macros.odb $(ECO_ROOT)/$$level/3_macros.odb; \
-	  CHECK_STAGE=12_final LEVEL=$$level BUILD=$(ECO_ROOT)/$$level FLOW_HOME=$(FLOW_HOME) \
-	    SDC_DIR=$(ECO_SRC)/constraints PARTITION_VIEWS=$(ECO_PARTITION)/views \
-	    $(OPENROAD) -no_init -no_splash -exit $(PROJECT)/scripts/check_floorplan.tcl || status=1; \
+	  scripts/run_flat_timing.sh --sdc-dir $(3)/constraints \
+	    --top-netlist $(6)/12_final.v --top-spef $(6)/12_final.spef \
+	    --partition-netlist $(5)/12_final.v --partition-spef $(5)/12_final.spef \
+	    --level $$$$level --modes capture --out $(4)/flat/$$$${level}_capture || status=1; \
 	done; \
-	exit $$status
+	exit $$$$status
+
+$(1)-ir-total:
+	scripts/ir_total.tcl cdp_channel build/signoff/$(7)/report.json \
+	  greiz_cdp build/signoff/$(8)/report.json
+
+$(1)-slvt-share:
+	PARTITION_BUILD=$(5) TOP_BUILD=$(6) \
+	  $$(OPENROAD) -no_init -no_splash -exit $$(PROJECT)/scripts/slvt_share.tcl
+
+# Utilization is read from the release 1.0 macro stage, which the ECOs keep.
+$(1)-check-floorplan: $(2)
+	status=0; \
+	for level in cdp_channel greiz_cdp; do \
+	  ln -sfn $$(abspath build)/$$$$level/3_macros.odb $(4)/$$$$level/3_macros.odb; \
+	  CHECK_STAGE=12_final LEVEL=$$$$level BUILD=$(4)/$$$$level FLOW_HOME=$$(FLOW_HOME) \
+	    SDC_DIR=$(3)/constraints PARTITION_VIEWS=$(5)/views \
+	    $$(OPENROAD) -no_init -no_splash -exit $$(PROJECT)/scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$$$status
+endef
+
+ECO_CHECKS = eco-xcheck eco-xcheck-final eco-switch-sim eco-switch-sim-layout eco-switch-sim-top \
+  eco-scan-shift-final eco-flat-timing eco-capture-timing eco-ir-total eco-slvt-share eco-check-floorplan
+
+ECO_PARTITION := $(ECO_ROOT)/cdp_channel
+ECO_TOP       := $(ECO_ROOT)/greiz_cdp
+
+$(eval $(call eco_checks,eco,eco-src,$(ECO_SRC),$(ECO_ROOT),$(ECO_PARTITION),$(ECO_TOP),cdp_channel_ring_mux,greiz_cdp_ring_mux))
 
 # Stages
 

@@ -1,0 +1,129 @@
+.. ============================================================================
+.. power_eco.rst : SRAM clock gate ECO of both levels (R6, T17)
+.. ============================================================================
+
+R6 and T17: SRAM clock gate ECO
+===============================
+
+Release 1.1 spends 53.8 mW of its 138.78 mW on the bench's workload in the
+20 SRAM macros' internal power. Their typical views charge it on every clock
+edge that reaches the macro, whatever ce_in is. Release 1.2 puts a clock
+gate in front of each macro, enabled by its access, as a second ECO on the
+release 1.1 databases: R6 is the partition's ECO on R5, and T17 the top's on
+T16, timed with R6's views. The RTL patch is ``eco/power/rtl.patch``, which
+``make power-src`` applies after the ring mux ECO's patches to a copy. The
+stages are the rules of ``eco/power/eco.mk`` (``make power-partition``,
+``make power-top``).
+
+Every power figure here comes from the typical-only SRAM views, which charge
+a full access on every clock edge. A compiled macro spends far less on an
+edge with its enable low, so the real saving is smaller, and every power
+figure of this record is an estimate.
+
+1. Release 1.1, measured before the patch
+-----------------------------------------
+
+1.1 Frame window and accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/power/measure_window.sh`` runs the workload (test=workload) on the RTL
+in Verilator with the platform's SRAM models and a probe bound into the
+bench. The probe prints each pixel beat (a rising clk_fast edge with a
+col_valid bit high) and each SRAM clock edge with its ce_in. The run passes
+(BENCH PASS) and lasts 6,035 ns; its beats are::
+
+    beats: 111.250 to 112.250 ns, 2 beat edges        (the probe line that finds LANES)
+    beats: 2486.250 to 3853.250 ns, 1368 beat edges   (the 4-line frame)
+
+The frame's window is therefore 2486.25 to 3853.25 ns (1,367 ns, 1,368
+beats back to back). The accesses per macro, on release 1.1's RTL (the ring
+mux ECO's copy), are:
+
+=================================  =======================  =====================
+Macros                             Accesses in the run      Accesses in the window
+=================================  =======================  =====================
+u_channel0/u_correct/u_bank0..3    1026, 1026, 1025, 1025   1024 each
+u_channel1..3/u_correct/u_bank*    1024 each                1024 each
+u_cal_histogram/u_bank0            205 (all before 237 ns)  0
+u_cal_histogram/u_bank1..3         0                        0
+=================================  =======================  =====================
+
+Each macro takes 6,034 clock edges in the run and 1,368 in the window. A
+coefficient bank is thus accessed in 17% of the run's edges and in 75% of
+the window's (1.5 reads per two-cycle step at LANES = 6), and the histogram
+banks in none of the window's, since the workload's frame runs no
+calibration.
+
+1.2 Power by group
+~~~~~~~~~~~~~~~~~~
+
+The sign-off command's power check, on the release 1.1 databases, gives the
+following figures in mW. The whole run is the release 1.1 sign-off run
+itself (R5, T16, ``signoff run signoff/cdp_channel_ring_mux.toml`` and
+``greiz_cdp_ring_mux.toml``). The window is the power configurations of this
+release pointed at release 1.1's copy and databases, power check only::
+
+    signoff run signoff/cdp_channel_power.toml --only power -D src=build/eco_ring_mux/src \
+      -D partition_build=build/eco_ring_mux/cdp_channel --out build/signoff/r11_frame_cdp_channel
+    signoff run signoff/greiz_cdp_power.toml --only power -D src=build/eco_ring_mux/src \
+      -D partition_build=build/eco_ring_mux/cdp_channel -D partition_views=build/eco_ring_mux/cdp_channel/views \
+      -D partition_name=r11_frame_cdp_channel -D top_build=build/eco_ring_mux/greiz_cdp \
+      --out build/signoff/r11_frame_greiz_cdp
+
+The same partition run with ``-D window=run`` gives 26.481 mW, release
+1.1's figure, so the window's bounds and the whole run agree. The groups are
+those of ``eco/power/power_groups.py``, from report.json and
+power/instances.tsv:
+
+===============================  ==============  ==============  ==============  ==============
+Group (mW)                       R5, run         R5, window      T16 own, run    T16 own, window
+===============================  ==============  ==============  ==============  ==============
+SRAM clock edges (internal)      10.762          10.786          10.756          10.760
+SRAM switching and leakage       0.531           0.583           0.516           0.516
+SRAM allowance (power.macro_mw)  12.000          12.000          20.000          20.000
+clock tree                       1.311           1.579           0.972           0.971
+sequential                       1.349           1.921           0.493           0.493
+combinational                    0.528           2.130           0.117           0.383
+standard-cell leakage            0.068           0.065           0.041           0.041
+total                            26.481          29.000          32.855          33.123
+===============================  ==============  ==============  ==============  ==============
+
+The top's own figure leaves out the partitions. In the whole run the
+sign-off command adds each partition's 26.48 mW from the partition's own
+report (138.777 mW in all). A run with ``--only`` writes no report that the
+top may take a partition's power from, so the top's window run counted its
+own cells and banks only, and the block's window figure is the sum::
+
+    block, release 1.1, frame window = 33.123 + 4 x 29.000 = 149.12 mW
+
+Release 1.2's window goals follow: a partition at most 27.55 mW (5% below
+29.00) and the block at most 134.2 mW (10% below 149.12).
+
+1.3 Enable slack
+~~~~~~~~~~~~~~~~
+
+``eco/power/sram_enables.tcl`` reads each level's final database with its
+SPEF at one corner alone, in fast mode, and gives for every macro the ce_in
+setup slack, the clock arrival at its pin, the setup slack from its read
+data and the hold slack at its inputs (ps):
+
+=================================  ======  ========  =======  ==========  ========  ============
+Macro (run, corner)                ce_in   clk_arr   rd out   inputs      clk_arr   inputs hold
+                                   SS      SS        SS       hold SS     FF        FF
+=================================  ======  ========  =======  ==========  ========  ============
+u_correct/u_bank0 (R5)             +268.8  247.1     +176.1   +112.7      150.8     +24.6
+u_correct/u_bank1 (R5)             +277.9  243.2     +168.9   +114.2      147.6     +22.5
+u_correct/u_bank2 (R5)             +257.7  246.4     +174.3   +112.2      151.6     +19.2
+u_correct/u_bank3 (R5)             +254.3  252.2     +170.2   +109.1      157.2     +18.9
+u_cal_histogram/u_bank0 (T16)      +442.3  525.5     +294.6   +98.5       354.7     +16.5
+u_cal_histogram/u_bank1 (T16)      +441.6  525.0     +356.9   +102.7      354.2     +15.2
+u_cal_histogram/u_bank2 (T16)      +473.1  516.9     +350.1   +92.2       346.6     +14.6
+u_cal_histogram/u_bank3 (T16)      +465.5  517.2     +351.0   +91.4       347.0     +14.9
+=================================  ======  ========  =======  ==========  ========  ============
+
+Every ce_in slack is far above the 55 ps that a gate of the ICGx5 class
+needs (about 29 ps lost to the gate's delay and its 40 to 44 ps enable
+setup), so each gate takes ce_in's own net as its enable and no shallower
+enable is used. The partition's worst ce_in path starts at
+u_lane_rx/code_line_start on the south edge. The partition is one master,
+so its four figures stand for the 16 coefficient banks of P0 to P3.

@@ -1,0 +1,355 @@
+# ============================================================================
+# cdp_channel_power.toml : channel partition sign-off after the power ECO
+# ============================================================================
+
+include = ["signoff/cdp_channel.limits.toml", "signoff/cdp_channel_power_$window.toml"]
+design  = "designs/cdp_channel_power.json"
+
+# The power ECO's patched copy and databases. Pointed at the ring mux ECO's
+# copy and databases, the power check measures release 1.1 in the same
+# window.
+[vars]
+window          = "frame"
+src             = "build/eco_power/src"
+partition_build = "build/eco_power/cdp_channel"
+
+[files]
+synth = "$partition_build/1_synth.v"
+odb   = "$partition_build/12_final.odb"
+gds   = "$partition_build/12_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "fast"
+sdc  = ["$src/constraints/cdp_channel_fast.sdc"]
+
+[[mode]]
+name = "standard"
+sdc  = ["$src/constraints/cdp_channel_standard.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["$src/constraints/cdp_channel_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# The top's histogram banks, simulated by the top's bench in which the
+# partition is tested where it stands
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Drivers and loads of every port, clocks included
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Column bus and ISP: the top's figures with 60 ps for its wiring
+[[timing.port]]
+name     = "col_*"
+modes    = ["fast", "shift"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name     = "col_*"
+modes    = ["standard"]
+input_ns = [0.0, 0.660]
+
+[[timing.port]]
+name      = "isp_*"
+modes     = ["fast", "shift"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name      = "isp_*"
+modes     = ["standard"]
+output_ns = [0.0, 0.620]
+
+# Neighbour chains: the receiver takes 400 ps, the sender reaches its pin
+# 300 ps after its clock and holds the word for 80 ps
+[[timing.port]]
+name     = "load_in_*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name     = "tap_in_*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name     = "ring_in_*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "load_out_*"
+modes     = ["fast"]
+output_ns = [-0.080, 0.670]
+
+[[timing.port]]
+name      = "tap_out_*"
+modes     = ["fast"]
+output_ns = [-0.080, 0.670]
+
+[[timing.port]]
+name      = "load_out_*"
+modes     = ["standard"]
+output_ns = [-0.080, 0.9125]
+
+[[timing.port]]
+name      = "tap_out_*"
+modes     = ["standard"]
+output_ns = [-0.080, 0.9125]
+
+[[timing.port]]
+name      = "load_out_*"
+modes     = ["shift"]
+output_ns = [-0.080, 9.400]
+
+[[timing.port]]
+name      = "tap_out_*"
+modes     = ["shift"]
+output_ns = [-0.080, 9.400]
+
+[[timing.port]]
+name      = "ring_out_*"
+output_ns = [-0.080, 9.400]
+
+# Scan: chain hops in shift count from the lockup latch's falling edge
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 5.400]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [-0.080, 4.400]
+
+# Scan ports in the functional modes, and the test controls: a fifth of the
+# core period
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["fast", "standard"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["fast", "standard"]
+output_pct = [0.0, 20.0]
+optional   = true
+
+[[timing.port]]
+name      = "scan_en"
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name      = "scan_mode"
+input_pct = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clock_mux.u_sync_fast.u_stage2", "u_clock_mux.u_sync_std.u_stage2", "u_clock_mux.u_open_scan", "u_regs.mode_std"]
+gated_by = ["u_clock_mux.u_sync_fast.u_stage2", "u_clock_mux.u_sync_std.u_stage2", "u_clock_mux.u_open_scan", "u_regs.mode_std"]
+reason   = "each mux input is enabled only after the other two enables are seen low in its own clock, and the clock select gates the request"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clock_mux.u_ring_mux.u_open_ring", "u_clock_mux.u_ring_mux.u_open_scan"]
+gated_by = ["u_clock_mux.u_ring_mux.u_open_ring", "u_clock_mux.u_ring_mux.u_open_scan"]
+reason   = "the ring scan mux admits each input only after the other input's enable and its gate latch copy are seen low in its own clock, and scan_mode, which is static, gates the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req", "u_ring_node.ack"]
+reason = "four-phase handshake between the ring side and the core register bus"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.u_stage2", "u_ring_reset.u_stage2"]
+reason = "each side of the ring node sees the other side's synchronized reset, to drop a transfer in flight"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.hold_write", "u_ring_node.hold_addr", "u_ring_node.hold_data"]
+reason = "request fields are held by the ring side while req is high and loaded by the core after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.read_data"]
+reason = "read data is held by the core while ack is high and taken by the ring side after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["fast", "standard"]
+reason = "asynchronous resets, asserted without a clock and released through the reset synchronizers and the mux enable clears"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed, so the reset ports drive the registers' synchronous resets directly, and they stay released while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops, clock gates take scan_en and the chains are stitched after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*", "u_clock_mux.u_open_scan", "u_clock_mux.u_ring_mux.u_open_ring", "u_clock_mux.u_ring_mux.u_open_scan"]
+reason = "each chain ends on a DLLx1 lockup latch and has one wherever it changes clock root, and u_open_scan, u_open_ring and the ring mux's u_open_scan copy the gate latches of the core and ring scan muxes"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The window and its power goal are included from cdp_channel_power_frame.toml,
+# the frame's first to last pixel beat; -D window=run includes
+# cdp_channel_power_run.toml, the whole run.
+[power]
+workload = "+test=workload +cases=$src/tests/cases"
+
+# ----------------------------------------------------------------------------
+# Frozen release 1.1 layout
+# ----------------------------------------------------------------------------
+
+[frozen]
+start = "build/eco_ring_mux/cdp_channel/12_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+
+# ----------------------------------------------------------------------------
+# Cells changed by the ECO
+# ----------------------------------------------------------------------------
+
+reason = "the ECO replaces each coefficient bank's leaf clock buffer by the bank's clock gate, at the buffer's place, and the legalizer moves the cells beside it to make room for the wider gate"
+except = [
+  # Removed: the leaf clock buffer of each macro (BUFx8)
+  "sram_clock_0",
+  "sram_clock_1",
+  "sram_clock_2",
+  "sram_clock_3",
+
+  # Added: each bank's clock gate (ICGx5), from the resynthesized netlist,
+  # on the leaf net that fed the buffer, enabled by the bank's ce_in net,
+  # with scan_en as its test enable
+  "u_correct.u_bank0.u_gate.u_cell",
+  "u_correct.u_bank1.u_gate.u_cell",
+  "u_correct.u_bank2.u_gate.u_cell",
+  "u_correct.u_bank3.u_gate.u_cell",
+
+  # Moved by the legalizer, which had the cells within 3 um of each gate
+  # free, to make room for the gate (1.188 um) at the buffer's place
+  # (0.648 um)
+  "hold1123",                           # 0.972 um
+  "hold1180",                           # 0.864 um
+  "hold2158",                           # 0.270 um
+  "hold2545",                           # 0.972 um
+  "hold3876",                           # 0.972 um
+  "hold4281",                           # 3.726 um
+  "hold4361",                           # 4.212 um
+  "output779",                          # 0.864 um
+  "output809",                          # 3.510 um
+  "output818",                          # 1.188 um
+  "output932",                          # 0.162 um
+  "output933",                          # 4.590 um
+  "place486",                           # 0.594 um
+  "u_cds_clamp._4428_",                 # 0.486 um
+  "u_core_reset.u_stage1_952",          # 0.540 um
+  "u_packer._179_",                     # 3.456 um
+  "u_packer._181_",                     # 4.320 um
+  "u_packer._183_",                     # 3.294 um
+  "u_packer._189_",                     # 0.432 um
+  "u_packer._216_",                     # 0.918 um
+  "u_packer._217_",                     # 1.566 um
+  "u_packer._241_",                     # 0.270 um
+  "u_ring_reset.hold1741",              # 3.888 um
+  "u_ring_reset.u_stage1_956",          # 0.540 um
+
+  # Logic changed: each macro is clocked through its gate
+  "u_correct.u_bank*.u_macro",
+]
+
+# ----------------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------------
+
+# The four gates in place of the four buffers
+[[goal]]
+figure = "cells_added"
+max    = 4
+
+[[goal]]
+figure = "cells_removed"
+max    = 4
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 24
+
+# Every signal net is routed again, as in release 1.1. The bound is the
+# partition's 16,674 routed nets.
+[[goal]]
+figure = "nets_rerouted"
+max    = 16674
+
+# Hold at least +5 ps in every mode at every corner
+[[goal]]
+figure = "hold_slack_fast_SS_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_fast_TT_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_fast_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_standard_SS_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_standard_TT_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_standard_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005

@@ -128,6 +128,21 @@ Open, each listed in `signoff/pending` where it is a miss:
   scan_slow_ring_clock, which runs ring_clk
   at 25 MHz, with a ring_core_clk low phase of 1 ps at every level; the
   design passes it.
+- A mutant of the core mux survives in the partition's configurations of
+  releases 1.1 and 1.2: '~scan_mode' stuck at 1 in request_std, which then
+  follows run_std (select_std & rst_n) in scan mode too. It can change the
+  mux only where request_std reaches the clk_std synchronizer, through
+  permit_std = request_std & ~enable_fast & ~enable_scan & ~open_scan. At
+  scan entry the test-entry rule asserts rst_n, so run_std and request_std
+  are 0 before scan_mode rises; the scan_clk gate is then opened, and while
+  scan_mode stays high enable_scan and open_scan hold permit_std at 0, also
+  once rst_n is released for shift and capture, whatever the shifted
+  mode_std bit is. At scan exit scan_mode falls with rst_n asserted, so
+  run_std is again 0. No sequence within the specification's test entry
+  and exit rules lets the mutant's request reach the synchronizer, so no
+  output of the bench can differ; it acts only when scan_mode rises with
+  rst_n released and clk_std selected, which the entry rule excludes. No
+  bench run was added for it.
 - Two of the top's mutants from release 1.0 survive: a product-tree bit that
   no loadable coefficient word reaches, and an engine gain load that differs
   only when an ABORT and a new DERIVE_LOAD meet within 15 core cycles. The
