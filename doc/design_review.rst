@@ -17,6 +17,10 @@ to upright banks was reviewed in the same way, which gave F1 to F5. Release
 1.1, which replaces the ring scan mux of every level through a functional
 ECO, was reviewed against the requirements, the ECO's plan and the released
 RTL, constraints, flow and switch benches, which gave G1 to G6 (section 3).
+Release 1.2, which gates each SRAM's clock through a second functional ECO,
+was reviewed against the requirements, its plan, the released RTL,
+constraints, flow, run records and the kit's Liberty files, which gave H1
+to H3 (section 4).
 
 2 Findings
 ==========
@@ -367,3 +371,65 @@ The ECO's plan was fixed as the table's fixes give.
      - Switch simulation, scenarios scan_entry_fast_phase and
        reset_std_phase. The window in the Greiz-CDP clocking document,
        section 3.4.
+
+4 Release 1.2 SRAM clock gate ECO
+=================================
+
+The following table lists the findings on the power ECO, in the form of
+section 2. The ECO's plan was fixed as the table's fixes give. The review
+recomputed the power figures and the frame's targets, and found that
+chan_correct, cal_histogram and cal_engine use a bank's output only in the
+cycle after its read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A first draft removed hold buffers where hold stayed at least +5 ps.
+       The top's ECO times the partitions through their views, which read a
+       few ps optimistic against flat timing (flat hold is +6.1 ps in
+       release 1.1), and in shift the scan inputs behind clock gates with
+       scan_en held at 1 are untimed in the partition's ECO session, so the
+       rule gives about -2 ps flat and shift hold misses at sign-off. Each
+       buffer of a chain judged alone counts the same margin again. The gain
+       is within the partition's 0.53 mW of combinational power.
+     - serious
+     - Hold buffer removal is left out of release 1.2. A later recovery uses
+       each level's own ECO hold margin, times the scan inputs in shift and
+       passes flat hold at FF in every mode.
+     - Flat hold at FF in every mode on the release 1.2 layouts, not below
+       release 1.1's worst (make power-flat-timing and power-capture-timing
+       on R6 with T17).
+   * - H2
+     - ce_in is checked at the macro pin with 55 ps of setup. Behind a gate
+       it is checked at the gate's clock pin, earlier by the gate's delay,
+       against the gate's setup: an ICGx5-class gate loses about 29 ps, a DC
+       gate about 47 ps. The partition's enable cone runs from the south
+       edge's input registers to the north edge's banks.
+     - minor (serious where a ce_in slack is under 55 ps)
+     - The ce_in slack at all 20 macros is read at SS in fast mode on R5 and
+       T16 before the swap. An ICGx5-class gate is used. A shallower
+       superset enable would drive the gate where a slack is short.
+     - eco/power/sram_enables.tcl on R5 and T16 (at least +254 ps in the
+       partition, +441 ps at the top) and on the swapped and repaired
+       databases before routing; sign-off setup of both power
+       configurations (R6, T17).
+   * - H3
+     - Release 1.1's make signoff took 6 h 25 min. With the power ECO added
+       in sequence the critical path is about 356 minutes, and under load a
+       mutant proof timed out and counted as a survivor.
+     - minor
+     - Independent steps run side by side: the partition's ECOs beside the
+       top's release 1.0 stages, its sign-off and switch simulation beside
+       the top's ECOs, the top's sign-off beside single-thread simulations
+       only, and the other checks beside each other, with the threads
+       within the cores (eco/power/release.sh).
+     - The release run's step times in its record: open, since release 1.2
+       has not yet been made from a clean checkout.
+

@@ -127,3 +127,49 @@ setup), so each gate takes ce_in's own net as its enable and no shallower
 enable is used. The partition's worst ce_in path starts at
 u_lane_rx/code_line_start on the south edge. The partition is one master,
 so its four figures stand for the 16 coefficient banks of P0 to P3.
+
+2. RTL patch
+------------
+
+``eco/power/rtl.patch`` changes four files of the ring mux ECO's copy:
+
+* ``cdp_sram_256x32`` and ``cdp_sram_256x128`` put a cdp_icg clock gate,
+  ``u_gate``, in front of the macro's clock pin. Its enable is the
+  wrapper's ``enable``, the net that also drives ce_in, and its test enable
+  the new ``test_enable`` port.
+* ``chan_correct`` and ``cal_histogram`` take scan_en and wire it to the
+  test enable of their four banks; ``cdp_channel`` and ``greiz_cdp`` connect
+  their scan_en ports to them, so each gate's test enable is scan_en, as
+  at every clock gate that synthesis infers.
+
+Each level is synthesized again from the patched copy. ``eco/power/netlist.tcl``
+checks in the synthesized netlist that each macro's clock pin is driven by
+its own wrapper's gate only, whose ENA is on the macro's ce_in net and
+whose SE is on scan_en, and lists the 4 gates of each level for the swap.
+
+The sign-off command's function checks on the patched RTL (``signoff run
+signoff/cdp_channel_power.toml --only lock,design,bench,coverage,mutants``,
+and the same for the top), run while the machine also ran the partition's
+ECO stages:
+
+===========  ======================  ================  =========================  ==========================
+Level        bench                   coverage          mutants (all)              mutants (control)
+===========  ======================  ================  =========================  ==========================
+partition    18 of 18 runs pass      lines, branches   28 of 30 caught            20 of 20 caught
+top          18 of 18 runs pass      pass              27 of 30 caught, 1 set     17 of 20 caught
+                                                       aside by rule
+===========  ======================  ================  =========================  ==========================
+
+No mutant of the new logic survives. The draws hold four mutants of it:
+the gate's output stuck at 0 at a coefficient bank's clock pin (caught by
+test=modes), a histogram bank's address and a coefficient bank's write
+data stuck (caught), and at the top a gate's test enable stuck at 0, which
+the command sets aside by its rule for mutants that change only scan mode.
+The partition's two survivors are those of release 1.1 (u_open_ring's clock
+inverted, and request_std's '~scan_mode' stuck at 1; the README gives the
+argument for each). At the top, control mutants 98 and 99 (the CDS clamp's
+accumulate condition) were proved equivalent in release 1.1's sign-off run
+and count as survivors here. The mutants check does not say whether a proof
+ended or ran out of time; in release 1.1's release run a proof that ran out
+of time under load counted the same way. The top's sign-off run of section
+4, on a lightly loaded machine, gives the figure that counts.

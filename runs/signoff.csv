@@ -14,6 +14,21 @@ cdp_channel,setup_slack_ns,0.004327
 cdp_channel,synth_cells,12541
 cdp_channel,timed_endpoints,7446
 cdp_channel,wire_length_um,85730.5
+cdp_channel_power,bench_gpixel_per_s,11.985
+cdp_channel_power,bench_latency_cycles,10
+cdp_channel_power,cell_area_um2,2037.96
+cdp_channel_power,core_area_um2,5784.18
+cdp_channel_power,die_area_um2,6124.77
+cdp_channel_power,excepted_endpoints,730
+cdp_channel_power,exceptions,43
+cdp_channel_power,hold_slack_ns,0.005711
+cdp_channel_power,max_delays_ns,12.25
+cdp_channel_power,period_ns,1
+cdp_channel_power,power_mw,26.161
+cdp_channel_power,setup_slack_ns,-0.004519
+cdp_channel_power,synth_cells,12563
+cdp_channel_power,timed_endpoints,7481
+cdp_channel_power,wire_length_um,85987.5
 cdp_channel_ring_mux,bench_gpixel_per_s,11.985
 cdp_channel_ring_mux,bench_latency_cycles,10
 cdp_channel_ring_mux,cell_area_um2,2037.38

@@ -242,7 +242,7 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_t
 # Cells changed by the ECO
 # ----------------------------------------------------------------------------
 
-reason = "the ECO replaces each coefficient bank's leaf clock buffer by the bank's clock gate, at the buffer's place, and the legalizer moves the cells beside it to make room for the wider gate"
+reason = "the ECO replaces each coefficient bank's leaf clock buffer by the bank's clock gate, at the buffer's place, the legalizer moves the cells beside it to make room for the wider gate, and three cells of one output path take their SLVT twins after routing"
 except = [
   # Removed: the leaf clock buffer of each macro (BUFx8)
   "sram_clock_0",
@@ -286,6 +286,14 @@ except = [
   "u_ring_reset.hold1741",              # 3.888 um
   "u_ring_reset.u_stage1_956",          # 0.540 um
 
+  # Resized, RVT to SLVT on the same footprint after routing: the hold
+  # buffers and inverter of the ring_out_data[17] output path, which the
+  # rerouting left 2.0 ps (fast, standard) and 4.5 ps (shift) short of
+  # setup at SS
+  "u_ring_node.hold1674",
+  "u_ring_node._336_",
+  "hold1675",
+
   # Logic changed: each macro is clocked through its gate
   "u_correct.u_bank*.u_macro",
 ]
@@ -303,9 +311,10 @@ max    = 4
 figure = "cells_removed"
 max    = 4
 
+# The three threshold swaps on the ring_out_data[17] path
 [[goal]]
 figure = "cells_resized"
-max    = 0
+max    = 3
 
 [[goal]]
 figure = "cells_moved"

@@ -216,3 +216,95 @@ reason = "each chain ends on a DLLx1 lockup latch and has one wherever it change
 # greiz_cdp_power_run.toml, the whole run.
 [power]
 workload = "+test=workload +cases=$src/tests/cases"
+
+# ----------------------------------------------------------------------------
+# Frozen release 1.1 layout
+# ----------------------------------------------------------------------------
+
+[frozen]
+start = "build/eco_ring_mux/greiz_cdp/12_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+
+# ----------------------------------------------------------------------------
+# Cells changed by the ECO
+# ----------------------------------------------------------------------------
+
+reason = "the ECO replaces each histogram bank's leaf clock buffer by the bank's clock gate, at the buffer's place"
+except = [
+  # Removed: the leaf clock buffer of each macro (BUFx8)
+  "sram_clock_0",
+  "sram_clock_1",
+  "sram_clock_2",
+  "sram_clock_3",
+
+  # Added: each bank's clock gate, from the resynthesized netlist, on the
+  # leaf net that fed the buffer, enabled by the bank's ce_in net, with
+  # scan_en as its test enable
+  "u_cal_histogram.u_bank0.u_gate.u_cell",
+  "u_cal_histogram.u_bank1.u_gate.u_cell",
+  "u_cal_histogram.u_bank2.u_gate.u_cell",
+  "u_cal_histogram.u_bank3.u_gate.u_cell",
+
+  # Logic changed: each macro is clocked through its gate
+  "u_cal_histogram.u_bank*.u_macro",
+]
+
+# ----------------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------------
+
+# The four gates in place of the four buffers
+[[goal]]
+figure = "cells_added"
+max    = 4
+
+[[goal]]
+figure = "cells_removed"
+max    = 4
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Every signal net is routed again, as in release 1.1. The bound is the
+# top's 11,283 routed nets.
+[[goal]]
+figure = "nets_rerouted"
+max    = 11283
+
+# Hold at least +5 ps in every mode at every corner
+[[goal]]
+figure = "hold_slack_fast_SS_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_fast_TT_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_fast_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_standard_SS_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_standard_TT_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_standard_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005

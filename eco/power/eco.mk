@@ -149,7 +149,11 @@ $(POWER_ROOT)/$(1)/11_power_access.odb: $(POWER_ROOT)/$(1)/stamps/11_power_acces
 	STAGE_FROM=11_power_guides STAGE_TO=11_power_access LEVEL=$(1) BUILD=$(POWER_ROOT)/$(1) \
 	  $(OPENROAD) -python -threads $(ECO_CORES) $(PROJECT)/flow/scripts/access.py 2>&1 | tee $(POWER_ROOT)/$(1)/logs/11_power_access.log
 
-$(call power_stage,$(1),11_eco,$(PROJECT)/flow/scripts/detail_route.tcl,11_power_access,)
+$(call power_stage,$(1),11_power_routed,$(PROJECT)/flow/scripts/detail_route.tcl,11_power_access,)
+
+# The partition's threshold swaps on the routed database (vt.tcl); the top
+# takes its routed database as it is.
+$(call power_stage,$(1),11_eco,$(if $(filter cdp_channel,$(1)),$(POWER_SCRIPTS)/vt.tcl,$(POWER_SCRIPTS)/keep.tcl),11_power_routed,)
 $(call power_stage,$(1),12_final,$(PROJECT)/flow/scripts/finish.tcl,11_eco,)
 
 # Timing at the SRAM enables and clocks in fast mode at SS: release 1.1 on

@@ -3,14 +3,14 @@
 # ============================================================================
 
 # Reads a level's database at one corner alone, with its extracted
-# parasitics or, without them, the placement estimate, and the mode's
+# parasitics or, before routing, the placement estimate, and the mode's
 # constraints. For every SRAM macro it prints the setup slack at ce_in, the
 # clock arrival at its clock pin, the worst setup slack from the macro's
 # read data, the worst hold slack at its inputs and, where the ECO has put
 # a clock gate in front of the macro, the setup and hold slack at the
 # gate's enable.
 #   ENABLES_DB      database path
-#   ENABLES_SPEF    its parasitics (placement estimate without it)
+#   ENABLES_SPEF    its parasitics (the placement estimate without them)
 #   ENABLES_CORNER  SS (default) or FF
 #   ECO_MODE        mode (fast by default)
 #   ENABLES_OUT     report file
@@ -20,7 +20,46 @@ source [file join $project flow $level backend.tcl]
 
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "fast"}]
 set corner [expr {[info exists ::env(ENABLES_CORNER)] ? $::env(ENABLES_CORNER) : "SS"}]
+# In a database with hierarchy, the cells that a stage added after
+# synthesis (the tree, the repairs, the ECOs) stand in their parent's module
+# under a name that holds the rest of their path, such as
+# u_correct/u_bank0/u_gate/u_cell in the module of u_correct/u_bank0.
+# read_spef looks each name up through the module instances, finds neither
+# such a cell nor its pins (STA-1648, STA-1650), and leaves its nets without
+# parasitics. In this session, never saved, each such cell is moved into
+# module instances named as the rest of its path.
 read_db $::env(ENABLES_DB)
+proc module_path {module} {
+  set inst [$module getModInst]
+  return [expr {$inst eq "NULL" ? "" : [$inst getHierarchicalName]}]
+}
+set moved_cells 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set module [$inst getModule]
+  set prefix [module_path $module]
+  if {$prefix ne "" && ![string match $prefix/* $name]} {
+    continue
+  }
+  set parts [split [expr {$prefix eq "" ? $name : [string range $name [string length $prefix/] end]}] /]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  foreach part [lrange $parts 0 end-1] {
+    set child [$module findModInst $part]
+    if {$child eq "NULL"} {
+      set master [odb::dbModule_create [block] "eco_path_[string map {/ _} [module_path $module]]_$part"]
+      set child [odb::dbModInst_create $module $master $part]
+    }
+    set module [$child getMaster]
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $module addInst $inst
+  $inst setDoNotTouch $kept
+  incr moved_cells
+}
+puts "cells moved into the module instances of their path: $moved_cells"
 source $platform/liberty_suppressions.tcl
 foreach lib [concat [corner_libraries $corner] [dict get $corner_macro_libs [dict get {SS slow FF fast} $corner]]] {
   read_liberty $lib

@@ -192,13 +192,12 @@ dict for {gate_name item} $plan {
   set width [[$gate getMaster] getWidth]
   $gate setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
 
-  # The macro's clock moves, so the hold of its inputs and the setup of its
-  # read data change: their nets are repaired with the gate's.
-  foreach iterm [$macro getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      mark_touched [$iterm getNet]
-    }
-  }
+  # The macro's own input and output nets are not touched. Their hold and
+  # setup move with the macro's clock by a few ps, against at least +14 ps
+  # of input hold at FF and +168 ps of read setup at SS in release 1.1, and
+  # the placement estimate, which reads the gate's output net far slower
+  # than extraction, would have the repair buffer them for nothing (at the
+  # top it failed on them, RSZ-3009).
   set after [macro_arrival [$macro getName]]
   set neighbours_after [neighbour_arrivals $input $gate_name]
   lappend added [format "%s %s in place of %s: %s/clk %.1f ps (%+.1f), other loads of %s %+.1f ps" \

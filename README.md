@@ -202,10 +202,15 @@ Tcl with tcllib (for the summed IR script).
     make ci                                  # the landing checks (.ci/run calls this)
     make LEVEL=cdp_channel gds views         # the partition to GDS and its views
     make LEVEL=greiz_cdp gds                 # the top to GDS
-    make signoff                             # release 1.1: 1.0 layouts, the ECO, sign-off and scripts
+    make signoff                             # release 1.2: 1.0 layouts, both ECOs, sign-off and scripts
+    make signoff-1.1                         # release 1.1's sign-off and scripts
     make signoff-1.0                         # release 1.0's sign-off and scripts
     make eco-src eco-partition eco-top       # the ring scan mux ECO of both levels
-    make handoff                             # release 1.1's hand-off views under build/handoff
+    make power-src power-partition power-top # the SRAM clock gate ECO of both levels
+    make handoff                             # release 1.2's hand-off views under build/handoff
+    make power-switch-sim power-switch-sim-layout power-switch-sim-top power-xcheck power-xcheck-final
+    make power-scan-shift-final power-flat-timing power-capture-timing power-ir-total power-slvt-share
+    make power-check-floorplan power-macro-insertion
     make eco-switch-sim eco-switch-sim-layout eco-switch-sim-top eco-xcheck eco-xcheck-final
     make eco-scan-shift-final eco-flat-timing eco-capture-timing eco-ir-total eco-slvt-share
     make eco-check-floorplan clock-stages unit-picture
