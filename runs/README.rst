@@ -20,7 +20,8 @@ Rows R1 to R4 are routed runs of the partition, and T10 to T15 runs of
 the top past its tree. RL1 is release 1.0, both levels rebuilt from a clean
 checkout to the layouts of R4 and T15. R5 and T16 are the ring scan mux ECO
 of release 1.1 on R4 and T15, and RL2 is release 1.1, both levels and the
-ECO rebuilt from a clean checkout to the layouts of R5 and T16. T13 to T15 are the top with upright histogram banks. The figures of the
+ECO rebuilt from a clean checkout to the layouts of R5 and T16. R6 and T17
+are the SRAM clock gate ECO of release 1.2 on R5 and T16. T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -521,6 +522,32 @@ at FF, the worst of the three modes in the hold column.
      - 0
      - 6125 / 61222
      - release_1_1.rst
+   * - R6
+     - cdp_channel
+     - 6
+     - SRAM clock gate ECO on R5, threshold swaps after routing, GDS, views, sign-off
+     - +4.4
+     - +4.4
+     - see record
+     - 0.0
+     - +5.7
+     - 0
+     - 0
+     - 6125
+     - power_eco.rst
+   * - T17
+     - greiz_cdp
+     - 6
+     - SRAM clock gate ECO on T16, GDS, sign-off
+     - +154.5
+     - +267.3
+     - see record
+     - 0.0
+     - +6.5
+     - 0
+     - 0
+     - 61222
+     - power_eco.rst
 
 2. Other records
 ----------------

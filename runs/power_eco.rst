@@ -173,3 +173,148 @@ and count as survivors here. The mutants check does not say whether a proof
 ended or ran out of time; in release 1.1's release run a proof that ran out
 of time under load counted the same way. The top's sign-off run of section
 4, on a lightly loaded machine, gives the figure that counts.
+
+3. Stages
+---------
+
+The stages of each level (``make power-partition``, ``make power-top``)
+are, in order: synthesis of the patched copy, the gate list
+(``netlist.tcl``), the swap (``swap.tcl``), hold and slew repair of the
+touched nets in fast, standard, shift and capture (the ring mux ECO's
+``repair.tcl``), global routing with every signal wire taken off (its
+``guides.tcl``), pin access, detailed routing, a stage on the routed
+database (``vt.tcl`` in the partition, ``keep.tcl`` at the top), the finish
+(fill, DEF, netlist, extraction), the GDS and, in the partition, the views
+of each corner in a session of its own with the LEF compared with release
+1.1's.
+
+3.1 Swap
+~~~~~~~~
+
+The swap clears the ring mux ECO's marks from the release 1.1 database,
+takes the fillers out, and for each macro removes its leaf buffer (a BUFx8
+on a leaf net of the core tree) and puts the gate from the synthesized
+netlist in its place, in the macro's wrapper module: CLK on the buffer's
+input net, GCLK on the macro's clock net, ENA on its ce_in net, SE on the
+net of the scan_en tree that passes nearest. The gate's size is the one of
+ICGx3, ICGx4 and ICGx5 that keeps the macro's arrival nearest to release
+1.1's on the placement estimate; each time that is the ICGx5. The cells
+within 3 um of each gate are left free for the legalizer, which moves 24 of
+them by 0.16 to 4.6 um, named in the frozen table; the gates stay within
+0.3 um of their buffers' places (1.6 um for bank 2). R6's swap log::
+
+    u_correct/u_bank0/u_gate/u_cell ICGx5_ASAP7_75t_SL in place of sram_clock_0: u_correct/u_bank0/u_macro/clk 265.8 ps (+6.5), other loads of clknet_3_2__leaf_core_clk_regs +0.8 ps
+    u_correct/u_bank1/u_gate/u_cell ICGx5_ASAP7_75t_SL in place of sram_clock_1: u_correct/u_bank1/u_macro/clk 259.1 ps (+7.7), other loads of clknet_3_2__leaf_core_clk_regs +0.8 ps
+    u_correct/u_bank2/u_gate/u_cell ICGx5_ASAP7_75t_SL in place of sram_clock_2: u_correct/u_bank2/u_macro/clk 262.0 ps (+6.6), other loads of clknet_3_7__leaf_core_clk_regs +1.3 ps
+    u_correct/u_bank3/u_gate/u_cell ICGx5_ASAP7_75t_SL in place of sram_clock_3: u_correct/u_bank3/u_macro/clk 271.7 ps (+8.4), other loads of clknet_3_7__leaf_core_clk_regs +1.2 ps
+    largest macro clock shift on the placement estimate: 9.0 ps (over the 5 ps target)
+
+The repair added no cell in any mode at either level. Global routing took
+every signal wire off (16,674 in the partition) and routed 57 touched nets
+with the rest; detailed routing ended with no violation.
+
+3.2 The ways tried to keep each macro's insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release's goal is each macro's clock within 5 ps of release 1.1's. It
+was tried four ways, in this order:
+
+1. ICGx5 at the buffer's place, legalized with every start cell locked.
+   The rows beside the macros are packed, and the legalizer moved the gates
+   8 to 14 um away, +10 to +12 ps on the placement estimate. Not routed.
+2. ICGx5 with the cells within 3 um of each gate free (the stages above).
+   Routed and extracted, the partition's macros are 9.0 to 10.5 ps later
+   than in release 1.1 at SS (section 5), the top's trial 10.8 to 13.2 ps.
+   The ICG's clock-to-output into the macro's 25 fF clock pin is slower
+   than the BUFx8's.
+3. Smaller gates (ICGx4, ICGx3) where a routed trial read the macros'
+   clocks early. Those figures came from ``sram_enables.tcl`` before it
+   moved the ECO's cells into their module instances: read_spef had found
+   neither the gates nor their nets, so the gates' nets had no parasitics.
+   With them, that trial's macros were 8.9 to 20.5 ps late; the attempt
+   was withdrawn and the report fixed.
+4. A DC-class gate (ICGx5p33DC), which on the placement estimate keeps a
+   lone macro's arrival within 2 ps (-1.7 to -0.1 ps). The flow's
+   legalizer does not place it (DPL-0036 with a lone ICGx5p33DC in the
+   partition), and placed by hand at the buffer's place and locked, with
+   its neighbours free, it fails the legalizer's padding check (DPL-0011,
+   DPL-0033). Each also loads the leaf net with 5.9 fF against the BUFx8's
+   0.85 fF, four of them on one leaf net at the top. Not routed.
+
+The goal is therefore missed, by 4.0 to 5.5 ps in the partition, and
+stays open in signoff/pending (``macro_clock_insertion``). The shift moves
+the hold at the macro inputs and the setup from the read data by the same
+few ps, against at least +96.7 ps of input hold and +163.9 ps of read setup
+at SS in R6 (section 5).
+
+3.3 The routed partition's output path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sign-off of R6 missed setup on one output at SS::
+
+    fail output_setup/fast/SS: -0.001961 ns (at least 0), u_ring_node/ring_out_data[17]$_SDFF_PN0_/QN to ring_out_data[17]; 1 of 166 endpoints miss
+    fail output_setup/shift/SS: -0.004519 ns (at least 0), u_ring_node/ring_out_data[17]$_SDFF_PN0_/QN to ring_out_data[17]; 1 of 166 endpoints miss
+
+Release 1.1 had this path at +4.2 and +1.1 ps; the full reroute moved it.
+It runs through two RVT hold buffers and an RVT inverter (hold1674, 61 ps
+at SS; _336_, 38 ps; hold1675, 39 ps), while its hold at FF was at least
++30 ps. ``vt.tcl`` swaps the three for their SLVT twins on the routed
+database, on the same footprint, so the wires stand, and the finish stage
+extracts again. The sign-off figures of section 4 are after the swap.
+
+4. Sign-off
+-----------
+
+``signoff run signoff/cdp_channel_power.toml --record`` on R6 and
+``signoff run signoff/greiz_cdp_power.toml --record`` on T17 (frame window),
+the top's beside the partition's switch simulations and its whole-run
+sign-off only::
+
+    SIGNOFF PASS cdp_channel_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS greiz_cdp_power: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The configurations include each level's locked limits unchanged, take
+equivalence against the synthesized patched RTL, and hold a frozen table
+against the release 1.1 database (ports, pins, pin order, outline,
+placement, logic and clock tree) with the four buffers removed, the four
+gates added, the partition's 24 moved cells and each macro's changed logic
+named. The partition's three threshold swaps count as resized cells in the
+figures and are no change for the frozen check.
+
+=============================  ================  ================  ================  ================
+Figure                         R5 (release 1.1)  R6                T16 (release 1.1)  T17
+=============================  ================  ================  ================  ================
+setup, fast / standard, SS     +4.2 / +4.2 ps    +4.4 / +4.4 ps    +152.5 / +267.8   +154.5 / +267.3
+setup, shift, SS               +1.1 ps           +1.9 ps           +397.2 ps          +395.7 ps
+hold, worst mode, FF           +7.2 ps           +5.7 ps           +8.7 ps            +6.5 ps
+cells added / removed          19 / 2            4 / 4             21 / 2             4 / 4
+cells resized / moved          5 / 2             3 / 24            5 / 1              0 / 0
+nets rerouted                  11,576            9,393             7,391              5,331
+IR drop (worst rail)           0.59%             0.52%             1.07%              1.05%
+mutants, all / control         28/30, 20/20      28/30, 20/20      28/30, 19/20       27/30, 17/20
+=============================  ================  ================  ================  ================
+
+The worst slacks below release 1.1's, traced:
+
+* Partition hold, +5.7 ps (standard, FF): the output load_out_data[34]
+  from u_tap/load_out_data[34], against its -80 ps budget. Every signal
+  net is routed again, and this output's wire changed; release 1.1's worst
+  hold (+7.2 ps) was elsewhere. The partition's worst setup is
+  ring_out_data[28] (+4.4 ps functional, +1.9 ps shift) after the swaps of
+  section 3.3.
+* Top hold, +6.5 ps in every mode at FF: u_cal_histogram/increment_one[15]
+  to u_cal_histogram/u_bank1/u_macro/wd_in[112]. The gate makes the bank's
+  clock later (section 5), which takes the same from the hold of its
+  inputs; release 1.1's path of this kind had +14.6 ps at bank 2.
+* Top setup in standard (-0.5 ps) and shift (-1.5 ps): col_code[288] into
+  u_channel3, and the shift figure of the same kind, through the
+  partition's views, which moved with R6's routing.
+
+At the top, the survivors are mutant 5 (a constant in chan_correct's
+lane_low), and control mutants 98 and 99 (the CDS clamp's accumulate
+condition), all three proved equivalent in release 1.1's sign-off run,
+besides mutants 11 (u_open_ring's clock inverted), 29 (a product-tree bit)
+and 110 (an engine gain load), which the README's open list gives. The
+check does not say whether a proof ended or ran out of time; the machine
+also ran the partition's whole-run sign-off and two switch simulations.
+The bars (26 of 30, 14 of 20) are met either way.

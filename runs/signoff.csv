@@ -25,7 +25,7 @@ cdp_channel_power,hold_slack_ns,0.005711
 cdp_channel_power,max_delays_ns,12.25
 cdp_channel_power,period_ns,1
 cdp_channel_power,power_mw,26.161
-cdp_channel_power,setup_slack_ns,-0.004519
+cdp_channel_power,setup_slack_ns,0.001888
 cdp_channel_power,synth_cells,12563
 cdp_channel_power,timed_endpoints,7481
 cdp_channel_power,wire_length_um,85987.5
@@ -59,6 +59,21 @@ greiz_cdp,setup_slack_ns,0.159781
 greiz_cdp,synth_cells,7731
 greiz_cdp,timed_endpoints,7742
 greiz_cdp,wire_length_um,137367
+greiz_cdp_power,bench_gpixel_per_s,11.985
+greiz_cdp_power,bench_latency_cycles,10
+greiz_cdp_power,cell_area_um2,1184.93
+greiz_cdp_power,core_area_um2,59526.1
+greiz_cdp_power,die_area_um2,61222
+greiz_cdp_power,excepted_endpoints,816
+greiz_cdp_power,exceptions,51
+greiz_cdp_power,hold_slack_ns,0.00647
+greiz_cdp_power,max_delays_ns,12.25
+greiz_cdp_power,period_ns,1
+greiz_cdp_power,power_mw,126.943
+greiz_cdp_power,setup_slack_ns,0.154539
+greiz_cdp_power,synth_cells,7753
+greiz_cdp_power,timed_endpoints,7777
+greiz_cdp_power,wire_length_um,137660
 greiz_cdp_ring_mux,bench_gpixel_per_s,11.985
 greiz_cdp_ring_mux,bench_latency_cycles,10
 greiz_cdp_ring_mux,cell_area_um2,1184.35

@@ -42,8 +42,8 @@ dict for {level path} $reports {
     fail "$level: $path is not readable JSON"
     continue
   }
-  # A level's report comes from its own configuration or from the ECO's.
-  if {![dict exists $report name] || [dict get $report name] ni [list $level ${level}_ring_mux]} {
+  # A level's report comes from its own configuration or from an ECO's.
+  if {![dict exists $report name] || [dict get $report name] ni [list $level ${level}_ring_mux ${level}_power]} {
     fail "$level: $path is the report of another design"
     continue
   }

@@ -4,12 +4,16 @@
 
 include = ["signoff/cdp_channel.limits.toml", "signoff/cdp_channel_power_$window.toml"]
 design  = "designs/cdp_channel_power.json"
+name    = "cdp_channel_power$name_suffix"
 
 # The power ECO's patched copy and databases. Pointed at the ring mux ECO's
 # copy and databases, the power check measures release 1.1 in the same
 # window.
 [vars]
 window          = "frame"
+# The whole run's configuration is named apart (-D name_suffix=_run), so its
+# figures are judged against its own record
+name_suffix     = ""
 src             = "build/eco_power/src"
 partition_build = "build/eco_power/cdp_channel"
 
@@ -242,7 +246,7 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_t
 # Cells changed by the ECO
 # ----------------------------------------------------------------------------
 
-reason = "the ECO replaces each coefficient bank's leaf clock buffer by the bank's clock gate, at the buffer's place, the legalizer moves the cells beside it to make room for the wider gate, and three cells of one output path take their SLVT twins after routing"
+reason = "the ECO replaces each coefficient bank's leaf clock buffer by the bank's clock gate, at the buffer's place, the legalizer moves the cells beside it to make room for the wider gate"
 except = [
   # Removed: the leaf clock buffer of each macro (BUFx8)
   "sram_clock_0",
@@ -286,13 +290,9 @@ except = [
   "u_ring_reset.hold1741",              # 3.888 um
   "u_ring_reset.u_stage1_956",          # 0.540 um
 
-  # Resized, RVT to SLVT on the same footprint after routing: the hold
-  # buffers and inverter of the ring_out_data[17] output path, which the
-  # rerouting left 2.0 ps (fast, standard) and 4.5 ps (shift) short of
-  # setup at SS
-  "u_ring_node.hold1674",
-  "u_ring_node._336_",
-  "hold1675",
+  # Not listed: u_ring_node/hold1674, u_ring_node/_336_ and hold1675 of the
+  # ring_out_data[17] output path take their SLVT twins after routing, on
+  # the same footprint, which the frozen check does not count as a change
 
   # Logic changed: each macro is clocked through its gate
   "u_correct.u_bank*.u_macro",
@@ -311,7 +311,8 @@ max    = 4
 figure = "cells_removed"
 max    = 4
 
-# The three threshold swaps on the ring_out_data[17] path
+# The three threshold swaps on the ring_out_data[17] path, which this figure
+# counts and the frozen check does not
 [[goal]]
 figure = "cells_resized"
 max    = 3

@@ -4,6 +4,7 @@
 
 include  = ["signoff/greiz_cdp.limits.toml", "signoff/greiz_cdp_power_$window.toml"]
 design   = "designs/greiz_cdp_power.json"
+name    = "greiz_cdp_power$name_suffix"
 patience = 4
 
 # The power ECO's patched copy, the partition's layout, views and sign-off
@@ -11,6 +12,9 @@ patience = 4
 # check measures release 1.1 in the same window.
 [vars]
 window          = "frame"
+# The whole run's configuration is named apart (-D name_suffix=_run), so its
+# figures are judged against its own record
+name_suffix     = ""
 src             = "build/eco_power/src"
 partition_build = "build/eco_power/cdp_channel"
 partition_views = "build/eco_power/cdp_channel/views"

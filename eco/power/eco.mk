@@ -61,7 +61,7 @@ power-macro-insertion: power-src
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	[ $$status -eq 0 ] || { echo "FAIL a timing session failed, see $(POWER_INSERTION)"; exit 1; }; \
-	python3 $(PROJECT)/eco/power/compare_insertion.py 5 \
+	python3 $(PROJECT)/eco/power/compare_insertion.py --pending $(PROJECT)/signoff/pending 5 \
 	  $(foreach level,cdp_channel greiz_cdp,$(foreach corner,SS FF,$(POWER_INSERTION)/release_$(level)_$(corner).rpt $(POWER_INSERTION)/power_$(level)_$(corner).rpt)) \
 	  | tee $(POWER_INSERTION)/insertion.txt
 

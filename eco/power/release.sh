@@ -41,14 +41,16 @@ step() {
 }
 
 # Sign-off of each power configuration in the frame's window, and of the
-# whole run with the window open, each in its own folder
+# whole run with the window open, each in its own folder and with its own
+# record in runs/signoff.csv
 signoff_partition() { signoff run signoff/cdp_channel_power.toml -j "$1"; }
 signoff_top() { signoff run signoff/greiz_cdp_power.toml -j "$1"; }
 signoff_partition_run() {
-  signoff run signoff/cdp_channel_power.toml -j "$1" -D window=run --out build/signoff/cdp_channel_power_run
+  signoff run signoff/cdp_channel_power.toml -j "$1" -D window=run -D name_suffix=_run \
+    --out build/signoff/cdp_channel_power_run
 }
 signoff_top_run() {
-  signoff run signoff/greiz_cdp_power.toml -j "$1" -D window=run -D partition_name=cdp_channel_power_run \
+  signoff run signoff/greiz_cdp_power.toml -j "$1" -D window=run -D name_suffix=_run -D partition_name=cdp_channel_power_run \
     --out build/signoff/greiz_cdp_power_run
 }
 

@@ -28,6 +28,17 @@ from a clean checkout (run RL2, `runs/release_1_1.rst`): it rebuilt release
 both ECO configurations, with `--release` too, and every project script
 passed on the ECO layouts.
 
+Release 1.2, in progress, gates the clock of each of the 20 SRAMs by its
+own access, through a second functional ECO on the release 1.1 databases
+(runs R6 and T17, `runs/power_eco.rst`): the typical SRAM views charge
+their internal power on every clock edge that reaches a macro, 53.8 mW of
+release 1.1's 138.78 mW, most of it in cycles without an access. The RTL
+patch is `eco/power/rtl.patch`, applied after the ring mux ECO's patches to
+a copy, and the stages are scripted in `eco/power/`. Its figures below are
+those of R6 and T17 in this working state; release 1.2 has not yet been
+made by `make signoff` from a clean checkout, and every power figure rests
+on the typical-only SRAM views and is an estimate.
+
 Release 1.0 is commit 99c17d9, recorded in `runs/release_1_0.rst` (run
 RL1): SIGNOFF PASS at both levels from a clean checkout, with the ring scan
 mux's short phase listed as a miss inside the specification's conditions.
@@ -69,6 +80,31 @@ estimates.
 | Clock switch | within 12 cycles of the slower clock, no phase under 450 ps | whole routed hierarchy T16 with R5: switches within 4.5 cycles (core) and 5.3 cycles (ring) of the slower clock; no core_clk phase under 456 ps (SS) or 471 ps (FF); no ring_core_clk phase under 4965 ps, the scan exit with ring_clk high included | make eco-switch-sim, eco-switch-sim-layout, eco-switch-sim-top | met; three sequences outside the specification's conditions listed |
 | Scan chains | eight a level, shift through every chain | every chain of both ECO layouts shifts | make eco-scan-shift-final | met |
 
+### Release 1.2 targets (runs R6 and T17)
+
+Release 1.2's own goals, against release 1.1's figures; every locked limit
+of the specification holds unchanged. R6 and T17 were made by the stages
+and patches of commit 1f1b326 on release 1.1's databases, and signed off
+by the configurations `signoff/cdp_channel_power.toml` and
+`signoff/greiz_cdp_power.toml` (`runs/power_eco.rst`). Power figures are
+estimates: the typical-only SRAM views charge a full access on every clock
+edge, where a compiled macro spends far less on an edge without an access.
+
+| figure | release 1.1 | release 1.2 goal | R6 / T17 | run | status |
+|---|---|---|---|---|---|
+| block power, frame window (2486.25 to 3853.25 ns), TT, estimate | 149.12 mW (T16's 33.12 plus 4 x R5's 29.00) | at least 10% lower | 126.94 mW, 14.9% lower | signoff T17 | met |
+| partition power, frame window, TT, estimate | 29.00 mW | at least 5% lower | 26.16 mW, 9.8% lower | signoff R6 | met |
+| block power, whole workload run, TT, estimate | 138.78 mW | at most 110 mW | see `runs/power_eco.rst`, section 4 | signoff T17, window open | see record |
+| partition power, whole workload run, TT, estimate | 26.48 mW | at most 20 mW | 17.47 mW | signoff R6, window open | met |
+| setup, every mode | partition +4.2 / +1.1 ps (functional / shift) | met, a worst slack below 1.1's traced | partition +4.4 / +1.9 ps; top +154.5 / +267.3 / +395.7 ps (fast / standard / shift) | signoff R6, T17 | met; the top's standard and shift figures are 0.5 and 1.5 ps below 1.1's, traced in the record |
+| hold, partition / top | +7.2 / +8.7 ps | at least +5 ps each | +5.7 / +6.5 ps | signoff R6, T17 | met |
+| each SRAM's clock insertion | per macro | within 5 ps of 1.1 | +9.0 to +10.5 ps (partition), +10.8 to +13.2 ps (top) at SS | make power-macro-insertion | missed, open |
+| static IR drop, summed | 1.617% / 1.604% | met | 1.540% / 1.524% (VDD / VSS) | make power-ir-total | met |
+| SLVT share | 23.5 / 25.4 / 23.8% | met | 23.6 / 25.4 / 23.8% (partition / top's own / whole) | make power-slvt-share | met |
+| floorplan, scan shift, four-state | met | met | CHECK FLOORPLAN PASS at both levels; SCAN SHIFT PASS; XCHECK PASS on the patched RTL and both netlists | make power-check-floorplan, power-scan-shift-final, power-xcheck, power-xcheck-final | met |
+| clock switch | met | met | RTL: SWITCH SIMULATION PASS; layouts: see record | make power-switch-sim, power-switch-sim-layout, power-switch-sim-top | see record |
+| flat timing, insertion and skew | met | met | see record | make power-flat-timing, power-capture-timing | see record |
+
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the reference model
@@ -92,6 +128,37 @@ simulation sends legal lines and one long line; the bench checks the spacing
 of an ABORT and a following DERIVE_LOAD in every run.
 
 Open, each listed in `signoff/pending` where it is a miss:
+
+- Release 1.2 has not been made from a clean checkout: `make signoff`
+  (`eco/power/release.sh`) was written but not run end to end, so its
+  step times, `signoff run --release` on the power configurations and
+  `make handoff` for release 1.2 are still to come. The figures of R6 and
+  T17 come from the stages run in this working copy.
+- `macro_clock_insertion`: release 1.2's goal of each SRAM clock within
+  5 ps of release 1.1's is missed. The ICGx5 gate at each buffer's place
+  makes the macros' clocks 9.0 to 10.5 ps later at SS in the partition
+  and 10.8 to 13.2 ps later at the top. Smaller gates are slower; the
+  DC-class gates, which would match, are not placed by the flow's
+  legalizer (`runs/power_eco.rst`, section 3.2). The shift takes the same
+  from the hold at the macros' inputs: the top's worst hold is now such a
+  path, +6.5 ps at FF.
+- The power ECO, like the ring mux ECO, routes every signal net again
+  (9,393 nets changed in the partition, 5,331 at the top).
+- The mutants check does not say whether a proof ended or ran out of
+  time. In the top's sign-off of T17, control mutants 98 and 99 and mutant
+  5, proved equivalent in release 1.1's run, counted as survivors while
+  the machine also ran the partition's whole-run sign-off and two switch
+  simulations (27 of 30, 17 of 20; the bars are 26 and 14).
+- A timing session of the project's that reads a database with hierarchy
+  and then its SPEF leaves the nets of cells that a later stage added under
+  a path name (the ECOs' cells, u_correct/u_bank0/u_gate/u_cell say)
+  without parasitics, since read_spef finds neither the cells nor their
+  pins. The enable report did so until it was found here;
+  `eco/power/sram_enables.tcl` now moves such cells into the module
+  instances of their path first. The ring mux ECO's tree report would do
+  the same if given a SPEF (REPORT_SPEF), but the stages read it on the
+  placement estimate; the flat timing script and the switch simulations'
+  SDF read the netlists and are not affected.
 
 - `switch_sim_stopped_high`: clk_std stopped high while selected holds the
   core clock high, so rst_n cannot bring clk_fast back. The chip's PLL
@@ -164,6 +231,15 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 ## Release
 
+Release 1.2 has not yet been made. `make signoff` now builds it from a clean
+checkout (`eco/power/release.sh`): release 1.0 at both levels, the ring
+mux ECO and the power ECO, the sign-off command on both power
+configurations in the frame's window and over the whole run, and every
+project script on the power layouts, with independent steps side by side
+and each step's times in `build/release/steps.txt`. Release 1.1's own
+sign-off stays runnable as `make signoff-1.1`, and `make handoff` now
+writes release 1.2's views.
+
 Release 1.1 is commit 33a8e25, made by `make signoff` from a clean checkout
 in an empty environment (run RL2, `runs/release_1_1.rst`, 6 h 25 min, exit status 0).
 The run built release 1.0's databases, which are byte for byte those of release
@@ -188,9 +264,14 @@ the SDC of each mode and the GDS of both levels).
 
 Release 1.0 (commit 99c17d9, run RL1) stays buildable and signed off from
 its own configurations: `make LEVEL=cdp_channel gds views`,
-`make LEVEL=greiz_cdp gds` and `make signoff-1.0`. Its switch simulation
-now fails on scan_exit_ring_high, since `signoff/pending` no longer lists
-that release 1.0 miss.
+`make LEVEL=greiz_cdp gds` and `make signoff-1.0`. Its switch simulations
+read release 1.0's own list of listed sequences
+(`tests/switch/listed_1_0.txt`), which keeps scan_exit_ring_high, so they
+give release 1.0's verdict again: `make switch-sim-top` on the release 1.0
+layouts R4 and T15 gave SWITCH TOP PASS with scan_exit_ring_high listed
+(down to 63 ps at P2 at SS), as in RL1. Release 1.1's scripts read the
+ring mux ECO's list and release 1.2's the power ECO's copy of it, while
+`signoff/pending` holds the open items of the current release.
 
 ## Building and testing
 
@@ -222,10 +303,12 @@ Tcl with tcllib (for the summed IR script).
 LANES = 4, the sign-off function checks of both levels, the partition through
 stitched global placement with its placement gate, both levels through
 placement with the floorplan check, `signoff run --early` on both placed
-levels, the scan shift simulation and the bench of the ECO's patched RTL at
-both levels. `make signoff` builds every level of release 1.0 to GDS, then the
-ring scan mux ECO of both levels, and runs the sign-off command on the ECO
-configurations and the project's own scripts on the ECO layouts: the
+levels, the scan shift simulation and the bench of each ECO's patched RTL
+at both levels.
+`make signoff` builds every level of release 1.0 to GDS, then the ring scan
+mux ECO and the power ECO of both levels, and runs the sign-off command on
+the power configurations and the project's own scripts on the power
+layouts (`make signoff-1.1` does the same for release 1.1's ECO): the
 four-state simulation on the patched RTL and on the routed netlists of both
 levels, the switch simulation on the patched RTL, on the routed partition
 and on the whole routed hierarchy at SS and FF, the scan
