@@ -434,6 +434,32 @@ The SRAM figures hold the specification's allowance of 5 mW per 256x128 and
 view gives for the workload. The activity comes from a simulation without cell
 delays and leaves out glitch power.
 
+Release 1.2 gates each SRAM's clock by its access (the Greiz-CDP clocking
+document, section 3.5). The typical views charge a macro's internal power
+(2.69 mW at 1 GHz) on every clock edge that reaches it, so the saving
+follows each bank's accesses. Two windows of the same workload run are
+measured, each by the sign-off run of the power configurations: the frame,
+from its first to its last pixel beat (2486.25 to 3853.25 ns, 1,368
+cycles), which the fast-mode power budget needs, and the whole run
+(6,035 ns), which is mostly idle time around the frame. The following table
+gives the figures in mW at TT. They are estimates: the SRAM views are
+typical only and charge a full access on every edge, where a compiled macro
+spends far less on an edge without an access, so the real saving is
+smaller.
+
+==========================================  ===============  ===============  ===============  ===============
+Part                                        1.1, frame       1.2, frame       1.1, whole run   1.2, whole run
+==========================================  ===============  ===============  ===============  ===============
+one partition (R5, R6)                      29.00            26.16            26.48            17.47
+block, top with four partitions (T16, T17)  149.12           126.94           138.78           BLOCK_RUN
+==========================================  ===============  ===============  ===============  ===============
+
+In the frame a coefficient bank is accessed in 75% of the cycles and the
+histogram banks in none, since the workload runs no calibration; over the
+whole run a coefficient bank is accessed in 17% of the cycles. Release
+1.1's block figure in the frame is the sum of the top's own 33.12 mW and
+four partitions' 29.00 mW, each from its own sign-off power check.
+
 9.2 Static IR drop
 ------------------
 

@@ -318,3 +318,55 @@ and 110 (an engine gain load), which the README's open list gives. The
 check does not say whether a proof ended or ran out of time; the machine
 also ran the partition's whole-run sign-off and two switch simulations.
 The bars (26 of 30, 14 of 20) are met either way.
+
+5. The project's scripts on the power layouts
+----------------------------------------------
+
+Each ran on R6 and T17 as ``make`` builds them (``make power-...``):
+
+====================================  ==============================================================
+Script                                Verdict and figures
+====================================  ==============================================================
+power-switch-sim (patched RTL)        SWITCH SIMULATION PASS: mux 23 scenarios, cdp 20, channel 23,
+                                      none missed, 2 listed in each
+power-switch-sim-layout (R6, SS, FF)  SWITCH SIMULATION PASS at SS and FF: channel 23 scenarios
+                                      (2 listed), cdp 20 (4 listed), none missed
+power-switch-sim-top (T17 with R6)    see the line below the table
+power-xcheck, power-xcheck-final      XCHECK PASS on the patched RTL and on both routed netlists
+power-scan-shift-final                SCAN SHIFT PASS through every chain of both levels
+power-flat-timing (T17 with 4 x R6)   FLAT TIMING PASS: setup +109.4 / +262.0 / +369.0 ps (fast /
+                                      standard / shift, SS), hold +6.47 ps (every mode, FF),
+                                      insertion at most 542.6 ps (top clk_std), skew 46.0 ps in a
+                                      partition and 51.1 ps in the top
+power-capture-timing                  FLAT TIMING PASS: partition +1.9 ps setup (SS), +5.9 ps hold
+                                      (FF); flat top +369.0 / +6.47 ps
+power-ir-total                        IR TOTAL PASS: VDD 0.486 + 1.054 = 1.540%, VSS 0.519 +
+                                      1.005 = 1.524% (limit 2.5%)
+power-slvt-share                      SLVT SHARE PASS: 23.6% partition, 25.4% top's own cells,
+                                      23.8% whole design (limit 32%)
+power-check-floorplan                 CHECK FLOORPLAN PASS: cdp_channel 17 checks, greiz_cdp 20
+power-macro-insertion                 MACRO INSERTION LISTED: 13 macro clocks over 5 ps from
+                                      release 1.1 (pending macro_clock_insertion)
+====================================  ==============================================================
+
+Flat hold is +6.47 ps against release 1.1's +6.06 ps; its worst path is
+the histogram bank input of section 4 (H1 asks that it not fall below
+release 1.1's). Flat insertion rose from 530.2 ps to 542.6 ps and the top's
+skew from 39.6 to 51.1 ps, both within the limits (600 ps, 100 ps), since
+the histogram banks are the top's latest sinks.
+
+The macro insertion figures (``make power-macro-insertion``, fast mode,
+each level's final database with its SPEF, ps):
+
+==================================  =============  =============  =============  =============
+Macro                               1.1, SS        1.2, SS        1.1, FF        1.2, FF
+==================================  =============  =============  =============  =============
+u_correct/u_bank0                   247.1          256.3 (+9.2)   150.8          154.6 (+3.8)
+u_correct/u_bank1                   243.2          252.2 (+9.0)   147.6          151.8 (+4.2)
+u_correct/u_bank2                   246.4          256.9 (+10.5)  151.6          157.4 (+5.8)
+u_correct/u_bank3                   252.2          262.0 (+9.8)   157.2          161.7 (+4.5)
+u_cal_histogram/u_bank0             525.5          538.7 (+13.2)  354.7          365.0 (+10.3)
+u_cal_histogram/u_bank1             525.0          537.3 (+12.3)  354.2          363.6 (+9.4)
+u_cal_histogram/u_bank2             516.9          527.7 (+10.8)  346.6          353.9 (+7.3)
+u_cal_histogram/u_bank3             517.2          528.1 (+10.9)  347.0          354.4 (+7.4)
+==================================  =============  =============  =============  =============
