@@ -404,8 +404,8 @@ cycle after its read.
        each level's own ECO hold margin, times the scan inputs in shift and
        passes flat hold at FF in every mode.
      - Flat hold at FF in every mode on the release 1.2 layouts, not below
-       release 1.1's worst (make power-flat-timing and power-capture-timing
-       on R6 with T17).
+       release 1.1's worst: +6.47 ps against +6.06 ps (make
+       power-flat-timing and power-capture-timing on T17 with R6).
    * - H2
      - ce_in is checked at the macro pin with 55 ps of setup. Behind a gate
        it is checked at the gate's clock pin, earlier by the gate's delay,
@@ -418,8 +418,9 @@ cycle after its read.
        superset enable would drive the gate where a slack is short.
      - eco/power/sram_enables.tcl on R5 and T16 (at least +254 ps in the
        partition, +441 ps at the top) and on the swapped and repaired
-       databases before routing; sign-off setup of both power
-       configurations (R6, T17).
+       databases before routing; on R6 and T17 each gate's enable has at
+       least +231.8 ps (partition) and +407.2 ps (top) of setup at SS;
+       sign-off setup of both power configurations (R6, T17).
    * - H3
      - Release 1.1's make signoff took 6 h 25 min. With the power ECO added
        in sequence the critical path is about 356 minutes, and under load a

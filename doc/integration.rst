@@ -451,7 +451,7 @@ smaller.
 Part                                        1.1, frame       1.2, frame       1.1, whole run   1.2, whole run
 ==========================================  ===============  ===============  ===============  ===============
 one partition (R5, R6)                      29.00            26.16            26.48            17.47
-block, top with four partitions (T16, T17)  149.12           126.94           138.78           BLOCK_RUN
+block, top with four partitions (T16, T17)  149.12           126.94           138.78           92.02
 ==========================================  ===============  ===============  ===============  ===============
 
 In the frame a coefficient bank is accessed in 75% of the cycles and the

@@ -273,6 +273,12 @@ sign-off only::
     SIGNOFF PASS cdp_channel_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS greiz_cdp_power: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+With the window open (``-D window=run -D name_suffix=_run``, each in its
+own folder and with its own record), the same configurations give::
+
+    SIGNOFF PASS cdp_channel_power_run: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS greiz_cdp_power_run: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 The configurations include each level's locked limits unchanged, take
 equivalence against the synthesized patched RTL, and hold a frozen table
 against the release 1.1 database (ports, pins, pin order, outline,
@@ -281,18 +287,18 @@ gates added, the partition's 24 moved cells and each macro's changed logic
 named. The partition's three threshold swaps count as resized cells in the
 figures and are no change for the frozen check.
 
-=============================  ================  ================  ================  ================
-Figure                         R5 (release 1.1)  R6                T16 (release 1.1)  T17
-=============================  ================  ================  ================  ================
-setup, fast / standard, SS     +4.2 / +4.2 ps    +4.4 / +4.4 ps    +152.5 / +267.8   +154.5 / +267.3
-setup, shift, SS               +1.1 ps           +1.9 ps           +397.2 ps          +395.7 ps
-hold, worst mode, FF           +7.2 ps           +5.7 ps           +8.7 ps            +6.5 ps
-cells added / removed          19 / 2            4 / 4             21 / 2             4 / 4
-cells resized / moved          5 / 2             3 / 24            5 / 1              0 / 0
-nets rerouted                  11,576            9,393             7,391              5,331
-IR drop (worst rail)           0.59%             0.52%             1.07%              1.05%
-mutants, all / control         28/30, 20/20      28/30, 20/20      28/30, 19/20       27/30, 17/20
-=============================  ================  ================  ================  ================
+==========================  ================  ==============  =================  ===============
+Figure                      R5 (release 1.1)  R6              T16 (release 1.1)  T17
+==========================  ================  ==============  =================  ===============
+setup, fast / standard, SS  +4.2 / +4.2 ps    +4.4 / +4.4 ps  +152.5 / +267.8    +154.5 / +267.3
+setup, shift, SS            +1.1 ps           +1.9 ps         +397.2 ps          +395.7 ps
+hold, worst mode, FF        +7.2 ps           +5.7 ps         +8.7 ps            +6.5 ps
+cells added / removed       19 / 2            4 / 4           21 / 2             4 / 4
+cells resized / moved       5 / 2             3 / 24          5 / 1              0 / 0
+nets rerouted               11,576            9,393           7,391              5,331
+IR drop (worst rail)        0.59%             0.52%           1.07%              1.05%
+mutants, all / control      28/30, 20/20      28/30, 20/20    28/30, 19/20       27/30, 17/20
+==========================  ================  ==============  =================  ===============
 
 The worst slacks below release 1.1's, traced:
 
@@ -331,7 +337,11 @@ power-switch-sim (patched RTL)        SWITCH SIMULATION PASS: mux 23 scenarios, 
                                       none missed, 2 listed in each
 power-switch-sim-layout (R6, SS, FF)  SWITCH SIMULATION PASS at SS and FF: channel 23 scenarios
                                       (2 listed), cdp 20 (4 listed), none missed
-power-switch-sim-top (T17 with R6)    see the line below the table
+power-switch-sim-top (T17 with R6)    SWITCH TOP PASS at SS and FF: no core_clk phase under 456 ps
+                                      (SS) or 470 ps (FF), no ring_core_clk phase under 4965 ps
+                                      (SS) or 4981 ps (FF), scan_exit_ring_high included; 47 lines
+                                      listed, all under the three rows outside the specification's
+                                      conditions (release 1.1: 456 / 471 and 4965 / 4981 ps)
 power-xcheck, power-xcheck-final      XCHECK PASS on the patched RTL and on both routed netlists
 power-scan-shift-final                SCAN SHIFT PASS through every chain of both levels
 power-flat-timing (T17 with 4 x R6)   FLAT TIMING PASS: setup +109.4 / +262.0 / +369.0 ps (fast /
@@ -370,3 +380,50 @@ u_cal_histogram/u_bank1             525.0          537.3 (+12.3)  354.2         
 u_cal_histogram/u_bank2             516.9          527.7 (+10.8)  346.6          353.9 (+7.3)
 u_cal_histogram/u_bank3             517.2          528.1 (+10.9)  347.0          354.4 (+7.4)
 ==================================  =============  =============  =============  =============
+
+6. Power, before and after
+--------------------------
+
+The sign-off power check at TT, by the groups of ``power_groups.py`` (mW).
+The top's column counts its own cells and banks; the block total adds each
+partition's own run.
+
+=================================  =========  =========  =========  =========  =========  =========  =========  =========
+Group (mW)                         R5 frame   R6 frame   R5 run     R6 run     T16 frame  T17 frame  T16 run    T17 run
+=================================  =========  =========  =========  =========  =========  =========  =========  =========
+SRAM clock edges (internal)        10.786     8.082      10.762     1.834      10.760     0.000      10.756     0.091
+SRAM switching and leakage         0.583      0.516      0.531      0.516      0.516      0.516      0.516      0.516
+SRAM allowance                     12.000     12.000     12.000     12.000     20.000     20.000     20.000     20.000
+clock tree                         1.579      1.560      1.311      1.257      0.971      0.908      0.972      0.909
+sequential                         1.921      1.922      1.349      1.349      0.493      0.493      0.493      0.493
+combinational                      2.130      2.082      0.528      0.517      0.383      0.383      0.117      0.116
+standard-cell leakage              0.065      0.066      0.068      0.068      0.041      0.041      0.041      0.041
+level total                        29.000     26.161     26.481     17.473     33.123     22.299     32.855     22.125
+block total (top + 4 partitions)   -          -          -          -          149.12     126.94     138.78     92.02
+=================================  =========  =========  =========  =========  =========  =========  =========  =========
+
+The frame's partition saves 2.70 mW of SRAM clock edges, the 25% of edges
+without an access, and the idle histogram banks save all of theirs. Over
+the whole run a coefficient bank takes 1,024 to 1,026 of 6,034 edges. The
+gates' own clock power is within the clock tree group, which fell slightly
+with the four BUFx8 leaf buffers gone.
+
+7. Targets
+----------
+
+========================================  =====================  ===================  =====================  ======
+Figure                                    Release 1.1            Goal                 Release 1.2 (R6, T17)  Status
+========================================  =====================  ===================  =====================  ======
+block power, frame window (estimate)      149.12 mW              at least 10% lower   126.94 mW (-14.9%)     met
+partition power, frame window (estimate)  29.00 mW               at least 5% lower    26.16 mW (-9.8%)       met
+block power, whole run (estimate)         138.78 mW              at most 110 mW       92.02 mW               met
+partition power, whole run (estimate)     26.48 mW               at most 20 mW        17.47 mW               met
+setup, partition (functional / shift)     +4.2 / +1.1 ps         met, traced          +4.4 / +1.9 ps         met
+hold, partition / top / flat              +7.2 / +8.7 / +6.1 ps  at least +5 ps each  +5.7 / +6.5 / +6.5 ps  met
+each macro's clock insertion              per macro              within 5 ps of 1.1   +9.0 to +13.2 ps (SS)  missed
+insertion, skew, IR, SLVT, clock switch   met                    met                  met                    met
+========================================  =====================  ===================  =====================  ======
+
+The top's setup in standard and shift is 0.5 and 1.5 ps below release
+1.1's (section 4), traced there; every other setup figure is at or above
+release 1.1's.

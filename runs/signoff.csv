@@ -29,6 +29,21 @@ cdp_channel_power,setup_slack_ns,0.001888
 cdp_channel_power,synth_cells,12563
 cdp_channel_power,timed_endpoints,7481
 cdp_channel_power,wire_length_um,85987.5
+cdp_channel_power_run,bench_gpixel_per_s,11.985
+cdp_channel_power_run,bench_latency_cycles,10
+cdp_channel_power_run,cell_area_um2,2037.96
+cdp_channel_power_run,core_area_um2,5784.18
+cdp_channel_power_run,die_area_um2,6124.77
+cdp_channel_power_run,excepted_endpoints,730
+cdp_channel_power_run,exceptions,43
+cdp_channel_power_run,hold_slack_ns,0.005711
+cdp_channel_power_run,max_delays_ns,12.25
+cdp_channel_power_run,period_ns,1
+cdp_channel_power_run,power_mw,17.473
+cdp_channel_power_run,setup_slack_ns,0.001888
+cdp_channel_power_run,synth_cells,12563
+cdp_channel_power_run,timed_endpoints,7481
+cdp_channel_power_run,wire_length_um,85987.5
 cdp_channel_ring_mux,bench_gpixel_per_s,11.985
 cdp_channel_ring_mux,bench_latency_cycles,10
 cdp_channel_ring_mux,cell_area_um2,2037.38
@@ -74,6 +89,21 @@ greiz_cdp_power,setup_slack_ns,0.154539
 greiz_cdp_power,synth_cells,7753
 greiz_cdp_power,timed_endpoints,7777
 greiz_cdp_power,wire_length_um,137660
+greiz_cdp_power_run,bench_gpixel_per_s,11.985
+greiz_cdp_power_run,bench_latency_cycles,10
+greiz_cdp_power_run,cell_area_um2,1184.93
+greiz_cdp_power_run,core_area_um2,59526.1
+greiz_cdp_power_run,die_area_um2,61222
+greiz_cdp_power_run,excepted_endpoints,816
+greiz_cdp_power_run,exceptions,51
+greiz_cdp_power_run,hold_slack_ns,0.00647
+greiz_cdp_power_run,max_delays_ns,12.25
+greiz_cdp_power_run,period_ns,1
+greiz_cdp_power_run,power_mw,92.0174
+greiz_cdp_power_run,setup_slack_ns,0.154539
+greiz_cdp_power_run,synth_cells,7753
+greiz_cdp_power_run,timed_endpoints,7777
+greiz_cdp_power_run,wire_length_um,137660
 greiz_cdp_ring_mux,bench_gpixel_per_s,11.985
 greiz_cdp_ring_mux,bench_latency_cycles,10
 greiz_cdp_ring_mux,cell_area_um2,1184.35

@@ -94,7 +94,7 @@ edge, where a compiled macro spends far less on an edge without an access.
 |---|---|---|---|---|---|
 | block power, frame window (2486.25 to 3853.25 ns), TT, estimate | 149.12 mW (T16's 33.12 plus 4 x R5's 29.00) | at least 10% lower | 126.94 mW, 14.9% lower | signoff T17 | met |
 | partition power, frame window, TT, estimate | 29.00 mW | at least 5% lower | 26.16 mW, 9.8% lower | signoff R6 | met |
-| block power, whole workload run, TT, estimate | 138.78 mW | at most 110 mW | see `runs/power_eco.rst`, section 4 | signoff T17, window open | see record |
+| block power, whole workload run, TT, estimate | 138.78 mW | at most 110 mW | 92.02 mW | signoff T17, window open | met |
 | partition power, whole workload run, TT, estimate | 26.48 mW | at most 20 mW | 17.47 mW | signoff R6, window open | met |
 | setup, every mode | partition +4.2 / +1.1 ps (functional / shift) | met, a worst slack below 1.1's traced | partition +4.4 / +1.9 ps; top +154.5 / +267.3 / +395.7 ps (fast / standard / shift) | signoff R6, T17 | met; the top's standard and shift figures are 0.5 and 1.5 ps below 1.1's, traced in the record |
 | hold, partition / top | +7.2 / +8.7 ps | at least +5 ps each | +5.7 / +6.5 ps | signoff R6, T17 | met |
@@ -102,8 +102,8 @@ edge, where a compiled macro spends far less on an edge without an access.
 | static IR drop, summed | 1.617% / 1.604% | met | 1.540% / 1.524% (VDD / VSS) | make power-ir-total | met |
 | SLVT share | 23.5 / 25.4 / 23.8% | met | 23.6 / 25.4 / 23.8% (partition / top's own / whole) | make power-slvt-share | met |
 | floorplan, scan shift, four-state | met | met | CHECK FLOORPLAN PASS at both levels; SCAN SHIFT PASS; XCHECK PASS on the patched RTL and both netlists | make power-check-floorplan, power-scan-shift-final, power-xcheck, power-xcheck-final | met |
-| clock switch | met | met | RTL: SWITCH SIMULATION PASS; layouts: see record | make power-switch-sim, power-switch-sim-layout, power-switch-sim-top | see record |
-| flat timing, insertion and skew | met | met | see record | make power-flat-timing, power-capture-timing | see record |
+| clock switch | met | met | SWITCH SIMULATION PASS on the patched RTL and on R6 at SS and FF; SWITCH TOP PASS on T17 with R6: no core_clk phase under 456 ps (SS) or 470 ps (FF), no ring_core_clk phase under 4965 / 4981 ps | make power-switch-sim, power-switch-sim-layout, power-switch-sim-top | met; the three rows outside the specification's conditions stay listed |
+| flat timing, insertion and skew | flat +97.1 / +258.8 / +367.7 ps setup, +6.1 ps hold; insertion at most 530.2 ps; skew 45.1 / 39.6 ps | met, flat hold at FF not below 1.1's | flat +109.4 / +262.0 / +369.0 ps setup, +6.5 ps hold (every mode, FF), capture +1.9 / +5.9 ps (partition) and +369.0 / +6.5 ps (flat); insertion at most 542.6 ps; skew 46.0 ps (partition), 51.1 ps (top) | make power-flat-timing, power-capture-timing | met |
 
 ## What is closed and what is open
 
@@ -117,6 +117,14 @@ on the release 1.0 databases (R5, T16), with its own sign-off
 configurations, release 1.1 from a clean checkout (RL2), the hand-off
 views (`make handoff`), and the project's scripts for flat timing, insertion and skew, capture timing, summed IR, SLVT
 share, the floorplan on the routed layout, scan shift and the clock switch.
+
+Changed from release 1.1 in R6 and T17: each SRAM wrapper gates its
+macro's clock with an ICGx5 clock gate enabled by the macro's own enable and
+tested by scan_en, standing where the macro's leaf clock buffer stood
+(`doc/clocking.rst`, section 3.5); 24 cells beside the partition's gates
+moved to make room; three cells of the partition's ring_out_data[17] path
+take their SLVT twins; the enable report reads the ECO cells' parasitics;
+release 1.0's switch simulations read their own list of listed sequences.
 
 Changed from release 1.0: the ring scan mux of every level is a
 glitch-free mux of ring_clk and scan_clk with synchronizers, clock gates and
