@@ -139,8 +139,10 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 - Release 1.2 has not been made from a clean checkout: `make signoff`
   (`eco/power/release.sh`) was written but not run end to end, so its
-  step times, `signoff run --release` on the power configurations and
-  `make handoff` for release 1.2 are still to come. The figures of R6 and
+  step times, `signoff run --release` on the top's power configuration and
+  `make handoff` for release 1.2 are still to come. `signoff run
+  signoff/cdp_channel_power.toml --release` on R6 gave SIGNOFF PASS with
+  30 checks, the locked limits compared. The figures of R6 and
   T17 come from the stages run in this working copy.
 - `macro_clock_insertion`: release 1.2's goal of each SRAM clock within
   5 ps of release 1.1's is missed. The ICGx5 gate at each buffer's place
