@@ -169,10 +169,10 @@ The partition's two survivors are those of release 1.1 (u_open_ring's clock
 inverted, and request_std's '~scan_mode' stuck at 1; the README gives the
 argument for each). At the top, control mutants 98 and 99 (the CDS clamp's
 accumulate condition) were proved equivalent in release 1.1's sign-off run
-and count as survivors here. The mutants check does not say whether a proof
-ended or ran out of time; in release 1.1's release run a proof that ran out
-of time under load counted the same way. The top's sign-off run of section
-4, on a lightly loaded machine, gives the figure that counts.
+and count as survivors here: the mutants check runs each proof under a CPU
+limit of 20 s (``prlimit --cpu=20`` in its proof command), and both proofs
+now end by that limit with an empty log, which the check counts as a
+survivor, as it does not say whether a proof ended or ran out of time.
 
 3. Stages
 ---------
@@ -317,13 +317,15 @@ The worst slacks below release 1.1's, traced:
   partition's views, which moved with R6's routing.
 
 At the top, the survivors are mutant 5 (a constant in chan_correct's
-lane_low), and control mutants 98 and 99 (the CDS clamp's accumulate
-condition), all three proved equivalent in release 1.1's sign-off run,
-besides mutants 11 (u_open_ring's clock inverted), 29 (a product-tree bit)
-and 110 (an engine gain load), which the README's open list gives. The
-check does not say whether a proof ended or ran out of time; the machine
-also ran the partition's whole-run sign-off and two switch simulations.
-The bars (26 of 30, 14 of 20) are met either way.
+lane_low, new in this draw and equivalent by the argument in the README's
+open list), control mutants 98 and 99 (the CDS clamp's accumulate
+condition, proved equivalent in release 1.1's sign-off run), and mutants
+11 (u_open_ring's clock inverted), 29 (a product-tree bit) and 110 (an
+engine gain load), which the README's open list gives. The proofs of 5,
+29, 98 and 99 left empty logs: each ran into the check's CPU limit of 20 s
+(``prlimit --cpu=20``), which the check counts as a survivor; 110's
+reached the proof's frame limit undecided. The
+bars (26 of 30, 14 of 20) are met either way.
 
 5. The project's scripts on the power layouts
 ----------------------------------------------

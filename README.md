@@ -155,10 +155,29 @@ Open, each listed in `signoff/pending` where it is a miss:
 - The power ECO, like the ring mux ECO, routes every signal net again
   (9,393 nets changed in the partition, 5,331 at the top).
 - The mutants check does not say whether a proof ended or ran out of
-  time. In the top's sign-off of T17, control mutants 98 and 99 and mutant
-  5, proved equivalent in release 1.1's run, counted as survivors while
-  the machine also ran the partition's whole-run sign-off and two switch
-  simulations (27 of 30, 17 of 20; the bars are 26 and 14).
+  time. It runs each equivalence proof under a CPU limit of 20 s (its own
+  proof command, `prlimit --cpu=20`), and a proof stopped by the limit
+  leaves an empty log and counts as a survivor. In the top's sign-off of
+  T17 the proofs of mutants 5, 29, 98 and 99 ended so and that of 110
+  reached the proof's frame limit undecided; in the top's `--release` run
+  of T17, run beside release 1.2's build, 110's proof too left an empty
+  log (27 of 30, 17 of 20 each time; the bars are 26 and 14). Control
+  mutants 98 and 99 (the CDS clamp's accumulate condition, stuck at 1)
+  were proved equivalent in 1.8 to 2.0 s in release 1.1's sign-off run;
+  with the SRAM clock gates the same proof no longer ends within the
+  limit.
+- The top's draw of release 1.2 holds a mutant that release 1.1's did
+  not: mutant 5, bit 0 of the constant inverted in chan_correct's
+  `lane_low = 2'(b) - read_column[1:0]` for bank 0 of u_channel1, so that
+  bank 0 takes lane (1 - column) mod 4 in place of (0 - column) mod 4. No
+  input can make it differ: read_column starts each line at 0 and steps
+  by LANES = 6, so it is always even, and the two lanes compared are 0
+  against 1 or 2 against 3 for the first read (lanes 0 to 3 are active in
+  every step of a line, LAST_LANES being lanes 0 to 3 for 1,024 columns)
+  and 4 against 5 or the padding lanes 6 against 7 for the second read
+  (lanes 4 and 5 are both active in a full step and both idle in the
+  last). The mutant is equivalent; its proof ran out of the limit above.
+  No bench run was added for it.
 - A timing session of the project's that reads a database with hierarchy
   and then its SPEF leaves the nets of cells that a later stage added under
   a path name (the ECOs' cells, u_correct/u_bank0/u_gate/u_cell say)
