@@ -431,6 +431,11 @@ cycle after its read.
        the top's ECOs, the top's sign-off beside single-thread simulations
        only, and the other checks beside each other, with the threads
        within the cores (eco/power/release.sh).
-     - The release run's step times in its record: open, since release 1.2
-       has not yet been made from a clean checkout.
+     - Release 1.2's run RL3 (make signoff from a clean checkout of
+       19944fc, runs/release_1_2.rst): 4 h 13 min with each step's times,
+       exit status 0. Its top sign-off ran beside single-thread simulations
+       only and proved mutants 5, 98 and 99 equivalent (28 of 30, 19 of
+       20), which under load had counted as survivors; the top's signoff
+       run --release, after the build on an otherwise idle machine, proved
+       5 and 99 and left 98 undecided (runs/release_1_2.rst, section 4).
 

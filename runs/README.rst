@@ -21,7 +21,9 @@ the top past its tree. RL1 is release 1.0, both levels rebuilt from a clean
 checkout to the layouts of R4 and T15. R5 and T16 are the ring scan mux ECO
 of release 1.1 on R4 and T15, and RL2 is release 1.1, both levels and the
 ECO rebuilt from a clean checkout to the layouts of R5 and T16. R6 and T17
-are the SRAM clock gate ECO of release 1.2 on R5 and T16. T13 to T15 are the top with upright histogram banks. The figures of the
+are the SRAM clock gate ECO of release 1.2 on R5 and T16, and RL3 is
+release 1.2, releases 1.0 and 1.1 and the power ECO rebuilt from a clean
+checkout to the layouts of R6 and T17. T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -548,6 +550,19 @@ at FF, the worst of the three modes in the hold column.
      - 0
      - 61222
      - power_eco.rst
+   * - RL3
+     - both
+     - 6
+     - release 1.2: make signoff from a clean checkout
+     - +4.4 / +154.5 (partition / top)
+     - +4.4 / +267.3 (partition / top)
+     - see record
+     - 0.0
+     - +5.7 / +6.5 (partition / top)
+     - 0
+     - 0
+     - 6125 / 61222
+     - release_1_2.rst
 
 2. Other records
 ----------------

@@ -324,8 +324,11 @@ condition, proved equivalent in release 1.1's sign-off run), and mutants
 engine gain load), which the README's open list gives. The proofs of 5,
 29, 98 and 99 left empty logs: each ran into the check's CPU limit of 20 s
 (``prlimit --cpu=20``), which the check counts as a survivor; 110's
-reached the proof's frame limit undecided. The
-bars (26 of 30, 14 of 20) are met either way.
+reached the proof's frame limit undecided. The bars (26 of 30, 14 of 20)
+are met either way. In release 1.2's run (``runs/release_1_2.rst``, section 4)
+the top's sign-off, beside single-thread simulations only, proved mutants
+5, 98 and 99 equivalent (28 of 30, 19 of 20), and its ``--release`` run,
+on an otherwise idle machine, proved 5 and 99 (28 of 30, 18 of 20).
 
 5. The project's scripts on the power layouts
 ----------------------------------------------

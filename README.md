@@ -28,16 +28,20 @@ from a clean checkout (run RL2, `runs/release_1_1.rst`): it rebuilt release
 both ECO configurations, with `--release` too, and every project script
 passed on the ECO layouts.
 
-Release 1.2, in progress, gates the clock of each of the 20 SRAMs by its
-own access, through a second functional ECO on the release 1.1 databases
-(runs R6 and T17, `runs/power_eco.rst`): the typical SRAM views charge
-their internal power on every clock edge that reaches a macro, 53.8 mW of
-release 1.1's 138.78 mW, most of it in cycles without an access. The RTL
-patch is `eco/power/rtl.patch`, applied after the ring mux ECO's patches to
-a copy, and the stages are scripted in `eco/power/`. Its figures below are
-those of R6 and T17 in this working state; release 1.2 has not yet been
-made by `make signoff` from a clean checkout, and every power figure rests
-on the typical-only SRAM views and is an estimate.
+Release 1.2 gates the clock of each of the 20 SRAMs by its own access,
+through a second functional ECO on the release 1.1 databases (runs R6 and
+T17, `runs/power_eco.rst`): the typical SRAM views charge their internal
+power on every clock edge that reaches a macro, 53.8 mW of release 1.1's
+138.78 mW, most of it in cycles without an access. The RTL patch is
+`eco/power/rtl.patch`, applied after the ring mux ECO's patches to a copy,
+and the stages are scripted in `eco/power/`. Release 1.2 is commit
+19944fc, made by `make signoff` from a clean checkout (run RL3,
+`runs/release_1_2.rst`, 4 h 13 min, exit status 0): it rebuilt releases
+1.0 and 1.1 unchanged and the power layouts equal to R6 and T17, gave
+SIGNOFF PASS on both power configurations in the frame's window and over
+the whole run, with `--release` too, and every project script passed on
+the power layouts, the SRAM clock insertion goal listed as missed. Every
+power figure rests on the typical-only SRAM views and is an estimate.
 
 Release 1.0 is commit 99c17d9, recorded in `runs/release_1_0.rst` (run
 RL1): SIGNOFF PASS at both levels from a clean checkout, with the ring scan
@@ -86,7 +90,10 @@ Release 1.2's own goals, against release 1.1's figures; every locked limit
 of the specification holds unchanged. R6 and T17 were made by the stages
 and patches of commit 1f1b326 on release 1.1's databases, and signed off
 by the configurations `signoff/cdp_channel_power.toml` and
-`signoff/greiz_cdp_power.toml` (`runs/power_eco.rst`). Power figures are
+`signoff/greiz_cdp_power.toml` (`runs/power_eco.rst`). The release run RL3
+(commit 19944fc) rebuilt both power layouts byte for byte but for date
+fields, gave the same sign-off figures and passed the same scripts
+(`runs/release_1_2.rst`). Power figures are
 estimates: the typical-only SRAM views charge a full access on every clock
 edge, where a compiled macro spends far less on an edge without an access.
 
@@ -114,11 +121,13 @@ the constraints of the three modes and of scan capture at both levels, the
 flow from synthesis to GDS with a timing ECO at both levels, release 1.0
 (RL1), the ring scan mux ECO of release 1.1 as patches and scripted stages
 on the release 1.0 databases (R5, T16), with its own sign-off
-configurations, release 1.1 from a clean checkout (RL2), the hand-off
+configurations, release 1.1 from a clean checkout (RL2), the SRAM clock
+gate ECO of release 1.2 (R6, T17) and release 1.2 from a clean checkout
+(RL3), the hand-off
 views (`make handoff`), and the project's scripts for flat timing, insertion and skew, capture timing, summed IR, SLVT
 share, the floorplan on the routed layout, scan shift and the clock switch.
 
-Changed from release 1.1 in R6 and T17: each SRAM wrapper gates its
+Changed from release 1.1 in release 1.2 (R6 and T17): each SRAM wrapper gates its
 macro's clock with an ICGx5 clock gate enabled by the macro's own enable and
 tested by scan_en, standing where the macro's leaf clock buffer stood
 (`doc/clocking.rst`, section 3.5); 24 cells beside the partition's gates
@@ -137,13 +146,6 @@ of an ABORT and a following DERIVE_LOAD in every run.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Release 1.2 has not been made from a clean checkout: `make signoff`
-  (`eco/power/release.sh`) was written but not run end to end, so its
-  step times, `signoff run --release` on the top's power configuration and
-  `make handoff` for release 1.2 are still to come. `signoff run
-  signoff/cdp_channel_power.toml --release` on R6 gave SIGNOFF PASS with
-  30 checks, the locked limits compared. The figures of R6 and
-  T17 come from the stages run in this working copy.
 - `macro_clock_insertion`: release 1.2's goal of each SRAM clock within
   5 ps of release 1.1's is missed. The ICGx5 gate at each buffer's place
   makes the macros' clocks 9.0 to 10.5 ps later at SS in the partition
@@ -152,20 +154,26 @@ Open, each listed in `signoff/pending` where it is a miss:
   legalizer (`runs/power_eco.rst`, section 3.2). The shift takes the same
   from the hold at the macros' inputs: the top's worst hold is now such a
   path, +6.5 ps at FF.
+- The partition's Liberty views, written by OpenROAD's write_timing_model
+  one corner a session, give a pin's timing groups in an order that
+  changes from run to run, with the same groups and values (RL3 against
+  R6, `runs/release_1_2.rst`, section 3). The top's stages, which hash
+  the views' bytes, then run again after any new write of the views,
+  and gave the same databases in RL3.
 - The power ECO, like the ring mux ECO, routes every signal net again
   (9,393 nets changed in the partition, 5,331 at the top).
 - The mutants check does not say whether a proof ended or ran out of
   time. It runs each equivalence proof under a CPU limit of 20 s (its own
-  proof command, `prlimit --cpu=20`), and a proof stopped by the limit
-  leaves an empty log and counts as a survivor. In the top's sign-off of
-  T17 the proofs of mutants 5, 29, 98 and 99 ended so and that of 110
-  reached the proof's frame limit undecided; in the top's `--release` run
-  of T17, run beside release 1.2's build, 110's proof too left an empty
-  log (27 of 30, 17 of 20 each time; the bars are 26 and 14). Control
-  mutants 98 and 99 (the CDS clamp's accumulate condition, stuck at 1)
-  were proved equivalent in 1.8 to 2.0 s in release 1.1's sign-off run;
-  with the SRAM clock gates the same proof no longer ends within the
-  limit.
+  proof command, `prlimit --cpu=20`); a proof stopped by the limit leaves
+  an empty log and one that reaches its frame limit ends undecided, both
+  count as survivors, and the outcome varies from run to run. In the
+  top's sign-off of T17 and a `--release` run of T17, each beside other
+  heavy runs, the proofs of mutants 5, 29, 98 and 99 ended by the limit
+  (27 of 30, 17 of 20). In release 1.2's run RL3, whose top sign-off ran
+  beside single-thread simulations only, mutants 5, 98 and 99 were proved
+  equivalent (28 of 30, 19 of 20, in both windows); its `--release` run
+  of the top, on an otherwise idle machine, proved 5 and 99 equivalent
+  and left 98 undecided (28 of 30, 18 of 20). The bars are 26 and 14.
 - The top's draw of release 1.2 holds a mutant that release 1.1's did
   not: mutant 5, bit 0 of the constant inverted in chan_correct's
   `lane_low = 2'(b) - read_column[1:0]` for bank 0 of u_channel1, so that
@@ -176,8 +184,8 @@ Open, each listed in `signoff/pending` where it is a miss:
   every step of a line, LAST_LANES being lanes 0 to 3 for 1,024 columns)
   and 4 against 5 or the padding lanes 6 against 7 for the second read
   (lanes 4 and 5 are both active in a full step and both idle in the
-  last). The mutant is equivalent; its proof ran out of the limit above.
-  No bench run was added for it.
+  last). The mutant is equivalent, as RL3's sign-off runs of the top proved;
+  under load its proof ran out of the limit above. No bench run was added for it.
 - A timing session of the project's that reads a database with hierarchy
   and then its SPEF leaves the nets of cells that a later stage added under
   a path name (the ECOs' cells, u_correct/u_bank0/u_gate/u_cell say)
@@ -260,14 +268,38 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 ## Release
 
-Release 1.2 has not yet been made. `make signoff` now builds it from a clean
-checkout (`eco/power/release.sh`): release 1.0 at both levels, the ring
-mux ECO and the power ECO, the sign-off command on both power
-configurations in the frame's window and over the whole run, and every
-project script on the power layouts, with independent steps side by side
-and each step's times in `build/release/steps.txt`. Release 1.1's own
-sign-off stays runnable as `make signoff-1.1`, and `make handoff` now
-writes release 1.2's views.
+Release 1.2 is commit 19944fc, made by `make signoff` from a clean
+checkout in an empty environment (run RL3, `runs/release_1_2.rst`, 4 h 13
+min, exit status 0). The target (`eco/power/release.sh`) builds release
+1.0 at both levels, the ring mux ECO and the power ECO, runs the sign-off
+command on both power configurations in the frame's window and over the
+whole run, and every project script on the power layouts, with
+independent steps side by side and each step's times in
+`build/release/steps.txt`. The run rebuilt release 1.0 and the ring mux
+ECO byte for byte as RL2 but for date fields, and the power layouts as R6
+and T17, so every figure above holds for the release. Its verdicts, one
+line per script:
+
+    SIGNOFF PASS cdp_channel_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS greiz_cdp_power: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS cdp_channel_power_run: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS greiz_cdp_power_run: 31 passed; not applicable: antenna, rebuilt, faults
+    XCHECK PASS, XCHECK PASS          (patched RTL; both power netlists)
+    SWITCH SIMULATION PASS            (patched RTL; R6 at SS and FF)
+    SWITCH TOP PASS                   (whole routed hierarchy at SS and FF)
+    SCAN SHIFT PASS, FLAT TIMING PASS (every mode and capture), IR TOTAL PASS
+    SLVT SHARE PASS, CHECK FLOORPLAN PASS (both levels)
+    MACRO INSERTION LISTED            (pending macro_clock_insertion)
+
+`signoff run --release` on the release's databases, with the locked
+limits compared, gives SIGNOFF PASS at both levels: the partition with 30
+checks and the top with 31, its mutants run on an otherwise idle machine.
+`make handoff` in the release checkout wrote release 1.2's
+views (the partition's LEF and Liberty views, netlists, parasitics, the
+SDC of each mode and the GDS of both levels). In the same checkout,
+`make -j4 signoff-1.1` gave release 1.1's verdicts again: SIGNOFF PASS on
+both ring mux configurations, with the locked limits compared, and every
+release 1.1 script passing on the ECO layouts.
 
 Release 1.1 is commit 33a8e25, made by `make signoff` from a clean checkout
 in an empty environment (run RL2, `runs/release_1_1.rst`, 6 h 25 min, exit status 0).
