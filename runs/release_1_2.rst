@@ -23,8 +23,9 @@ and ``ECO_CORES`` of the Makefiles)::
 1. Build
 --------
 
-The run started at 12:22 and ended at 16:35 with exit status 0
-(4 h 13 min; the last line of its log reads ``RELEASE 1.2 PASS: every step passed``). Each step's times, as ``build/release/steps.txt`` gives them
+The run started at 12:22 and ended at 16:35 with exit status 0 (4 h 13
+min); the last line of its log reads ``RELEASE 1.2 PASS: every step
+passed``. Each step's times, as ``build/release/steps.txt`` gives them
 (start, end, minutes, verdict)::
 
     partition_1_0                12:22  13:19    57.3 min  ok
