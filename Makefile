@@ -275,7 +275,7 @@ clock-stages:
 # Own simulations
 # ----------------------------------------------------------------------------
 
-.PHONY: picture sweep xcheck switch-sim bench-lanes4 function early ci signoff signoff-1.0 signoff-1.1
+.PHONY: picture sweep xcheck switch-sim bench-lanes4 function early ci signoff signoff-1.0 signoff-1.1 signoff-1.2
 sweep:
 	python3 model/sweep_r4.py
 
@@ -323,6 +323,9 @@ function:
 	$(MAKE) --no-print-directory power-src
 	signoff run signoff/greiz_cdp_power.toml --only $(ECO_FUNCTION_CHECKS)
 	signoff run signoff/cdp_channel_power.toml --only $(ECO_FUNCTION_CHECKS)
+	$(MAKE) --no-print-directory handshake-src
+	signoff run signoff/greiz_cdp_handshake.toml --only $(ECO_FUNCTION_CHECKS)
+	signoff run signoff/cdp_channel_handshake.toml --only $(ECO_FUNCTION_CHECKS)
 
 early:
 	signoff run signoff/cdp_channel.toml --early build/cdp_channel/9_place.odb
@@ -342,13 +345,18 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.2: both levels of release 1.0 to GDS, the ring scan mux ECO and
-# the power ECO on each, the sign-off command on the power configurations
-# (the frame's window, and the whole run) and the project's own checks on
-# the power layouts, with independent steps side by side. Every step runs,
-# and the target fails if any of them failed; build/release/ holds each
-# step's log and times.
+# Release 1.3: both levels of release 1.0 to GDS, the ring scan mux ECO,
+# the power ECO and the handshake ECO on each, the sign-off command on the
+# handshake configurations (the frame's window, and the whole run), the
+# project's own checks on the handshake layouts and the hand-off views,
+# with independent steps side by side. Every step runs, and the target
+# fails if any of them failed; build/release/ holds each step's log and
+# times. signoff-1.2 is release 1.2's target, which ends with the sign-off
+# of the power ECO's layouts.
 signoff:
+	eco/handshake/release.sh
+
+signoff-1.2:
 	eco/power/release.sh
 
 # Release 1.1: both levels of release 1.0 to GDS, the ring scan mux ECO on
@@ -458,3 +466,4 @@ FORCE:
 include flow/handoff.mk
 include eco/ring_mux/eco.mk
 include eco/power/eco.mk
+include eco/handshake/eco.mk

@@ -224,9 +224,10 @@ of a frame returned with error carries no read data.
 The controller keeps at most one frame outstanding. It sends a frame only
 after the previous one has returned at ring_out. A node that has not received
 the acknowledge 64 ring cycles after taking a frame returns it with done and
-error set, and it makes no new request until the core side has dropped the
-acknowledge of the abandoned one. The access of a timed-out frame may or may
-not have been performed. A frame sent while ring_rst_n is asserted, or held in
+error set, and it makes no new request until the core side has ended the
+abandoned transfer, acknowledged or not. The access of a timed-out frame may
+or may not have been performed, and it lands before the access of the next
+frame, which is either performed or returned with done and error set. A frame sent while ring_rst_n is asserted, or held in
 a node when it asserts, is lost without a response. The controller therefore
 needs a
 timeout longer than 64 ring cycles plus the five hops.
@@ -322,7 +323,8 @@ Addr  Name             Access   Reset  Fields
 The CAL_STATUS bits are set by the following events:
 
 * BUSY: a command is running. It is not sticky.
-* DONE: a command has completed without ABORT.
+* DONE: a command has completed without ABORT. It reads 1 from the core
+  cycle in which BUSY falls.
 * SATURATED: a bin has reached 16'hFFFF.
 * FLAT: a column of a derivation was invalid and got bypass coefficients.
 * ORDER: a tap word out of pair or out of column order.
@@ -452,7 +454,8 @@ address or resource, or states that their order is free.
      - The frame is ignored and no response comes.
    * - A node whose core does not acknowledge
      - After 64 ring cycles the frame returns with done and error set, and the
-       node waits for the acknowledge to fall before its next request.
+       node makes its next request only once the core side has ended the
+       transfer.
    * - Column, load or tap words while the level's core is in reset
      - They are ignored.
    * - Clock switch during traffic

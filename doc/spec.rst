@@ -345,7 +345,9 @@ recorded in runs/.
 
 CAL_CTRL carries four self-clearing command bits. A command is accepted only
 while CAL_STATUS.BUSY is 0, and BUSY stays 1 until it completes. Each
-completed command sets CAL_STATUS.DONE. The commands are as follows:
+completed command sets CAL_STATUS.DONE, which a read returns from the core
+cycle in which BUSY falls, so BUSY 0 with DONE 0 after a command means an
+ABORT. The commands are as follows:
 
 * CLEAR writes zero to all 256 addresses of all four banks, which takes 256
   cycles.

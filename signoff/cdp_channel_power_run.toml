@@ -1,9 +1,9 @@
 # ============================================================================
-# cdp_channel_power_run.toml : power window and power goal of cdp_channel_power.toml
+# cdp_channel_power_run.toml : run window and power goal of the ECOs
 # ============================================================================
 
-# Included by cdp_channel_power.toml with window = "run": the whole workload
-# run.
+# Included by cdp_channel_power.toml and cdp_channel_handshake.toml with
+# window = "run": the whole workload run.
 [power]
 from_ns = 0
 to_ns   = 6035

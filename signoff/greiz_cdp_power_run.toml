@@ -1,9 +1,9 @@
 # ============================================================================
-# greiz_cdp_power_run.toml : power window and power goal of greiz_cdp_power.toml
+# greiz_cdp_power_run.toml : run window and power goal of the ECOs
 # ============================================================================
 
-# Included by greiz_cdp_power.toml with window = "run": the whole workload
-# run.
+# Included by greiz_cdp_power.toml and greiz_cdp_handshake.toml with window =
+# "run": the whole workload run.
 [power]
 from_ns = 0
 to_ns   = 6035

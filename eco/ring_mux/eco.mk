@@ -30,7 +30,8 @@ $(ECO_SRC)/.applied: $(ECO_PATCH) $(shell git -C $(PROJECT) ls-files $(ECO_COPIE
 # would then rebuild a level whose stamps have changed; make signoff builds
 # the ECO stages first. The same checks serve each ECO:
 # eco_checks PREFIX, COPY TARGET, COPY, ROOT, PARTITION BUILD, TOP BUILD,
-# PARTITION CONFIGURATION, TOP CONFIGURATION
+# PARTITION CONFIGURATION, TOP CONFIGURATION and, where an ECO added scan
+# flops, the root of its levels' chain order files
 define eco_checks
 .PHONY: $(1)-xcheck $(1)-xcheck-final $(1)-scan-shift-final $(1)-flat-timing $(1)-capture-timing
 .PHONY: $(1)-ir-total $(1)-slvt-share $(1)-check-floorplan $(1)-switch-sim $(1)-switch-sim-layout $(1)-switch-sim-top
@@ -43,8 +44,8 @@ $(1)-xcheck-final: $(2)
 	  --netlist $(6)/12_final.v --netlist $(5)/12_final.v
 
 $(1)-scan-shift-final: $(2)
-	FLOW_HOME=$$(FLOW_HOME) SCAN_ORDER_CDP_CHANNEL=$$(abspath build)/cdp_channel/scan_chains.txt \
-	  SCAN_ORDER_GREIZ_CDP=$$(abspath build)/greiz_cdp/scan_chains.txt $(3)/scripts/run_scan_shift.sh \
+	FLOW_HOME=$$(FLOW_HOME) SCAN_ORDER_CDP_CHANNEL=$(or $(9),$$(abspath build))/cdp_channel/scan_chains.txt \
+	  SCAN_ORDER_GREIZ_CDP=$(or $(9),$$(abspath build))/greiz_cdp/scan_chains.txt $(3)/scripts/run_scan_shift.sh \
 	  --db $(5)/12_final.odb --db $(6)/12_final.odb
 
 # The switch benches read the ECO's own pending list, which holds only the
