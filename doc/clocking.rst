@@ -305,11 +305,16 @@ cycle after the MODE write:
 
 That is at most 2 clk_fast and 3 clk_std periods, about 5.75 ns or 4.6 clk_std
 cycles, against the limit of 12 cycles of the slower clock. The switch back
-takes at most 2 clk_std and 3 clk_fast periods. Each high phase at the mux
-output is a whole high phase of an input, and the gap between the last pulse
-of the old input and the first of the new one is longer than either clock's
-low phase. The shortest phase at any mux output is therefore the shortest
-phase of the inputs, which must be at least 450 ps. The ring scan mux of
+takes at most 2 clk_std and 3 clk_fast periods. Each pulse at the mux output
+comes from a whole pulse of one input, and the gap between the last pulse of
+the old input and the first of the new one is longer than either clock's low
+phase. On the layout, though, the trunk and the mux pass the rising edge of
+clk_fast faster than the falling one (section 6.3), so the low phase at a mux
+output is shorter than at the pin. On release 1.2's layouts a 500 ps low
+phase at the pin gives 456 ps at SS, about 44 ps less (switch simulation of
+T17 with R6, ``make power-switch-sim-top``), against the 450 ps limit at
+every mux output. The low phase that clk_fast needs at the pins is given in
+the Greiz-CDP integration notes, section 4.1. The ring scan mux of
 release 1.1 switches at test entry and exit only, within the times of
 section 3.2. These figures are design estimates. The measured switch times
 and phases come from the switch simulation of sections 4.4 to 4.7.
@@ -735,6 +740,13 @@ Test is left as follows:
 The functional state after test is that of rst_n and ring_rst_n together.
 The switch simulation of section 4.4 runs entry, shift, capture and exit in
 this order, with scan_en leading and lagging scan_mode by one cycle.
+
+scan_clk must be low or running whenever scan_mode is 0, from power-up on.
+The latches of the scan inputs of both muxes (``u_gate_scan`` and
+``u_open_scan`` of the core mux and of ``u_ring_mux``) open only while
+scan_clk is low, and no reset reaches a closed latch. A scan_clk held high
+from power-up can therefore leave any level without core_clk or
+ring_core_clk, and no reset recovers it.
 
 A scan_clk stopped high while scan_mode falls is outside the specification's
 conditions. Both scan gates' latches are then closed with their enables high,

@@ -153,9 +153,12 @@ plusargs. A test or run that has not yet been built or made is marked open.
      - minor
      - The latency table states 9 cycles with 1 in reserve. An extra stage
        is found by placed timing.
-     - latency_cycles of bench run test=workload reads 10 at LANES 4 and 6,
-       which uses the reserve cycle. Placed timing at SS of the correction
-       and CDS units meets 1 GHz (runs/lanes6_place.rst).
+     - latency_cycles of bench run test=workload reads 10 at LANES 4 and 6.
+       It counts from the falling edge that drives the signal code to the
+       edge that samples the pixel, one more than the latency table, so the
+       second pixel cycle leaves at t + 9 and the reserve cycle is kept.
+       Placed timing at SS of the correction and CDS units meets 1 GHz
+       (runs/lanes6_place.rst).
    * - R12
      - Turned R90, the 256x128 macros' M4 straps run parallel to M5, so vias
        form only where an M5 strap happens to lie on an M4 strap.

@@ -13,7 +13,8 @@ copies of the channel partition ``cdp_channel`` (P0 to P3 from west to east).
 The block is built with six lanes per partition (LANES = 6), which gives three
 pixel slots per partition and 12 pixels per cycle in all. The sustained
 workload of the bench delivers 11.985 Gpixel/s in fast mode, with a latency
-of 10 cycles from signal code to pixel.
+of 9 cycles from signal code to pixel by the count of the Greiz-CDP block
+specification, section 5, which the bench's latency_cycles gives as 10.
 
 These notes give what the chip needs to place, connect, clock, reset, test and
 power the block. The figures come from the routed top of run T15 with the
@@ -130,11 +131,11 @@ Each level (the top and P0 to P3) selects its core clock with a glitch-free
 mux of clk_fast, clk_std and scan_clk. No high or low phase at a mux output may
 be shorter than 450 ps. The mux passes whole phases of its inputs, but the
 trunk and the mux narrow the low phase of clk_fast. A clk_fast with a 50% duty
-cycle at the pin gave the core clocks of the top and P0 a low phase of 452 ps
-at SS and the shortest one at FF 464 ps (P2), in the switch simulation of T15
-with the partitions of R4 (``make switch-sim-top``). The low phase of
-clk_fast at the pin must therefore be at least about 498 ps, which leaves
-2 ps for its duty-cycle error.
+cycle at the pin gave the core clocks a shortest low phase of 456 ps at SS and
+470 ps at FF in the switch simulation of release 1.2's layouts, the top T17
+with the partitions of R6 (``make power-switch-sim-top``). The 450 ps limit
+therefore needs a low phase of clk_fast of at least about 494 ps at the pins,
+which leaves 6 ps for its duty-cycle error.
 
 The PLL outputs must stop low. A clk_std that stops high while it is selected
 holds the core clock high at all five muxes, and rst_n then cannot return the
@@ -266,6 +267,12 @@ therefore stop scan_clk low before it lowers scan_mode. In release 1.0 the
 exit has no condition on scan_clk, and the first shift may follow the reset
 release.
 
+scan_clk must be low or running whenever scan_mode is 0, from power-up on.
+The latches of the scan inputs of both muxes open only while scan_clk is
+low, and no reset reaches a closed latch, so a scan_clk held high from
+power-up can leave any level without core_clk or ring_core_clk, and no reset
+recovers it.
+
 The core mux clears its clk_fast enable without a clock as scan_mode rises,
 so that the entry does not wait for clk_fast. If that clear lands within the
 clock gate's enable window before a rising edge of clk_fast at the mux, 15 to
@@ -353,15 +360,19 @@ and carry no budget.
 
 The sensor controller reaches the registers of the block through the ring,
 which enters on the west edge and leaves on the east edge, on ring_clk. A
-frame passes the top and then P0 to P3, one registered hop per level, and
-addresses them with hop counts 0 to 4. The frame format and the register map
-are given in the Greiz-CDP interface document, sections 3 and 4.
+frame passes the top and then P0 to P3, two ring_clk cycles at each level in
+its input and output registers, and addresses them with hop counts 0 to 4.
+The frame format and the register map are given in the Greiz-CDP interface
+document, sections 3 and 4.
 
 The controller keeps at most one frame outstanding, and sends a frame only
 after the previous one has returned at ring_out. A node that has taken a
 frame and has no acknowledge from its core 64 ring_clk cycles later returns
-the frame with an error. Because a frame can also be lost, the controller
-needs a timeout longer than 64 ring_clk cycles plus the five hops. The
+the frame with an error. The top registers the frame once more at ring_out,
+so a controller that samples ring_out on ring_clk sees a frame that passes
+every node 11 ring_clk cycles after the edge at which ring_in samples it, an
+access after 16 and a timed-out frame after 76. Because a frame can also be
+lost, the controller needs a timeout longer than 76 ring_clk cycles. The
 following table gives what returns at ring_out.
 
 ====================================================  ===============================================

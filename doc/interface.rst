@@ -37,8 +37,9 @@ clk_fast            in   1      1               clock     sensor PLL, 1.0 GHz
 clk_std             in   1      1               clock     second PLL output, 800 MHz
 ring_clk            in   1      1               clock     register ring, 100 MHz, runs through test
                                                           entry and exit
-scan_clk            in   1      1               clock     tester, 100 MHz, shift and capture, held
-                                                          low while scan_mode falls (release 1.1)
+scan_clk            in   1      1               clock     tester, 100 MHz, shift and capture, low
+                                                          or running while scan_mode is 0, held
+                                                          low while scan_mode falls (section 2.5)
 rst_n               in   1      1               async     core reset, active low
 ring_rst_n          in   1      1               async     ring reset, active low
 scan_mode           in   1      1               static    test mode, changes only while rst_n and
@@ -163,12 +164,18 @@ Step   Entry                                       Exit
 =====  ==========================================  ==========================================
 
 scan_en may change one scan_clk cycle before or after scan_mode. After the
-exit the block is in the state that rst_n and ring_rst_n give together. A
-scan_clk that is high while scan_mode falls leaves core_clk and ring_core_clk
-high at every level until scan_clk falls. A change of scan_mode with
-ring_rst_n released leaves the ring nodes with the data shifted into them.
-Release 1.0 has no condition on scan_clk at exit, and its ring scan mux
-passes a short ring_core_clk phase when scan_mode falls with ring_clk high.
+exit the block is in the state that rst_n and ring_rst_n give together.
+
+scan_clk must be low or running whenever scan_mode is 0, from power-up on.
+The latches of the scan inputs of both muxes open only while scan_clk is
+low, and no reset reaches a closed latch. A scan_clk held high from power-up
+can therefore leave any level without core_clk or ring_core_clk, and no
+reset recovers it. A scan_clk that is high while scan_mode falls leaves
+core_clk and ring_core_clk high at every level until scan_clk falls. A
+change of scan_mode with ring_rst_n released leaves the ring nodes with the
+data shifted into them. Release 1.0 has no condition on scan_clk at exit, and
+its ring scan mux passes a short ring_core_clk phase when scan_mode falls
+with ring_clk high.
 
 3 Register ring
 ===============
@@ -201,9 +208,8 @@ with hop 5, 6 or 7 passes all nodes and returns with done at 0.
 Each level has one ring node on its ring clock. A node acts on each frame
 that arrives as follows:
 
-* A frame with done set passes unchanged in the next ring cycle.
-* A frame with done clear and hop not 0 passes in the next ring cycle with hop
-  decremented.
+* A frame with done set passes unchanged.
+* A frame with done clear and hop not 0 passes with hop decremented.
 * A frame with done clear and hop 0 is taken. The node makes the access on its
   level's core register bus through a request and acknowledge handshake and
   then sends the frame on with done set. A read returns the register's value
@@ -214,9 +220,11 @@ that arrives as follows:
 * If a passing frame and the node's own response are ready in the same cycle,
   the passing frame goes first and the response follows.
 
-A write takes effect in the level's registers before its frame leaves the
-node. A returned frame carries hop 0 and its address as sent. The data field
-of a frame returned with error carries no read data.
+Each level holds a frame for two ring cycles, in its input and output
+registers (section 1), and the top registers the frame once more at
+ring_out. A write takes effect in the level's registers before its frame
+leaves the node. A returned frame carries hop 0 and its address as sent. The
+data field of a frame returned with error carries no read data.
 
 3.3 Flow control and timeout
 ----------------------------
@@ -227,10 +235,14 @@ the acknowledge 64 ring cycles after taking a frame returns it with done and
 error set, and it makes no new request until the core side has ended the
 abandoned transfer, acknowledged or not. The access of a timed-out frame may
 or may not have been performed, and it lands before the access of the next
-frame, which is either performed or returned with done and error set. A frame sent while ring_rst_n is asserted, or held in
-a node when it asserts, is lost without a response. The controller therefore
-needs a
-timeout longer than 64 ring cycles plus the five hops.
+frame, which is either performed or returned with done and error set. A
+frame sent while ring_rst_n is asserted, or held in a node when it asserts,
+is lost without a response.
+
+A controller that samples ring_out on ring_clk sees a frame that passes every
+node 11 ring cycles after the edge at which ring_in samples it, an access
+after 16 ring cycles and a frame that times out after 76. The controller
+therefore needs a timeout longer than 76 ring cycles.
 
 4 Registers
 ===========
@@ -275,11 +287,16 @@ Addr  Name            Access  Reset  Fields
                                      32 average that many OB columns, other values act as
                                      the next lower power of two
 07    BLACK_MANUAL    RW      0      bits 11:0, black level in N-bit units, used at OB_COUNT 0
-08    BLACK_MEASURED  RO      0      bits 11:0, the last line's measured black, N-bit units
+08    BLACK_MEASURED  RO      0      bits 11:0, measured black in N-bit units, taken at a
+                                     line's last step, so a read during a line returns the
+                                     previous line's. A line that ends before its last step
+                                     (LENGTH) leaves it unchanged
 09    STATUS          RW1C    0      bit 0 ORDER, bit 1 LENGTH, bit 2 FORMAT,
                                      bit 3 LOAD_COLLISION, all sticky
 0A    TABLE_VALID     RO      0      bit l: lane l's coefficients are loaded (bits LANES-1:0)
-0B    LINE_COUNT      RO      0      bits 15:0, lines seen since the last frame start
+0B    LINE_COUNT      RO      0      bits 15:0, set to 1 by the line start of a frame,
+                                     incremented by any other line start, and wrapping from
+                                     16'hFFFF to 0
 ====  ==============  ======  =====  ==========================================================
 
 The STATUS bits are set by the following events:
@@ -288,7 +305,10 @@ The STATUS bits are set by the following events:
   is not followed by a signal word.
 * LENGTH: a line start before STEPS steps have ended, or a step after the
   STEPS-th (also a step before the first line start after a reset).
-* FORMAT: a word of an active lane with bits 14:13 not zero.
+* FORMAT: a word of an active lane with bits 14:13 not zero. A lane is
+  active for a valid word within a line when it carries a column in that
+  step (Greiz-CDP block specification, section 3.3). Words of steps outside a
+  line, lanes without a column and idle cycles do not set FORMAT.
 * LOAD_COLLISION: a coefficient write and a correction read of the same bank
   in one cycle.
 
@@ -313,11 +333,14 @@ Addr  Name             Access   Reset  Fields
                                        least this value
 15    CAL_STATUS       RO/RW1C  0      bit 0 BUSY (RO), bit 1 DONE, bit 2 SATURATED,
                                        bit 3 FLAT, bit 4 ORDER, bit 5 SELECT_ERR (RW1C)
-16    CAL_BAD_COLUMNS  RO       0      bits 8:0, columns of the last derivation given
-                                       bypass coefficients
+16    CAL_BAD_COLUMNS  RO       0      bits 8:0, columns given bypass coefficients. It
+                                       counts from 0 during a derivation, and then holds
+                                       that derivation's count
 17    HIST_ADDR        RW       0      bits 7:0 word address, bits 9:8 bank, bits 12:10 bin
                                        within the word
-18    HIST_DATA        RO       0      bits 15:0, the bin that HIST_ADDR names
+18    HIST_DATA        RO       none   bits 15:0, the bin that HIST_ADDR names. rst_n
+                                       keeps the SRAM, so after rst_n it returns the bin
+                                       at HIST_ADDR 0
 ====  ===============  =======  =====  =======================================================
 
 The CAL_STATUS bits are set by the following events:
@@ -325,7 +348,7 @@ The CAL_STATUS bits are set by the following events:
 * BUSY: a command is running. It is not sticky.
 * DONE: a command has completed without ABORT. It reads 1 from the core
   cycle in which BUSY falls.
-* SATURATED: a bin has reached 16'hFFFF.
+* SATURATED: every count into a bin that is at, or reaches, 16'hFFFF.
 * FLAT: a column of a derivation was invalid and got bypass coefficients.
 * ORDER: a tap word out of pair or out of column order.
 * SELECT_ERR: a CAL_SELECT write was dropped, because it named a lane of
@@ -412,8 +435,8 @@ address or resource, or states that their order is free.
      - Columns read after the TABLE_VALID bit is set use their table. A
        column read earlier uses the bypass coefficients.
    * - Reset and signal codes of one column in one histogram bin
-     - The bin grows by 2, saturating at 16'hFFFF, and a bin that reaches
-       16'hFFFF sets CAL_STATUS.SATURATED.
+     - The bin grows by 2, saturating at 16'hFFFF. Every count into a bin
+       that is at, or reaches, 16'hFFFF sets CAL_STATUS.SATURATED.
    * - Histogram accumulation, CLEAR, derivation reads and HIST_DATA on the
        four banks
      - They never meet. One command runs at a time, pairs come at most every

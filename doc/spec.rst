@@ -98,7 +98,10 @@ Bits     Standard mode (12-bit)     Fast mode (10-bit)
 The nominal coarse step S is 64 fine codes in standard mode and 32 in fast
 mode, and the output width N of a corrected code is 12 and 10 bits. The fine
 range spans two coarse steps. A word of an active lane with bits 14:13 not
-zero sets STATUS.FORMAT and is used with those bits ignored.
+zero sets STATUS.FORMAT and is used with those bits ignored. A lane is active
+for a valid word within a line (section 3.2) when it carries a column in that
+step (section 3.3). Words of steps outside a line, lanes without a column and
+idle cycles do not set FORMAT.
 
 3.2 Sideband and column steps
 -----------------------------
@@ -112,11 +115,18 @@ cycle (valid 1, signal 1). Idle cycles (valid 0) may come only between steps.
 
 A signal cycle that does not follow a reset cycle, or a reset cycle that is not
 followed by a signal cycle, sets STATUS.ORDER. The broken step gives no pixels
-and does not advance the column count. The step count k is cleared by a line
-start, and a line has STEPS steps. A line start before STEPS steps
-have ended, or a step after the STEPS-th, sets STATUS.LENGTH. After a reset,
+and does not advance the column count. A line start on a broken step is
+dropped with the step. The step count k is cleared by a line start, and a
+line has STEPS steps. A line start before STEPS steps have ended, or a step
+after the STEPS-th, sets STATUS.LENGTH. After a reset,
 steps that come before the first line start give no pixels and set
 STATUS.LENGTH.
+
+col_code, col_signal, col_line_start and col_frame_start are read only in
+cycles with col_valid at 1. The one exception is a signal cycle that follows
+an idle cycle, which is a broken step. It takes its line start from the idle
+cycle's col_line_start, which decides whether its words are checked for
+STATUS.FORMAT and sent on the tap as words of a line.
 
 3.3 Column mapping
 ------------------
@@ -200,12 +210,15 @@ is
    black = clamp(floor(sum(corrected_signal - corrected_reset) / OB_COUNT), 0, 4095)
 
 taken over the line's OB columns, with the division rounding toward minus
-infinity. It is in N-bit units, is readable as BLACK_MEASURED, and becomes the
-black level from the next line on. The OB columns of a line are themselves
-processed with the previous line's level, and their pixels are sent to the ISP
-like any other. An over-range flag does not remove a column from the average.
-BLACK_MEASURED is cleared only by rst_n, and the first line after a reset uses
-a black level of 0 when OB_COUNT is not 0.
+infinity. It is in N-bit units and becomes the black level from the next line
+on. BLACK_MEASURED takes a line's measurement at its last step, so a read
+during a line returns the previous line's. A line that ends before its last
+step (STATUS.LENGTH) leaves BLACK_MEASURED and the black level unchanged. The
+OB columns of a line are themselves processed with the previous line's level,
+and their pixels are sent to the ISP like any other. An over-range flag does
+not remove a column from the average. BLACK_MEASURED is cleared only by rst_n,
+and the first line after a reset uses a black level of 0 when OB_COUNT is
+not 0.
 
 4 Marks and line timing
 =======================
@@ -248,8 +261,10 @@ reserve                         1       10
 
 The first pixel cycle of a step therefore leaves at t + 8 and the second at
 t + 9, with one cycle in reserve. A stage that placed timing shows to be
-needed takes the reserve. The measured figure is the bench's
-``latency_cycles``, recorded in runs/.
+needed takes the reserve. The bench's ``latency_cycles`` counts from the
+falling edge at which it drives the signal code to the rising edge that
+samples the pixel, and rounds those 9.5 cycles up, so it reads 10 for a
+second pixel cycle at t + 9. Its figure is recorded in runs/.
 
 6 Memories
 ==========
@@ -306,9 +321,9 @@ of a fine code is ``fine >> 1`` in fast mode and ``fine >> 2`` in standard
 mode, which gives 32 bins of width W = 2 or 4 codes. Bin bits 4:3 select the
 bank and bits 2:0 the 16-bit field ``[16*bin[2:0] +: 16]`` of the 128-bit word.
 Both the reset code and the signal code of a column are counted, and two codes
-in one bin add 2. A bin saturates at 16'hFFFF and then sets
-CAL_STATUS.SATURATED. An over-range word is not counted, while the other word
-of its pair is.
+in one bin add 2. A bin saturates at 16'hFFFF. Every count into a bin that is
+at, or reaches, 16'hFFFF sets CAL_STATUS.SATURATED. An over-range word is not
+counted, while the other word of its pair is.
 
 At LANES = 4 a lane has 256 columns and the window covers it at CAL_BASE = 0.
 Where a lane has more than 256 columns (342 at LANES = 3), the lane is
@@ -355,7 +370,8 @@ ABORT. The commands are as follows:
   starts at the first tap word with a frame start after the command, and it
   ends at the frame start that follows the last of those frames, whose words
   are no longer counted. It waits for frame starts on the tap, so it is ended
-  by ABORT if no frames come.
+  by ABORT if no frames come. At a CAL_FRAMES of 0, ACCUMULATE ends with DONE
+  at the first frame start and counts nothing.
 * DERIVE_LOAD derives and loads the coefficients of the window's columns, as
   described below, and then sends LANE_VALID when the window reaches the
   lane's last column.
@@ -398,24 +414,25 @@ lo = 6 and hi = 25 the span is 40 codes, the gain is floor(524288 / 40) =
 Each column's coefficients leave as a WRITE_COEF word for column c with the
 hop count of the selected partition, and the partition writes them to bank
 c mod 4 at address c div 4. After the last column a LANE_VALID word
-sets the lane's TABLE_VALID bit, and DONE is set. LANE_VALID is sent only when
-the window reaches the lane's last column, so a lane of more than 256 columns
-(LANES = 3) becomes valid after its second pass and never reads a word that
-has not been loaded. Load words leave the top at
-one per cycle at most.
+sets the lane's TABLE_VALID bit, and DONE is set. LANE_VALID follows every
+window that reaches the lane's last column, and also a window that starts
+past it, which loads no coefficient. LANE_VALID validates the whole lane, so
+the first load of a lane after power-up starts at CAL_BASE = 0 (then 256 at
+LANES = 3). Load words leave the top at one per cycle at most.
 
 7.5 Calibration sequence
 ------------------------
 
 A lane is calibrated in the following order:
 
-1. Write CAL_SELECT with the partition, the lane and the tap enable.
+1. Write CAL_SELECT with the partition, the lane and the tap enable, and
+   write CAL_BASE = 0.
 2. Write CAL_CTRL.CLEAR, wait for CAL_STATUS.DONE and clear it.
 3. Write CAL_CTRL.ACCUMULATE while flat-field frames stream, wait for DONE
    and clear it.
 4. Write CAL_CTRL.DERIVE_LOAD, wait for DONE and clear it.
-5. For a lane of more than 256 columns, repeat steps 2 to 4 with
-   CAL_BASE = 256.
+5. For a lane of more than 256 columns (LANES = 3), repeat steps 2 to 4
+   with CAL_BASE = 256. The first pass sends no LANE_VALID.
 
 A lane whose TABLE_VALID bit is still clear is corrected with the bypass
 coefficients until its LANE_VALID word arrives. A lane whose bit is already set
@@ -455,10 +472,11 @@ access in flight            dropped, frame returned with error      not performe
                                                                     response lost
 ==========================  ======================================  =========================================
 
-After rst_n, a ring read returns the reset values. After ring_rst_n alone, a
-read returns the configuration and clock selection that were in force before.
-A write whose access had already been performed when ring_rst_n arrived stays
-performed.
+After rst_n, a ring read returns the reset values, except HIST_DATA, which
+returns the bin that HIST_ADDR (reset to 0) names, since the SRAM is kept.
+After ring_rst_n alone, a read returns the configuration and clock selection
+that were in force before. A write whose access had already been performed
+when ring_rst_n arrived stays performed.
 
 8.2 Ports during reset
 ----------------------
@@ -475,6 +493,17 @@ domain's clock after the reset input rises (the first edge counted being the
 first that meets the recovery time). A transfer sampled at the third edge is
 the first accepted. In scan_mode the synchronizers are bypassed and the reset
 inputs act directly.
+
+At power-up the flops, latches and clock gates start in a random state. With
+rst_n and ring_rst_n asserted and scan_mode at 0, each core mux passes its
+first edge at the latest on the third rising edge of clk_fast, and each ring
+mux its first edge at the latest on the third rising edge of ring_clk. Both
+are counted from the first low phase of scan_clk (Greiz-CDP interface,
+section 2.5), because an input opens only through its two-flop enable
+synchronizer, after the latches of the scan input have taken their cleared
+enable. Until then core_clk, ring_core_clk and every output of the level are
+undefined, so a valid output such as ring_out_valid can keep its power-up
+value for up to three ring_clk edges into the power-up reset.
 
 8.3 Minimum lengths
 -------------------
@@ -591,34 +620,51 @@ ring's.
 
 The column bus and the ISP outputs pass through the top between its ports and
 the partition's pins, with no logic of the top between them. A partition's
-budget is therefore the top's budget plus the delay of the top's wire and
-buffers from port to partition pin, for which 50 ps is allowed. The partition's column-bus
-input delay is the top's plus 50 ps, and its ISP output delay is the top's plus
-50 ps. The partition thus has 50 ps less of each period than the top's port
-allows. The minimum delays are kept at 0, which is the pessimistic side for
-hold. The allowance is checked by flat timing of the routed levels, whose
-result is recorded in runs/.
+budget is therefore the top's budget plus 60 ps for the top's port buffer and
+its wire across the margin and the north band at SS. The minimum delays of
+these ports stay at 0, which is the pessimistic side for hold.
 
 The ring, load, tap and scan chains join neighbouring levels with one flop on
-each side of the hop. Each level may spend 0.300 ns between a chain pin and
-its flop (3.000 ns on ring_clk and scan_clk), and the rest of the period,
-after uncertainty, is left outside. At 1.0 GHz that leaves 0.370 ns for the
-channel wire and the clock skew between the two levels, which is at most
-0.200 ns. The following table gives the partition's budgets.
+each side of the hop, across a channel of at most 12 um. The period of a hop
+is shared as follows:
 
-=========================================  ========  ================  ================  ================
-Ports                                      Clock     fast max / min    standard max/min  shift max / min
-=========================================  ========  ================  ================  ================
-col_* input delay                          core      0.550 / 0.000 ns  0.650 / 0.000 ns  not timed
-isp_* output delay                         core      0.500 / 0.000 ns  0.610 / 0.000 ns  not timed
-load_in_*, tap_in_* input delay            core      0.670 / 0.000 ns  0.912 / 0.000 ns  not timed
-load_out_*, tap_out_* output delay         core      0.670 / 0.000 ns  0.912 / 0.000 ns  not timed
-ring_in_* input, ring_out_* output         ring_clk  6.700 / 0.000 ns  6.700 / 0.000 ns  not timed
-scan_in input, scan_out output             scan_clk  not timed         not timed         6.700 / 0.000 ns
-=========================================  ========  ================  ================  ================
+* The sender reaches its pin 300 ps after its mean clock arrival. Its output
+  delay is the period less the setup uncertainty less 300 ps.
+* The receiver takes the word 400 ps after its own mean clock arrival, which
+  is the sender's 300 ps with 20 ps of channel wire and 80 ps of skew
+  between the neighbours.
+* The sender holds the word for 80 ps after its mean clock arrival, which
+  gives its output a minimum delay of -80 ps and lets the receiver take a
+  minimum input delay of 0.
 
-Hold across a hop between levels is not covered by these budgets and is
-checked by flat timing.
+In shift every chain ends on a lockup latch that opens at the falling edge
+of scan_clk, so the scan ports count the same shares from half a period. The
+chain ports are timed in shift on scan_clk, and the column and ISP ports keep
+their fast figures there. The ring side runs on ring_clk in fast and
+standard and on scan_clk in shift. The following table gives the partition's
+budgets in ns, as maximum / minimum.
+
+============================  =========  ===============  ===============  ===============
+Ports                         Clock      fast             standard         shift
+============================  =========  ===============  ===============  ===============
+col_* input                   core       0.560 / 0        0.660 / 0        0.560 / 0
+isp_* output                  core       0.510 / 0        0.620 / 0        0.510 / 0
+load_in_*, tap_in_* input     core       0.400 / 0        0.400 / 0        0.400 / 0
+load_out_*, tap_out_* output  core       0.670 / -0.080   0.9125 / -0.080  9.400 / -0.080
+ring_in_* input               ring side  0.400 / 0        0.400 / 0        0.400 / 0
+ring_out_* output             ring side  9.400 / -0.080   9.400 / -0.080   9.400 / -0.080
+scan_in* input                core       0.200 / 0        0.250 / 0        5.400 / 0
+scan_out* output              core       bounded          bounded          4.400 / -0.080
+scan_en, scan_mode input      core       0.200 / 0        0.250 / 0        2.000 / 0
+============================  =========  ===============  ===============  ===============
+
+In fast and standard the scan inputs and the test controls take a fifth of
+the core period. scan_out is bounded by one core period without a hold check
+there, because the chain ends toggle while nothing samples them. The budgets
+are those of the Greiz-CDP timing constraints, section 4.2, and of the
+partition's sign-off configurations. Flat timing of the routed levels checks
+the 60 ps allowance and the hold across each hop, and its result is recorded
+in runs/.
 
 12 Design status
 ================

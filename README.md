@@ -65,7 +65,7 @@ estimates.
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | Throughput, fast mode | at least 8.0 Gpixel/s | 11.985 at LANES = 6, 8.004 at LANES = 4 | bench test=workload; scripts/run_bench_lanes.sh 4 | met |
-| Signal code to ISP pixel | at most 10 cycles | 10 | bench test=workload | met, reserve cycle used |
+| Signal code to ISP pixel | at most 10 cycles | 9 by the specification's count (latency_cycles reads 10, since it counts from the falling edge that drives the signal code to the edge that samples the pixel) | bench test=workload | met, one cycle in reserve |
 | Setup, partition, every mode, SS | not negative | +4.2 ps (fast, standard), +1.1 ps (shift, ring_out_data[17]) | signoff R5 | met |
 | Hold, partition, every mode, SS and FF | not negative | +7.2 ps | signoff R5 | met |
 | Setup, top, every mode, SS | not negative | +152.5 ps (fast), +267.8 ps (standard), +397.2 ps (shift); flat with the partitions +97.1 ps (fast), +258.8 ps (standard), +367.7 ps (shift) | signoff T16; make eco-flat-timing | met |
@@ -111,6 +111,14 @@ edge, where a compiled macro spends far less on an edge without an access.
 | floorplan, scan shift, four-state | met | met | CHECK FLOORPLAN PASS at both levels; SCAN SHIFT PASS; XCHECK PASS on the patched RTL and both netlists | make power-check-floorplan, power-scan-shift-final, power-xcheck, power-xcheck-final | met |
 | clock switch | met | met | SWITCH SIMULATION PASS on the patched RTL and on R6 at SS and FF; SWITCH TOP PASS on T17 with R6: no core_clk phase under 456 ps (SS) or 470 ps (FF), no ring_core_clk phase under 4965 / 4981 ps | make power-switch-sim, power-switch-sim-layout, power-switch-sim-top | met; the three rows outside the specification's conditions stay listed |
 | flat timing, insertion and skew | flat +97.1 / +258.8 / +367.7 ps setup, +6.1 ps hold; insertion at most 530.2 ps; skew 45.1 / 39.6 ps | met, flat hold at FF not below 1.1's | flat +109.4 / +262.0 / +369.0 ps setup, +6.5 ps hold (every mode, FF), capture +1.9 / +5.9 ps (partition) and +369.0 / +6.5 ps (flat); insertion at most 542.6 ps; skew 46.0 ps (partition), 51.1 ps (top) | make power-flat-timing, power-capture-timing | met |
+
+The switch simulation drives clk_fast with a 50% duty cycle at the pins, and
+the trunk and the mux narrow its low phase, to 456 ps at SS on T17 with R6
+(`make power-switch-sim-top`). The 450 ps limit therefore needs a low phase
+of clk_fast of at least about 494 ps at the pins. scan_clk must be low or
+running whenever scan_mode is 0, from power-up on, because the latches of the
+muxes' scan inputs open only while scan_clk is low and no reset reaches a
+closed one (Greiz-CDP interface, section 2.5).
 
 ## What is closed and what is open
 
@@ -260,7 +268,6 @@ Open, each listed in `signoff/pending` where it is a miss:
   without error and is not performed, while the abandoned write lands (8 of
   80 stop times). A stopped core clock during a ring transfer is outside the
   clock switch rules; the ring node is frozen RTL.
-- The latency reaches the 10-cycle limit; the plan's stage count gives 9.
 - Some bench checks (load collisions, a STATUS write racing a FORMAT event,
   a mode write with clk_std stopped after five edges) use the RTL's own
   cycle timing, which the specification leaves free, so they must be
