@@ -235,28 +235,25 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_t
 
 reason = "the ECO adds the ring node's busy flop, its synchronizer and the request's gate, and the CAL_STATUS read of each flag with its event; the new cells are legalized with every start cell locked, so none moves"
 except = [
-  # Added: busy and its synchronizer, as scan flops in the chains, with the
-  # OR of the three handshake flops' inputs, the inverter to the
-  # synchronizer and the request's NAND and AND
+  # Added: busy and its synchronizer, as scan flops in the chains. The new
+  # logic cells (the OR of the three handshake flops' inputs, the inverter
+  # to the synchronizer and the request's NAND and AND) change no start cell.
   "u_ring_node.busy$_SDFF_PN0_",
   "u_ring_node.u_sync_busy.g_bit[0].u_stage1",
   "u_ring_node.u_sync_busy.g_bit[0].u_stage2",
-  "u_ring_node.eco_busy_next",
-  "u_ring_node.eco_busy",
-  "u_ring_node.eco_req_open",
-  "u_ring_node.eco_req_next",
-
-  # Added: the read of each CAL_STATUS flag with its event (AND2)
-  "u_cal_regs.eco_status_read_1",
-  "u_cal_regs.eco_status_read_2",
-  "u_cal_regs.eco_status_read_3",
-  "u_cal_regs.eco_status_read_4",
 
   # Logic changed: the request's input, and the scan inputs of the flops
   # that the new scan flops stand before
   "u_ring_node.req$_SDFF_PN0_",
   "u_ring_node.ack$_SDFF_PN0_",
   "u_ring_node.u_sync_ack.g_bit[0].u_stage2",
+
+  # Logic changed: the read mux's gate of each CAL_STATUS flag takes the
+  # flag with its event
+  "u_cal_regs._1225_",
+  "u_cal_regs._1210_",
+  "u_cal_regs._1203_",
+  "u_cal_regs._1192_",
 ]
 
 # ----------------------------------------------------------------------------

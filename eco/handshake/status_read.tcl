@@ -96,10 +96,10 @@ foreach {bit event_name} $status_events {
   set either [new_cell "u_cal_regs/eco_status_read_$bit" AND2x2_ASAP7_75t_R $flag]
   connect $either A $flag_n
   connect $either B [pin_net $event QN]
-  connect $either Y [new_net "u_cal_regs/eco_status_read_$bit"]
+  connect $either Y [new_net "u_cal_regs/status_read_$bit"]
   foreach iterm $moved {
     connect [$iterm getInst] [[$iterm getMTerm] getName] [pin_net $either Y]
   }
-  puts [format "CAL_STATUS bit %d: %d read loads of %s moved to %s & %s/QN" $bit [llength $moved] \
-    [$flag_n getName] [$flag_n getName] [$event getName]]
+  puts [format "CAL_STATUS bit %d: %s moved from %s to %s & %s/QN" $bit \
+    [join [lmap iterm $moved {iterm_name $iterm}] {, }] [$flag_n getName] [$flag_n getName] [$event getName]]
 }

@@ -43,10 +43,12 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# Verilog gives cells and nets one namespace, so a new net never takes the
+# name of a cell.
 proc new_net {name} {
   set net_name $name
   set suffix 0
-  while {[[block] findNet $net_name] ne "NULL"} {
+  while {[[block] findNet $net_name] ne "NULL" || [[block] findInst $net_name] ne "NULL"} {
     set net_name "${name}_[incr suffix]"
   }
   set net [odb::dbNet_create [block] $net_name]
@@ -72,6 +74,9 @@ proc new_cell {name master_name anchor} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "no master $master_name for $name"
+  }
+  if {[[block] findNet $name] ne "NULL"} {
+    error "$name is already the name of a net"
   }
   set inst [odb::dbInst_create [block] $master $name 0 [$anchor getModule]]
   if {$inst eq "NULL"} {
@@ -236,11 +241,11 @@ proc ring_node_busy {node} {
   connect $any A [pin_net $reg_req D]
   connect $any B [pin_net $capture D]
   connect $any C [pin_net $ack D]
-  connect $any Y [new_net "$node/eco_busy_next"]
+  connect $any Y [new_net "$node/busy_next"]
   connect $busy D [pin_net $any Y]
   connect $busy CLK [pin_net $ack CLK]
   connect $busy SE [nearest_scan_enable $ack]
-  connect $busy QN [new_net "$node/eco_busy_n"]
+  connect $busy QN [new_net "$node/busy_n"]
   connect $true A [pin_net $busy QN]
   connect $true Y [new_net "$node/busy"]
   splice_before $ack [list $busy]
@@ -266,10 +271,10 @@ proc ring_node_busy {node} {
   set gate [new_cell "$node/eco_req_next" AND2x2_ASAP7_75t_R $request]
   connect $open A [pin_net $request QN]
   connect $open B [pin_net $stage2 QN]
-  connect $open Y [new_net "$node/eco_req_open"]
+  connect $open Y [new_net "$node/req_open"]
   connect $gate A [pin_net $request D]
   connect $gate B [pin_net $open Y]
-  connect $gate Y [new_net "$node/eco_req_next"]
+  connect $gate Y [new_net "$node/req_next"]
   connect $request D [pin_net $gate Y]
 }
 
