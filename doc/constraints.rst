@@ -312,7 +312,14 @@ propagated. Every clock, case value, budget and exception is expanded to
 ports and leaf pins, and every budget carries the reference pin chosen at SS.
 A first line ``set_units -time ps -capacitance fF`` is added, since write_sdc
 gives no units. Read back on R4 and T12, each of the six files gave the same
-worst setup and hold slack at SS as the mode's own file. The top's Liberty
+worst setup and hold slack at SS as the mode's own file. The shift file
+differs from its mode file in one respect: scan_en is left free and the SE
+pin of every clock gate outside the muxes is held at 0, because OpenSTA
+passes no rising edge through a gate whose SE is held at 1 and would leave
+the gated registers untimed. The pins are held before the mode file is
+read, so that the budgets' reference pin is chosen with the gated
+registers clocked. ``make handoff-shift-check`` compares both shift files
+with flat timing (Greiz-CDP integration notes, section 8). The top's Liberty
 views are written in the views mode, which the top has no file for. Its
 session reads the top's clock, mode, partition, environment and derate files
 with the mode set to ``views``, and leaves out the budgets and crossings as

@@ -421,6 +421,39 @@ partitions at +343.5 ps of setup at SS (at scan_out[7]) and +5.6 ps of hold at
 FF (at u_channel0/u_ring_node/reg_addr[2]), and on the partition R4 alone at
 +4.3 ps of setup (at tap_out_data[8]) and +5.6 ps of hold.
 
+The hand-off SDC of shift (``greiz_cdp_shift.sdc`` and
+``cdp_channel_shift.sdc``, written by ``make handoff``) leaves scan_en free
+and holds the SE pin of every clock gate outside the clock muxes at 0.
+OpenSTA passes no rising edge through a kit clock gate whose SE is held at 1,
+so a file that holds scan_en at 1, as the sign-off mode does, leaves every
+register behind a gate without a setup or hold check, and check_setup does not
+name those registers. With SE at 0 the gates pass every scan_clk edge, as they
+do in shift, and scan_en itself is timed against its budget of section 6.
+``make handoff-shift-check`` times each level's file in OpenSTA on the
+hand-off netlists and parasitics, the top flat with its four partitions, and
+compares it with flat timing of the same netlists. On the release 1.0
+databases (R4 and T15) every register has a setup check, and the worst slacks
+are those of the following table, in ps.
+
+==========  ===========  ===============================  ===============
+Level       Check        Hand-off shift SDC               Flat timing
+==========  ===========  ===============================  ===============
+partition   setup at SS  +4.33 (tap_out_data[8])          +4.33
+partition   hold at FF   +5.59 (u_ring_node/reg_addr[2])  +5.59
+top, flat   setup at SS  +348.38 (scan_out[7])            +343.47
+top, flat   hold at FF   +5.60 (u_channel0/u_ring_node/   +5.60
+                         reg_addr[2])
+==========  ===========  ===============================  ===============
+
+The top's setup differs because its file counts the budgets from the mean
+arrival at the top's own registers (section 4.2), and flat timing counts them
+from every register of the flat design, whose reference pin lies up to 5.6 ps
+away at SS. The shift files that ``make handoff`` wrote up to release 1.2 held
+scan_en at 1. Written that way from the same databases, they left 734
+registers of a partition and 3,215 registers of the flat design without a
+setup check, and read +17.35 ps and +11.20 ps of hold, which hid the paths of
++5.6 ps.
+
 9 Power and IR drop
 ===================
 

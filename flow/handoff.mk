@@ -29,7 +29,7 @@ HO_RUN = FLOW_HOME=$(FLOW_HOME) SDC_DIR=$(abspath $(HANDOFF_SDC)) PARTITION_VIEW
 
 HO_SCRIPTS = $(addprefix $(PROJECT)/flow/scripts/,common.tcl handoff_export.tcl handoff_views.tcl handoff_sdc.tcl)
 
-.PHONY: handoff handoff-partition handoff-top
+.PHONY: handoff handoff-partition handoff-top handoff-shift-check
 
 # ----------------------------------------------------------------------------
 # Final databases
@@ -121,3 +121,42 @@ handoff-top: $(HO_TOP_VIEWS) $(HO_TOP)/greiz_cdp.gds $(HO_TOP)/greiz_cdp.v \
   $(foreach mode,$(HANDOFF_MODES),$(HO_TOP)/greiz_cdp_$(mode).sdc)
 
 handoff: handoff-partition handoff-top
+
+# ----------------------------------------------------------------------------
+# Shift constraints check
+# ----------------------------------------------------------------------------
+
+# The delivered shift SDC of each level is timed on the hand-off netlists
+# and parasitics, the top flat with its partitions, and compared with flat
+# timing of the same netlists from the mode files. HANDOFF_CHECK_SDC names
+# another folder of LEVEL/LEVEL_shift.sdc files to check instead.
+HANDOFF_CHECK_SDC ?= $(HANDOFF)
+HO_CHECK := $(HO)/shift_check
+HO_CHECK_RUN = PROJECT_DIR=$(PROJECT) FLOW_HOME=$(FLOW_HOME) CHECK_VIEWS=$(HO) \
+  CHECK_SDC=$(abspath $(HANDOFF_CHECK_SDC)) CHECK_OUT=$(HO_CHECK)
+
+handoff-shift-check: $(HO_CHANNEL)/cdp_channel.v $(HO_TOP)/greiz_cdp.v \
+  $(HO_CHANNEL)/cdp_channel_shift.sdc $(HO_TOP)/greiz_cdp_shift.sdc
+	mkdir -p $(HO_CHECK)
+	@for level in cdp_channel greiz_cdp; do \
+	  scripts/run_flat_timing.sh --level $$level --modes shift --jobs 2 --out $(HO_CHECK)/flat_$$level \
+	    --top-netlist $(HO_TOP)/greiz_cdp.v --top-spef $(HO_TOP)/greiz_cdp.spef \
+	    --partition-netlist $(HO_CHANNEL)/cdp_channel.v --partition-spef $(HO_CHANNEL)/cdp_channel.spef \
+	    --sdc-dir $(abspath $(HANDOFF_SDC)) > $(HO_CHECK)/flat_$$level.log 2>&1 & \
+	done; \
+	wait
+	@for level in cdp_channel greiz_cdp; do \
+	  for corner in SS FF; do \
+	    ( cd $(HO_CHECK) && CHECK_LEVEL=$$level CHECK_CORNER=$$corner CHECK_FLAT=$(HO_CHECK)/flat_$$level $(HO_CHECK_RUN) \
+	      timeout 1800 sta -no_init -no_splash -exit $(PROJECT)/scripts/handoff_shift_check.tcl \
+	      > $(HO_CHECK)/$${level}_$$corner.log 2>&1 ) & \
+	  done; \
+	done; \
+	wait
+	@status=0; \
+	for log in $(addprefix $(HO_CHECK)/,cdp_channel_SS.log cdp_channel_FF.log greiz_cdp_SS.log greiz_cdp_FF.log); do \
+	  grep -E '^(greiz_cdp|cdp_channel|reference pin|check_setup|no setup check|HANDOFF SHIFT CHECK)' $$log || echo "HANDOFF SHIFT CHECK FAIL: no verdict in $$log"; \
+	  grep -q '^HANDOFF SHIFT CHECK PASS' $$log || status=1; \
+	done; \
+	if (( status )); then echo "HANDOFF SHIFT CHECK FAIL"; exit 1; fi; \
+	echo "HANDOFF SHIFT CHECK PASS"

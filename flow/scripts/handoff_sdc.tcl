@@ -18,7 +18,31 @@ foreach lib [concat [corner_libraries SS] [dict get $corner_macro_libs slow]] {
 read_spef [file join $build 12_final.spef]
 
 set ::clock_tree_built 1
+
+# In shift, SE is held at 0 at every clock gate outside the muxes before the
+# mode is read, and scan_en is then freed, because the timer passes no rising
+# edge through a gate whose SE is held at 1, which would leave the gated
+# registers untimed and out of the budgets' mean arrival.
+if {$mode eq "shift"} {
+  set test_enables {}
+  foreach pin [get_pins -hierarchical -quiet -filter "lib_pin_name == SE"] {
+    set gate [get_cells -of_objects $pin]
+    if {[string match *u_clock_mux/* [get_full_name $gate]]} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $gate -filter "lib_pin_name == GCLK"]]} {
+      lappend test_enables $pin
+    }
+  }
+  if {[llength $test_enables]} {
+    set_case_analysis 0 $test_enables
+  }
+}
 read_constraints $mode
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "shift: scan_en free, SE held at 0 at [llength $test_enables] clock gates"
+}
 
 # The project's mode files source helpers outside the design, so the
 # timer's own copy is written, with every clock, case value, budget and

@@ -357,6 +357,7 @@ Tcl with tcllib (for the summed IR script).
     make eco-src eco-partition eco-top       # the ring scan mux ECO of both levels
     make power-src power-partition power-top # the SRAM clock gate ECO of both levels
     make handoff                             # release 1.2's hand-off views under build/handoff
+    make handoff-shift-check                 # the hand-off shift SDC against flat timing
     make power-switch-sim power-switch-sim-layout power-switch-sim-top power-xcheck power-xcheck-final
     make power-scan-shift-final power-flat-timing power-capture-timing power-ir-total power-slvt-share
     make power-check-floorplan power-macro-insertion
