@@ -5,16 +5,18 @@
 # Level folders to take the final databases from, their constraints, and
 # the hand-off folder. A final database is hashed and never named as a
 # prerequisite, because the flow's own rule for it would then rebuild a
-# level that is out of date. The default is release 1.2, the power ECO.
-# Release 1.1's and 1.0's views are written with
+# level that is out of date. The default is release 1.3, the handshake
+# ECO. Release 1.2's, 1.1's and 1.0's views are written with
+#   make handoff HANDOFF=build/handoff_1_2 HANDOFF_PARTITION=build/eco_power/cdp_channel \
+#     HANDOFF_TOP=build/eco_power/greiz_cdp HANDOFF_SDC=build/eco_power/src/constraints
 #   make handoff HANDOFF=build/handoff_1_1 HANDOFF_PARTITION=build/eco_ring_mux/cdp_channel \
 #     HANDOFF_TOP=build/eco_ring_mux/greiz_cdp HANDOFF_SDC=build/eco_ring_mux/src/constraints
 #   make handoff HANDOFF=build/handoff_1_0 HANDOFF_PARTITION=build/cdp_channel \
 #     HANDOFF_TOP=build/greiz_cdp HANDOFF_SDC=constraints
 HANDOFF           ?= build/handoff
-HANDOFF_PARTITION ?= build/eco_power/cdp_channel
-HANDOFF_TOP       ?= build/eco_power/greiz_cdp
-HANDOFF_SDC       ?= build/eco_power/src/constraints
+HANDOFF_PARTITION ?= build/eco_handshake/cdp_channel
+HANDOFF_TOP       ?= build/eco_handshake/greiz_cdp
+HANDOFF_SDC       ?= build/eco_handshake/src/constraints
 
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = fast standard shift

@@ -106,3 +106,97 @@ a list of built-in tests, each started from both resets asserted:
 The design's bench list (``designs/*_handshake.json``) runs ring_mux,
 abort_spacing and status_done in one line and ring_restart in another,
 since the sign-off command's design check allows at most 12 runs.
+
+3. Function checks on the patched RTL
+-------------------------------------
+
+On release 1.2's copy (the power ECO's patches only) with the new bench,
+status_done and ring_restart fail at LANES = 6 and 4 and the other 16 runs
+pass. The first errors::
+
+    ERROR 7869000 ps: CLEAR: CAL_STATUS reads 0000, BUSY 0 with DONE 0, 259 core cycles after the command
+    ERROR 59266000 ps: level 0, fast mode, stop 28 core cycles after A, restart 30 ring cycles after B,
+      B reads ID: B returned done without error and data 1009, expected c0d0
+    ... B writes SCRATCH: SCRATCH reads 201f after B wrote 301f and returned without error, so A's write landed after B
+
+The first version of the patch, with the request gated by ``~busy_synced``
+alone, passed both new tests but failed test=modes, test=ring and
+test=ring_mux: busy_synced rises during every transfer, a ring cycle before
+ack_synced in scan mode and while the core clock is paused, and the dropped
+request repeated the access (at level 0 in scan mode, req fell at 1592.5
+ns and ack_synced rose at 1602.5 ns, the frame was not served and returned
+with error). The patch as committed gates only the request's rise.
+
+With the patch, the sign-off command's function checks (``signoff run
+signoff/LEVEL_handshake.toml --only lock,design,bench,coverage,mutants``,
+run beside the layout stages, the top's with one thread):
+
+===========  ==================  ========  ==========================  ==========================
+Level        bench               coverage  mutants (all)               mutants (control)
+===========  ==================  ========  ==========================  ==========================
+partition    18 of 18 runs pass  pass      28 of 30 caught             19 of 20 caught
+top          18 of 18 runs pass  pass      27 of 30 caught, 1 set      19 of 20 caught
+                                           aside by rule
+===========  ==================  ========  ==========================  ==========================
+
+The bench's figures are unchanged: 11.985 Gpixel/s at LANES = 6 and 8.004
+at LANES = 4, latency_cycles 10, and ring_restart reads a read's round trip
+of 16 ring cycles at every level in both modes, on release 1.2's copy and on
+this one. ring_restart takes 6.9 to 8.9 s a run and the line with
+status_done 2.8 to 5.6 s.
+
+The partition's draw holds one new survivor, mutant 105 (control):
+``ring_ready & req_synced`` stuck at 1 in busy's input, so that busy stays
+1 for one core cycle after ack or capture ends with the request gone. It
+only delays busy's fall, and the next request's rise with it, by one core
+cycle, which moves a frame's return by at most one ring cycle in some clock
+phases; the specification gives no bound on that latency, and the bench,
+which checks the specification, does not judge it. The other survivors are
+those of release 1.2 (the README gives the argument for each): at the
+partition the clock of u_open_ring inverted (2) and request_std's
+'~scan_mode' stuck at 1 (10); at the top mutant 5 (chan_correct's
+lane_low constant, equivalent), u_open_ring at P0 (11), the product-tree
+bit (29) and the engine's gain load after an ABORT (110).
+
+RTL switch simulation (``make handshake-switch-sim``): SWITCH SIMULATION
+PASS, with the two sequences outside the specification's conditions
+listed as before. Four-state simulation of the patched RTL (``make
+handshake-xcheck``): XCHECK PASS.
+
+4. Stages of the partition (R7)
+-------------------------------
+
+The stages of ``make handshake-partition`` ran on R6 as rebuilt by this
+machine from the committed files (``make LEVEL=cdp_channel gds views``,
+``make eco-partition``, ``make power-partition``), at 6 threads
+(``ECO_CORES``):
+
+* ``netlist.tcl`` lists the flops of the resynthesized netlist, and the
+  swap finds three that R6 lacks: ``u_ring_node/busy$_SDFF_PN0_`` and the
+  two stages of ``u_ring_node/u_sync_busy``, and none of R6's missing from
+  the netlist. busy holds its signal itself in the netlist (QN drives the
+  net busy through an inverter), and so does the request flop of R6.
+* ``swap.tcl`` builds busy and the synchronizer as SDFHx1 scan flops of
+  the netlist's thresholds (L and SL), their SE on the nearest scan_en net,
+  with an OR3 of the three handshake flops' inputs, an inverter to the
+  synchronizer, and a NAND2 and an AND2 in front of the request flop. Each
+  scan flop takes the scan input of a flop of its own clock (ack, and
+  u_sync_ack's second stage), whose scan input becomes the new flop's
+  output, and the chain order file gets the same entries; chain 4 now
+  holds 200 flops. The seven cells are legalized with every start cell
+  locked, within 10.2 um of their anchors.
+* On the swap database, before any routing, the sign-off command's equiv,
+  structure and crossings checks passed (equiv 6 of 6, compared with
+  scan_en = 0). An earlier swap had named a new net after its cell, and
+  the command's netlist read stopped on it; the names are now kept apart.
+* Hold and slew repair in each mode added no cell. On the placement
+  estimate the worst setup is -0.3 ps (fast, standard) and -3.4 ps
+  (shift), as on R6's own estimate, and -2.0 ps in capture against R6's
+  +4.1 ps: the budgets' reference pin, the register nearest the mean clock
+  arrival, moved from u_ring_node/in_frame[12] to u_ring_node/hold_done,
+  6.1 ps earlier, with the two new flops on the ring tree. Extracted, the
+  capture figure is +3.8 ps (section 5).
+* 18 nets were touched; every signal wire (16,674) was taken off and
+  routed again, as in the earlier ECOs. Detailed routing ended with 0
+  violations after 28 min 50 s. No threshold swap was needed after
+  routing. The views' LEF matches release 1.2's pins and outline.

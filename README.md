@@ -43,6 +43,21 @@ the whole run, with `--release` too, and every project script passed on
 the power layouts, the SRAM clock insertion goal listed as missed. Every
 power figure rests on the typical-only SRAM views and is an estimate.
 
+Release 1.3 mends two faults of the RTL that verification found in release
+1.2, and the hand-off constraints of mode shift, through a third functional
+ECO on the release 1.2 databases (runs R7 and T18,
+`runs/handshake_eco.rst`). A CAL_STATUS read in the core cycle in which a
+command ends returned BUSY 0 with DONE 0, the pair that means an ABORT; it
+now returns the flags with their events. A ring node whose core clock
+stopped inside the handshake timed the frame out as specified, but then
+returned the next frame done without performing it, while the abandoned
+access landed; the next request now waits until the core side has ended
+the abandoned transfer. The shift SDC of the hand-off held scan_en at 1,
+which leaves every register behind a clock gate untimed in OpenSTA; it now
+leaves scan_en free and holds each gate's SE at 0, as the project's own
+shift timing does. The patches and stages are under `eco/handshake/`.
+Release 1.3 is not yet signed off: see the release section for what ran.
+
 Release 1.0 is commit 99c17d9, recorded in `runs/release_1_0.rst` (run
 RL1): SIGNOFF PASS at both levels from a clean checkout, with the ring scan
 mux's short phase listed as a miss inside the specification's conditions.
@@ -135,6 +150,17 @@ gate ECO of release 1.2 (R6, T17) and release 1.2 from a clean checkout
 views (`make handoff`), and the project's scripts for flat timing, insertion and skew, capture timing, summed IR, SLVT
 share, the floorplan on the routed layout, scan shift and the clock switch.
 
+Changed from release 1.2 in release 1.3 (R7, and T18 once it is built): the
+ring node of every level has a core-side busy flop with its synchronizer,
+and its ring side raises a request only while the core side is idle
+(Greiz-CDP interface, section 3.3); a CAL_STATUS read returns each flag
+with its event, so DONE reads 1 from the cycle in which BUSY falls
+(block specification, section 7.3); the three new flops are scan flops,
+spliced into chain 4 of the partition and into a chain of the top ahead of
+a flop of their own clock; the hand-off shift SDC leaves scan_en free and
+holds each clock gate's SE at 0 (Greiz-CDP integration notes, the
+hand-off views), checked by `make handoff-shift-check`.
+
 Changed from release 1.1 in release 1.2 (R6 and T17): each SRAM wrapper gates its
 macro's clock with an ICGx5 clock gate enabled by the macro's own enable and
 tested by scan_en, standing where the macro's leaf clock buffer stood
@@ -153,6 +179,41 @@ simulation sends legal lines and one long line; the bench checks the spacing
 of an ABORT and a following DERIVE_LOAD in every run.
 
 Open, each listed in `signoff/pending` where it is a miss:
+
+- Release 1.3's top, T18, has not been built. Its ECO starts from
+  release 1.2's top, and the rebuild of releases 1.0 to 1.2 from the
+  committed files, which this machine needed first, had not reached that
+  database when R7 was signed off (release 1.0's top alone took 2 h). The
+  top's swap was tried only on release 1.0's routed top (T15), where it
+  placed its eleven cells and moved the four CAL_STATUS read loads. The top's
+  sign-off, its scripts on T18 with R7 (flat timing, the whole-hierarchy
+  switch simulation, four-state simulation of both netlists, scan shift,
+  IR, SLVT share and floorplan) and release 1.3's hand-off views are
+  therefore not run, and release 1.2 is the release.
+- The handshake ECO's draw at the partition holds a new control mutant
+  that survives: mutant 105, 'ring_ready & req_synced' stuck at 1 in the
+  input of u_ring_node.busy, so that busy stays 1 for one more core cycle
+  after the transfer ends with the request gone. It only delays busy's
+  fall, and the next request's rise with it, by one core cycle, which
+  moves a frame's return by at most one ring cycle in some clock phases.
+  The specification sets no bound on that latency, so the bench, which
+  checks the specification, does not judge it, and no test was added.
+- The 40 ns minimum of the power-up reset (block specification, section
+  8.3) does not count the up to three ring_clk edges, after scan_clk's
+  first low phase, before the first ring_core_clk edge, so the ring node's
+  core-reset synchronizer may see too few edges in a 40 ns reset. This
+  was found by reading the RTL; no rule was changed and no test was run.
+- The reference model (`model/cdp_model.py`) takes BLACK_MEASURED after a
+  line's last OB column, where the RTL takes it at the line's last step,
+  so the two differ for a line that ends early. The bench sends no such
+  line.
+- A broken step's words still go out on the tap with their line-start
+  bit, and the top then sets CAL_STATUS.ORDER (found by reading the RTL).
+- ring_restart with the clock restarted 2 ring cycles after frame B
+  passes on release 1.2 too: the clock returns before B's request rises,
+  and the abandoned acknowledge is a one-core-cycle pulse that the ring
+  side does not sample. The test's 13 and 30 cycle restarts are the ones
+  that fail there.
 
 - `macro_clock_insertion`: release 1.2's goal of each SRAM clock within
   5 ps of release 1.1's is missed. The ICGx5 gate at each buffer's place
@@ -262,12 +323,12 @@ Open, each listed in `signoff/pending` where it is a miss:
   sequence (run abort_spacing, standard mode) gives at least 47 core cycles by
   the ports' bound. The bound is weak in scan capture, where the core and the
   ring share scan_clk.
-- A probe of the release 1.0 ring node, outside the bench, found that if the
-  core clock stops between the core side taking a write and acknowledging
-  it, the write times out as specified, but the next frame then returns done
-  without error and is not performed, while the abandoned write lands (8 of
-  80 stop times). A stopped core clock during a ring transfer is outside the
-  clock switch rules; the ring node is frozen RTL.
+- Release 1.2's layouts keep the two faults that release 1.3 mends: a
+  CAL_STATUS read in the core cycle in which a command ends returns BUSY 0
+  with DONE 0, and after a timeout with the core clock stopped inside the
+  handshake the next frame returns done without being performed (bench
+  tests status_done and ring_restart fail on release 1.2's copy). They
+  stand until release 1.3's top, T18, is built and signed off.
 - Some bench checks (load collisions, a STATUS write racing a FORMAT event,
   a mode write with clk_std stopped after five edges) use the RTL's own
   cycle timing, which the specification leaves free, so they must be
@@ -275,9 +336,19 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 ## Release
 
-Release 1.2 is commit 19944fc, made by `make signoff` from a clean
-checkout in an empty environment (run RL3, `runs/release_1_2.rst`, 4 h 13
-min, exit status 0). The target (`eco/power/release.sh`) builds release
+Release 1.3 is not yet made. `make signoff` now runs release 1.3's target
+(`eco/handshake/release.sh`): the steps of release 1.2's, then the
+handshake ECO of both levels, the sign-off command on the handshake
+configurations, every project script on the handshake layouts, the
+hand-off views and `make handoff-shift-check`. Of these, the partition's
+ECO R7, its sign-off and the partition's own scripts have run (section
+5 of `runs/handshake_eco.rst`); the top's have not. `make signoff-1.2`
+is release 1.2's target.
+
+Release 1.2 is commit 19944fc, made by `make signoff` (at that commit)
+from a clean checkout in an empty environment (run RL3,
+`runs/release_1_2.rst`, 4 h 13 min, exit status 0). The target
+(`eco/power/release.sh`, now `make signoff-1.2`) builds release
 1.0 at both levels, the ring mux ECO and the power ECO, runs the sign-off
 command on both power configurations in the frame's window and over the
 whole run, and every project script on the power layouts, with
@@ -351,12 +422,17 @@ Tcl with tcllib (for the summed IR script).
     make ci                                  # the landing checks (.ci/run calls this)
     make LEVEL=cdp_channel gds views         # the partition to GDS and its views
     make LEVEL=greiz_cdp gds                 # the top to GDS
-    make signoff                             # release 1.2: 1.0 layouts, both ECOs, sign-off and scripts
+    make signoff                             # release 1.3: 1.0 layouts, three ECOs, sign-off and scripts
+    make signoff-1.2                         # release 1.2's sign-off and scripts
     make signoff-1.1                         # release 1.1's sign-off and scripts
     make signoff-1.0                         # release 1.0's sign-off and scripts
     make eco-src eco-partition eco-top       # the ring scan mux ECO of both levels
     make power-src power-partition power-top # the SRAM clock gate ECO of both levels
-    make handoff                             # release 1.2's hand-off views under build/handoff
+    make handshake-src handshake-partition handshake-top  # the handshake ECO of both levels
+    make handshake-switch-sim handshake-switch-sim-layout handshake-switch-sim-top handshake-xcheck
+    make handshake-xcheck-final handshake-scan-shift-final handshake-flat-timing handshake-capture-timing
+    make handshake-ir-total handshake-slvt-share handshake-check-floorplan
+    make handoff                             # release 1.3's hand-off views under build/handoff
     make handoff-shift-check                 # the hand-off shift SDC against flat timing
     make power-switch-sim power-switch-sim-layout power-switch-sim-top power-xcheck power-xcheck-final
     make power-scan-shift-final power-flat-timing power-capture-timing power-ir-total power-slvt-share
@@ -375,9 +451,10 @@ placement with the floorplan check, `signoff run --early` on both placed
 levels, the scan shift simulation and the bench of each ECO's patched RTL
 at both levels.
 `make signoff` builds every level of release 1.0 to GDS, then the ring scan
-mux ECO and the power ECO of both levels, and runs the sign-off command on
-the power configurations and the project's own scripts on the power
-layouts (`make signoff-1.1` does the same for release 1.1's ECO): the
+mux ECO, the power ECO and the handshake ECO of both levels, and runs the
+sign-off command on the handshake configurations and the project's own
+scripts on the handshake layouts (`make signoff-1.2` and `make signoff-1.1`
+do the same for release 1.2's and 1.1's ECOs): the
 four-state simulation on the patched RTL and on the routed netlists of both
 levels, the switch simulation on the patched RTL, on the routed partition
 and on the whole routed hierarchy at SS and FF, the scan
