@@ -23,7 +23,8 @@ of release 1.1 on R4 and T15, and RL2 is release 1.1, both levels and the
 ECO rebuilt from a clean checkout to the layouts of R5 and T16. R6 and T17
 are the SRAM clock gate ECO of release 1.2 on R5 and T16, and RL3 is
 release 1.2, releases 1.0 and 1.1 and the power ECO rebuilt from a clean
-checkout to the layouts of R6 and T17. T13 to T15 are the top with upright histogram banks. The figures of the
+checkout to the layouts of R6 and T17. R7 is the handshake ECO of release
+1.3 on R6; its top, T18, is not yet built. T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -563,6 +564,19 @@ at FF, the worst of the three modes in the hold column.
      - 0
      - 6125 / 61222
      - release_1_2.rst
+   * - R7
+     - cdp_channel
+     - 6
+     - handshake ECO on R6 (rebuilt from the committed files), GDS, views, sign-off
+     - +5.5
+     - +5.5
+     - see record
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 6125
+     - handshake_eco.rst
 
 2. Other records
 ----------------

@@ -200,3 +200,58 @@ machine from the committed files (``make LEVEL=cdp_channel gds views``,
   routed again, as in the earlier ECOs. Detailed routing ended with 0
   violations after 28 min 50 s. No threshold swap was needed after
   routing. The views' LEF matches release 1.2's pins and outline.
+
+5. Sign-off and scripts of the partition
+----------------------------------------
+
+``signoff run signoff/cdp_channel_handshake.toml -j 4 --record``, with the
+locked limits compared, gave::
+
+    SIGNOFF PASS cdp_channel_handshake: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in this first run of the configuration,
+which wrote its 15 figures to ``runs/signoff.csv``; a later run compares
+with them. Against release 1.2's partition (R6, the power configuration):
+
+===============================  =====================  =====================
+Figure                           R6 (release 1.2)       R7
+===============================  =====================  =====================
+setup, SS, functional / shift    +4.4 / +1.9 ps         +5.5 / +3.8 ps
+worst setup endpoint             ring_out_data[28]      ring_out_data[3]
+hold, FF                         +5.7 ps                +8.1 ps
+power, frame window, TT          26.16 mW               26.16 mW
+static IR drop, worst rail       0.52 %                 0.52 % (VSS)
+cells added / removed / moved    4 / 4 / 24             7 / 0 / 0
+nets routed again                9,393                  9,276
+mutants, all / control           28/30, 20/20           28/30, 19/20
+===============================  =====================  =====================
+
+The frozen check passes with the three new flops and the three cells whose
+pins moved listed (logic 6, clock tree 3), and every ECO goal of the
+configuration holds (hold at least +5 ps in every mode and corner, no cell
+removed, resized or moved).
+
+The project's scripts that need only the partition, run on R7:
+
+* capture-mode timing (``scripts/run_flat_timing.sh --level cdp_channel
+  --modes capture`` with R7's netlist and SPEF): FLAT TIMING PASS, setup
+  +3.80 ps at SS (ring_out_data[3]), hold +20.80 / +8.09 ps at SS / FF.
+* scan shift of the partition (``run_scan_shift.sh --level cdp_channel``
+  with R7's database and its chain order): SCAN SHIFT PASS, every chain
+  shifts, chain 4 with 200 flops.
+* switch simulation of R7 with SDF (``make handshake-switch-sim-layout``),
+  the channel bench: SWITCH SIMULATION PASS at SS and at FF (23
+  scenarios each, 2 listed as before). Its cdp bench, about 45 minutes a corner, had not ended when
+  this record was written, so that half is not reported here.
+
+6. Not run
+----------
+
+The top's ECO (T18) and everything that reads it were not run: the top's
+sign-off, flat timing with insertion and skew, the whole-hierarchy switch
+simulation, the four-state simulation of both netlists, the scan shift of
+both levels, summed IR, SLVT share, the floorplan check, release 1.3's
+hand-off views and ``make handoff-shift-check`` on them. The top's swap
+was tried on release 1.0's routed top (T15) only. The hand-off shift SDC
+was checked on release 1.0's databases (the integration notes give the
+figures).

@@ -14,6 +14,21 @@ cdp_channel,setup_slack_ns,0.004327
 cdp_channel,synth_cells,12541
 cdp_channel,timed_endpoints,7446
 cdp_channel,wire_length_um,85730.5
+cdp_channel_handshake,bench_gpixel_per_s,11.985
+cdp_channel_handshake,bench_latency_cycles,10
+cdp_channel_handshake,cell_area_um2,2039.36
+cdp_channel_handshake,core_area_um2,5784.18
+cdp_channel_handshake,die_area_um2,6124.77
+cdp_channel_handshake,excepted_endpoints,736
+cdp_channel_handshake,exceptions,43
+cdp_channel_handshake,hold_slack_ns,0.008088
+cdp_channel_handshake,max_delays_ns,12.25
+cdp_channel_handshake,period_ns,1
+cdp_channel_handshake,power_mw,26.1641
+cdp_channel_handshake,setup_slack_ns,0.003754
+cdp_channel_handshake,synth_cells,12147
+cdp_channel_handshake,timed_endpoints,7493
+cdp_channel_handshake,wire_length_um,86081.4
 cdp_channel_power,bench_gpixel_per_s,11.985
 cdp_channel_power,bench_latency_cycles,10
 cdp_channel_power,cell_area_um2,2037.96

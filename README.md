@@ -135,6 +135,22 @@ running whenever scan_mode is 0, from power-up on, because the latches of the
 muxes' scan inputs open only while scan_clk is low and no reset reaches a
 closed one (Greiz-CDP interface, section 2.5).
 
+### Release 1.3 figures (run R7; T18 not yet built)
+
+The partition's handshake ECO R7, on R6 as rebuilt from the committed
+files, signed off by `signoff/cdp_channel_handshake.toml` with the locked
+limits compared (`runs/handshake_eco.rst`, section 5). Every locked limit
+and every ECO goal of the configuration holds.
+
+| figure | R6 (release 1.2) | R7 | run | status |
+|---|---|---|---|---|
+| setup, SS, functional / shift | +4.4 / +1.9 ps | +5.5 / +3.8 ps (ring_out_data[3]) | signoff R7 | met |
+| hold, FF | +5.7 ps | +8.1 ps | signoff R7 | met, goal of +5 ps held |
+| power, frame window, TT, estimate | 26.16 mW | 26.16 mW | signoff R7 | met |
+| capture-mode timing, setup SS / hold FF | +1.9 / +5.9 ps | +3.8 / +8.1 ps | scripts/run_flat_timing.sh --level cdp_channel --modes capture on R7 | met |
+| bench, coverage, mutants | met | 18 of 18 runs, pass, 28/30 and 19/20 | signoff R7 | met; mutant 105 listed |
+| scan shift, switch simulation (channel bench) | met | SCAN SHIFT PASS, SWITCH SIMULATION PASS at SS and FF | run_scan_shift.sh --level cdp_channel; make handshake-switch-sim-layout | met |
+
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the reference model
