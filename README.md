@@ -172,8 +172,8 @@ and its ring side raises a request only while the core side is idle
 (Greiz-CDP interface, section 3.3); a CAL_STATUS read returns each flag
 with its event, so DONE reads 1 from the cycle in which BUSY falls
 (block specification, section 7.3); the three new flops are scan flops,
-spliced into chain 4 of the partition and into a chain of the top ahead of
-a flop of their own clock; the hand-off shift SDC leaves scan_en free and
+each spliced into a chain ahead of a flop of its own clock (chain 4 of
+the partition); the hand-off shift SDC leaves scan_en free and
 holds each clock gate's SE at 0 (Greiz-CDP integration notes, the
 hand-off views), checked by `make handoff-shift-check`.
 
