@@ -239,10 +239,12 @@ The project's scripts that need only the partition, run on R7:
 * scan shift of the partition (``run_scan_shift.sh --level cdp_channel``
   with R7's database and its chain order): SCAN SHIFT PASS, every chain
   shifts, chain 4 with 200 flops.
-* switch simulation of R7 with SDF (``make handshake-switch-sim-layout``),
-  the channel bench: SWITCH SIMULATION PASS at SS and at FF (23
-  scenarios each, 2 listed as before). Its cdp bench, about 45 minutes a corner, had not ended when
-  this record was written, so that half is not reported here.
+* switch simulation of R7 with SDF (``make handshake-switch-sim-layout``):
+  SWITCH SIMULATION PASS at SS and at FF, the channel bench with 23
+  scenarios (2 listed) and the cdp bench, R7's netlist at each partition,
+  with 20 (4 listed), the listed ones those of release 1.2
+  (switch_sim_stopped_high, switch_sim_scan_stopped_high and
+  switch_sim_ring_mux).
 
 6. Not run
 ----------

@@ -149,7 +149,7 @@ and every ECO goal of the configuration holds.
 | power, frame window, TT, estimate | 26.16 mW | 26.16 mW | signoff R7 | met |
 | capture-mode timing, setup SS / hold FF | +1.9 / +5.9 ps | +3.8 / +8.1 ps | scripts/run_flat_timing.sh --level cdp_channel --modes capture on R7 | met |
 | bench, coverage, mutants | met | 18 of 18 runs, pass, 28/30 and 19/20 | signoff R7 | met; mutant 105 listed |
-| scan shift, switch simulation (channel bench) | met | SCAN SHIFT PASS, SWITCH SIMULATION PASS at SS and FF | run_scan_shift.sh --level cdp_channel; make handshake-switch-sim-layout | met |
+| scan shift, switch simulation on the partition | met | SCAN SHIFT PASS; SWITCH SIMULATION PASS at SS and FF, channel and cdp benches, the three sequences outside the specification's conditions listed as before | run_scan_shift.sh --level cdp_channel; make handshake-switch-sim-layout | met |
 
 ## What is closed and what is open
 
