@@ -401,3 +401,17 @@ the sum with the total of the Greiz-CDP specification, section 10.
 - The reference pins of the hand-off SDC are chosen at SS. At TT and FF
   they may lie a little off the mean arrival that sign-off finds at those
   corners.
+- On the release 1.2 partition database (R6), the hand-off session reads
+  the hand-off SPEF with 20 drivers unannotated and 18 partly annotated,
+  among them the ring scan mux cells and the clock and test enable pins of
+  the SRAM clock gates. OpenSTA on the hand-off netlist annotates every
+  loaded driver of the same SPEF, and so does the session on release 1.0's
+  database. The release 1.2 budgets therefore count from a reference pin
+  chosen on partly estimated arrivals, 1.12 ps at SS from the one that
+  flat timing chooses, and the partition's shift port paths read that much
+  off flat timing (``make handoff-shift-check``).
+- In shift, check_setup names rst_n and ring_rst_n as inputs without an
+  input delay and the D pins of the ring node's two reset synchronizers'
+  first stages as unconstrained, at each level and in flat timing alike.
+  Those pins have the setup check of the reset bound, and the ports carry
+  no budget by design (Greiz-CDP integration notes, section 6).

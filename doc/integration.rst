@@ -454,6 +454,12 @@ registers of a partition and 3,215 registers of the flat design without a
 setup check, and read +17.35 ps and +11.20 ps of hold, which hid the paths of
 +5.6 ps.
 
+The check's partition sessions also pass on the release 1.2 partition R6, at
++1.15 ps of setup (flat timing +1.93 ps, at ring_out_data[28]) and +5.13 ps of
+hold (flat timing +5.90 ps, at load_out_data[34]). Both are port paths, and
+the two reference pins lie 1.12 ps apart at SS and 0.77 ps at FF (Greiz-CDP
+timing constraints, section 10). The release 1.2 top has not been checked.
+
 9 Power and IR drop
 ===================
 
