@@ -29,6 +29,21 @@ cdp_channel_handshake,setup_slack_ns,0.003754
 cdp_channel_handshake,synth_cells,12147
 cdp_channel_handshake,timed_endpoints,7493
 cdp_channel_handshake,wire_length_um,86081.4
+cdp_channel_handshake_run,bench_gpixel_per_s,11.985
+cdp_channel_handshake_run,bench_latency_cycles,10
+cdp_channel_handshake_run,cell_area_um2,2039.36
+cdp_channel_handshake_run,core_area_um2,5784.18
+cdp_channel_handshake_run,die_area_um2,6124.77
+cdp_channel_handshake_run,excepted_endpoints,736
+cdp_channel_handshake_run,exceptions,43
+cdp_channel_handshake_run,hold_slack_ns,0.008088
+cdp_channel_handshake_run,max_delays_ns,12.25
+cdp_channel_handshake_run,period_ns,1
+cdp_channel_handshake_run,power_mw,17.477
+cdp_channel_handshake_run,setup_slack_ns,0.003754
+cdp_channel_handshake_run,synth_cells,12147
+cdp_channel_handshake_run,timed_endpoints,7493
+cdp_channel_handshake_run,wire_length_um,86081.4
 cdp_channel_power,bench_gpixel_per_s,11.985
 cdp_channel_power,bench_latency_cycles,10
 cdp_channel_power,cell_area_um2,2037.96
