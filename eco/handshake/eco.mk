@@ -58,11 +58,14 @@ HS_SDC      = $(wildcard $(HS_SRC)/constraints/$(1)_*.sdc $(HS_SRC)/constraints/
 handshake_run = LEVEL=$(1) BUILD=$(HS_ROOT)/$(1) RELEASE_BUILD=$(HS_RELEASE)/$(1) FLOW_HOME=$(FLOW_HOME) \
   SDC_DIR=$(HS_SRC)/constraints PARTITION_VIEWS=$(HS_VIEWS)
 
+hs_repair = $(if $(filter greiz_cdp,$(1)),$(HS_SCRIPTS)/repair_top.tcl $(ECO_SCRIPTS)/repair.tcl,$(ECO_SCRIPTS)/repair.tcl)
+
 handshake_files = $(addprefix $(PROJECT)/flow/scripts/,common.tcl corners.tcl) \
   $(wildcard $(PROJECT)/flow/$(1)/*.tcl) $(ECO_SCRIPTS)/eco_common.tcl $(call HS_SDC,$(1)) \
   $(if $(filter greiz_cdp,$(1)),$(addprefix $(HS_VIEWS)/cdp_channel,.lef _slow.lib _fast.lib _typical.lib))
 
 # handshake_stage LEVEL, DATABASE, SCRIPT, DATABASE BEFORE, SETTINGS
+# (SCRIPT may list the files that the script sources after it; the first runs)
 define handshake_stage
 $(HS_ROOT)/$(1)/stamps/$(2).sha: FORCE $(HS_SRC)/.applied
 	@$$(STAMP) $$@ "ECO_CORES=$(ECO_CORES) $(5)" $(3) $$(call handshake_files,$(1))
@@ -70,7 +73,7 @@ $(HS_ROOT)/$(1)/stamps/$(2).sha: FORCE $(HS_SRC)/.applied
 $(HS_ROOT)/$(1)/$(2).odb: $(HS_ROOT)/$(1)/stamps/$(2).sha $(HS_ROOT)/$(1)/$(4).odb
 	mkdir -p $(HS_ROOT)/$(1)/logs
 	$$(call handshake_run,$(1)) STAGE_FROM=$(4) STAGE_TO=$(2) $(5) \
-	  $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit $(3) 2>&1 | tee $(HS_ROOT)/$(1)/logs/$(2).log
+	  $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit $(firstword $(3)) 2>&1 | tee $(HS_ROOT)/$(1)/logs/$(2).log
 endef
 
 define handshake_level
@@ -103,11 +106,13 @@ $(HS_ROOT)/$(1)/11_handshake_swap.odb: $(HS_ROOT)/$(1)/stamps/11_handshake_swap.
 	$$(call handshake_run,$(1)) STAGE_TO=11_handshake_swap SCAN_ORDER=$(abspath build)/$(1)/scan_chains.txt \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_CORES) -exit $(HS_SCRIPTS)/swap.tcl 2>&1 | tee $(HS_ROOT)/$(1)/logs/11_handshake_swap.log
 
-# Hold and slew repair of the touched nets, one session a mode
-$(call handshake_stage,$(1),11_handshake_repair_fast,$(ECO_SCRIPTS)/repair.tcl,11_handshake_swap,ECO_MODE=fast)
-$(call handshake_stage,$(1),11_handshake_repair_standard,$(ECO_SCRIPTS)/repair.tcl,11_handshake_repair_fast,ECO_MODE=standard)
-$(call handshake_stage,$(1),11_handshake_repair_shift,$(ECO_SCRIPTS)/repair.tcl,11_handshake_repair_standard,ECO_MODE=shift)
-$(call handshake_stage,$(1),11_handshake_repair_capture,$(ECO_SCRIPTS)/repair.tcl,11_handshake_repair_shift,ECO_MODE=capture)
+# Hold and slew repair of the touched nets, one session a mode. At the
+# top, the nets from a new scan flop to a release 1.2 cell are held while
+# repair_timing runs (eco/handshake/repair_top.tcl says why).
+$(call handshake_stage,$(1),11_handshake_repair_fast,$(call hs_repair,$(1)),11_handshake_swap,ECO_MODE=fast)
+$(call handshake_stage,$(1),11_handshake_repair_standard,$(call hs_repair,$(1)),11_handshake_repair_fast,ECO_MODE=standard)
+$(call handshake_stage,$(1),11_handshake_repair_shift,$(call hs_repair,$(1)),11_handshake_repair_standard,ECO_MODE=shift)
+$(call handshake_stage,$(1),11_handshake_repair_capture,$(call hs_repair,$(1)),11_handshake_repair_shift,ECO_MODE=capture)
 
 # Routing, then the release's access, detailed route and finish stages
 $(call handshake_stage,$(1),11_handshake_guides,$(ECO_SCRIPTS)/guides.tcl,11_handshake_repair_capture,)
