@@ -248,12 +248,13 @@ except = [
   "u_ring_node.ack$_SDFF_PN0_",
   "u_ring_node.u_sync_ack.g_bit[0].u_stage2",
 
-  # Logic changed: the read mux's gate of each CAL_STATUS flag takes the
-  # flag with its event
-  "u_cal_regs._1225_",
-  "u_cal_regs._1210_",
-  "u_cal_regs._1203_",
-  "u_cal_regs._1192_",
+  # Logic changed: the read data register of each CAL_STATUS flag, whose
+  # read mux takes the flag with its event (the frozen check names the
+  # register whose input logic changed, not the mux's gate)
+  "u_cal_regs.reg_rdata[1]",
+  "u_cal_regs.reg_rdata[2]",
+  "u_cal_regs.reg_rdata[3]",
+  "u_cal_regs.reg_rdata[4]",
 ]
 
 # ----------------------------------------------------------------------------
