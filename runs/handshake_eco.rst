@@ -246,14 +246,71 @@ The project's scripts that need only the partition, run on R7:
   (switch_sim_stopped_high, switch_sim_scan_stopped_high and
   switch_sim_ring_mux).
 
-6. Not run
+Two later runs of the partition's configuration on this R7
+(commit 8d6c93c):
+
+* ``signoff run signoff/cdp_channel_handshake.toml -j 4``, with the record
+  compared: ``SIGNOFF PASS cdp_channel_handshake: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults`` (record 17 of 17 items).
+* the whole workload run (``-D window=run -D name_suffix=_run --out
+  build/signoff/cdp_channel_handshake_run --record``): ``SIGNOFF PASS
+  cdp_channel_handshake_run: 29 passed``, the record not applicable in the
+  run that wrote its figures; power 17.48 mW at TT over the run (R6 17.47
+  mW), setup +3.8 ps, hold +8.1 ps.
+
+``make handshake-top`` built R7 again from the committed scripts, since the
+swap script's committed net names (busy_next, req_open, req_next) differ
+from the stamp of the earlier build; its database, netlist, views and chain
+order came out byte for byte equal to the R7 above, its SPEF equal but for
+the date.
+
+6. Stages of the top (T18)
+--------------------------
+
+``make handshake-top`` ran on T17 as rebuilt by this machine (``make
+eco-top``, ``make power-top``), at 6 threads, with R7's views:
+
+* The swap placed its eleven cells (three scan flops, the ring node's four
+  logic cells, the four AND2 of the CAL_STATUS read), 18.8 um of
+  displacement in all, and moved the read-mux loads of the four flags:
+  ``u_cal_regs/_1225_/A``, ``_1210_/A1``, ``_1203_/A1`` and ``_1192_/A`` now
+  take the flag's QN with its event's QN (u_cal_engine/done,
+  u_cal_histogram/saturated, u_cal_engine/flat,
+  u_cal_lane_select/order_error). The chain order gained the three new
+  flops.
+* The first run of the repair stopped in mode shift with RSZ-3009
+  (insert_buffer failed on ``u_ring_node/u_sync_busy/g_bit[0].u_stage2/QN``,
+  and on ``u_cal_regs/status_flags[4]$_SDFF_PN0_/QN`` once the first net was
+  held). The top's hold margin is 15 ps, the scan inputs that those nets
+  reach hold by 11 to 15 ps at FF on the placement estimate, and the only
+  buffer the repair could add stands before a release 1.2 cell, which the
+  repair keeps untouched. ``eco/handshake/repair_top.tcl`` holds each
+  touched net with a release 1.2 load while repair_timing runs and then
+  runs the earlier ECOs' repair unchanged; the partition keeps the earlier
+  script. With it: no cell in fast, standard and capture, three BUFx2 hold
+  buffers in shift (hold at SS 27.8 to 29.6 ps, FF 10.1 ps at the SRAM data
+  inputs as before), 14 cells added in all.
+* 32 nets were touched; every signal wire (11,283) was taken off and routed
+  again. Detailed routing ended with 0 violations after 33 min 15 s, and no
+  antenna violation. The finish stage's flow-mode report (port budgets of
+  the flow SDC) reads setup -856.3 ps and hold +24.2 / +9.0 ps at SS / FF,
+  against -873.1 ps and +32.6 / +10.9 ps on T17 by the same report; the
+  sign-off command judges the modes.
+* On the repaired database before routing, ``signoff run
+  signoff/greiz_cdp_handshake.toml --only equiv,frozen,crossings,structure``
+  (with top_build pointed at that database) passed structure, equiv (6 of
+  6) and crossings (14 of 14). frozen failed: the configuration named the
+  read mux gates, and the check names the register whose input logic
+  changed (u_cal_regs.reg_rdata[1] to [4]); the configuration now lists
+  those registers.
+
+7. Not run
 ----------
 
-The top's ECO (T18) and everything that reads it were not run: the top's
-sign-off, flat timing with insertion and skew, the whole-hierarchy switch
-simulation, the four-state simulation of both netlists, the scan shift of
-both levels, summed IR, SLVT share, the floorplan check, release 1.3's
-hand-off views and ``make handoff-shift-check`` on them. The top's swap
-was tried on release 1.0's routed top (T15) only. The hand-off shift SDC
-was checked on release 1.0's databases (the integration notes give the
-figures).
+The top's sign-off of T18 with the corrected configuration was started
+beside the project's CI run and had not ended when this record was
+written. Not run on T18: flat timing with insertion and skew, capture
+timing of the top, the whole-hierarchy switch simulation, the four-state
+simulation of both netlists, the scan shift of both levels, summed IR,
+SLVT share, the floorplan check, the top's whole-run sign-off, release
+1.3's hand-off views and ``make handoff-shift-check`` on them.

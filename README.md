@@ -135,7 +135,7 @@ running whenever scan_mode is 0, from power-up on, because the latches of the
 muxes' scan inputs open only while scan_clk is low and no reset reaches a
 closed one (Greiz-CDP interface, section 2.5).
 
-### Release 1.3 figures (run R7; T18 not yet built)
+### Release 1.3 figures (run R7; T18 built, its sign-off not recorded)
 
 The partition's handshake ECO R7, on R6 as rebuilt from the committed
 files, signed off by `signoff/cdp_channel_handshake.toml` with the locked
@@ -150,6 +150,14 @@ and every ECO goal of the configuration holds.
 | capture-mode timing, setup SS / hold FF | +1.9 / +5.9 ps | +3.8 / +8.1 ps | scripts/run_flat_timing.sh --level cdp_channel --modes capture on R7 | met |
 | bench, coverage, mutants | met | 18 of 18 runs, pass, 28/30 and 19/20 | signoff R7 | met; mutant 105 listed |
 | scan shift, switch simulation on the partition | met | SCAN SHIFT PASS; SWITCH SIMULATION PASS at SS and FF, channel and cdp benches, the three sequences outside the specification's conditions listed as before | run_scan_shift.sh --level cdp_channel; make handshake-switch-sim-layout | met |
+| sign-off with the record compared, and over the whole run | SIGNOFF PASS (R6) | SIGNOFF PASS cdp_channel_handshake, 30 passed (record 17 of 17); cdp_channel_handshake_run, 29 passed, 17.48 mW over the run (R6 17.47) | signoff R7, commit 8d6c93c | met |
+
+T18, the top's ECO on T17 with R7's views (commit 8d6c93c), placed the
+swap's 11 cells and 3 hold buffers (14 cells added, goal at most 15),
+rerouted 11,283 signal wires and routed with 0 violations; structure,
+equiv and crossings of the sign-off command pass on its repaired database
+before routing (`runs/handshake_eco.rst`, section 6). Its sign-off had not
+ended when this was written, so no figure of T18 is given.
 
 ## What is closed and what is open
 
@@ -196,16 +204,16 @@ of an ABORT and a following DERIVE_LOAD in every run.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Release 1.3's top, T18, has not been built. Its ECO starts from
-  release 1.2's top, and the rebuild of releases 1.0 to 1.2 from the
-  committed files, which this machine needed first, had not reached that
-  database when R7 was signed off (release 1.0's top alone took 2 h). The
-  top's swap was tried only on release 1.0's routed top (T15), where it
-  placed its eleven cells and moved the four CAL_STATUS read loads. The top's
-  sign-off, its scripts on T18 with R7 (flat timing, the whole-hierarchy
+- Release 1.3's top, T18, is built and routed (0 violations), but its
+  sign-off with the locked limits has not ended in a recorded run, and its
+  scripts on T18 with R7 (flat timing, capture timing, the whole-hierarchy
   switch simulation, four-state simulation of both netlists, scan shift,
-  IR, SLVT share and floorplan) and release 1.3's hand-off views are
-  therefore not run, and release 1.2 is the release.
+  IR, SLVT share and floorplan), the top's whole-run sign-off and release
+  1.3's hand-off views with `make handoff-shift-check` have not run.
+  Release 1.2 is therefore the release. The top's repair needs
+  `eco/handshake/repair_top.tcl`, which holds the touched nets into
+  release 1.2 cells during repair_timing (`runs/handshake_eco.rst`,
+  section 6).
 - The handshake ECO's draw at the partition holds a new control mutant
   that survives: mutant 105, 'ring_ready & req_synced' stuck at 1 in the
   input of u_ring_node.busy, so that busy stays 1 for one more core cycle
@@ -358,7 +366,8 @@ handshake ECO of both levels, the sign-off command on the handshake
 configurations, every project script on the handshake layouts, the
 hand-off views and `make handoff-shift-check`. Of these, the partition's
 ECO R7, its sign-off and the partition's own scripts have run (section
-5 of `runs/handshake_eco.rst`); the top's have not. `make signoff-1.2`
+5 of `runs/handshake_eco.rst`), and the top's ECO T18 to GDS (section 6);
+T18's sign-off and scripts have not ended in a recorded run. `make signoff-1.2`
 is release 1.2's target.
 
 Release 1.2 is commit 19944fc, made by `make signoff` (at that commit)
