@@ -24,7 +24,7 @@ ECO rebuilt from a clean checkout to the layouts of R5 and T16. R6 and T17
 are the SRAM clock gate ECO of release 1.2 on R5 and T16, and RL3 is
 release 1.2, releases 1.0 and 1.1 and the power ECO rebuilt from a clean
 checkout to the layouts of R6 and T17. R7 is the handshake ECO of release
-1.3 on R6, and T18 its top on T17, routed with 0 violations; T18's sign-off is not recorded. T13 to T15 are the top with upright histogram banks. The figures of the
+1.3 on R6, and T18 its top on T17 (SIGNOFF PASS; its project scripts not yet run). T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -580,14 +580,14 @@ at FF, the worst of the three modes in the hold column.
    * - T18
      - greiz_cdp
      - 6
-     - handshake ECO on T17 (rebuilt from the committed files), GDS; sign-off not ended when recorded
-     - not measured
-     - not measured
+     - handshake ECO on T17 (rebuilt from the committed files), GDS, sign-off
+     - +150.5 (worst mode)
      - see record
-     - not measured
-     - not measured
+     - see record
+     - 0.0
+     - +8.1
      - 0
-     - 0 (router)
+     - 0
      - 61222
      - handshake_eco.rst
 

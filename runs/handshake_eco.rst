@@ -304,12 +304,27 @@ eco-top``, ``make power-top``), at 6 threads, with R7's views:
   changed (u_cal_regs.reg_rdata[1] to [4]); the configuration now lists
   those registers.
 
-7. Not run
+7. Sign-off of the top (T18)
+----------------------------
+
+``signoff run signoff/greiz_cdp_handshake.toml -j 8 --record`` on T18 with
+R7's report (commit 8d6c93c, beside the project's CI run)::
+
+    SIGNOFF PASS greiz_cdp_handshake: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The record is not applicable in the run that wrote its 15 figures. Setup
++150.5 ps (worst of the modes, SS), hold +8.1 ps (shift, FF; +10.7 ps in
+fast and standard), power 126.95 mW in the frame's window at TT (T17
+126.94, goal at most 134.2), IR drop 1.05 % / 1.00 % (VDD / VSS), 14 cells
+added, none removed, resized or moved, 5,090 nets rerouted, mutants 27 of
+30 and 17 of 20 (one set aside and one proved equivalent in each draw as
+the command reports), bench 18 of 18, frozen 8 of 8 with the corrected
+list.
+
+8. Not run
 ----------
 
-The top's sign-off of T18 with the corrected configuration was started
-beside the project's CI run and had not ended when this record was
-written. Not run on T18: flat timing with insertion and skew, capture
+Not run on T18: flat timing with insertion and skew, capture
 timing of the top, the whole-hierarchy switch simulation, the four-state
 simulation of both netlists, the scan shift of both levels, summed IR,
 SLVT share, the floorplan check, the top's whole-run sign-off, release

@@ -104,6 +104,21 @@ greiz_cdp,setup_slack_ns,0.159781
 greiz_cdp,synth_cells,7731
 greiz_cdp,timed_endpoints,7742
 greiz_cdp,wire_length_um,137367
+greiz_cdp_handshake,bench_gpixel_per_s,11.985
+greiz_cdp_handshake,bench_latency_cycles,10
+greiz_cdp_handshake,cell_area_um2,1186.9
+greiz_cdp_handshake,core_area_um2,59526.1
+greiz_cdp_handshake,die_area_um2,61222
+greiz_cdp_handshake,excepted_endpoints,822
+greiz_cdp_handshake,exceptions,51
+greiz_cdp_handshake,hold_slack_ns,0.008115
+greiz_cdp_handshake,max_delays_ns,12.25
+greiz_cdp_handshake,period_ns,1
+greiz_cdp_handshake,power_mw,126.951
+greiz_cdp_handshake,setup_slack_ns,0.150498
+greiz_cdp_handshake,synth_cells,7763
+greiz_cdp_handshake,timed_endpoints,7789
+greiz_cdp_handshake,wire_length_um,137774
 greiz_cdp_power,bench_gpixel_per_s,11.985
 greiz_cdp_power,bench_latency_cycles,10
 greiz_cdp_power,cell_area_um2,1184.93

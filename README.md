@@ -135,7 +135,7 @@ running whenever scan_mode is 0, from power-up on, because the latches of the
 muxes' scan inputs open only while scan_clk is low and no reset reaches a
 closed one (Greiz-CDP interface, section 2.5).
 
-### Release 1.3 figures (run R7; T18 built, its sign-off not recorded)
+### Release 1.3 figures (runs R7 and T18)
 
 The partition's handshake ECO R7, on R6 as rebuilt from the committed
 files, signed off by `signoff/cdp_channel_handshake.toml` with the locked
@@ -156,8 +156,12 @@ T18, the top's ECO on T17 with R7's views (commit 8d6c93c), placed the
 swap's 11 cells and 3 hold buffers (14 cells added, goal at most 15),
 rerouted 11,283 signal wires and routed with 0 violations; structure,
 equiv and crossings of the sign-off command pass on its repaired database
-before routing (`runs/handshake_eco.rst`, section 6). Its sign-off had not
-ended when this was written, so no figure of T18 is given.
+before routing (`runs/handshake_eco.rst`, section 6). `signoff run
+signoff/greiz_cdp_handshake.toml -j 8 --record` on T18 with R7 gave
+SIGNOFF PASS greiz_cdp_handshake, 30 passed (section 7): setup +150.5 ps,
+hold +8.1 ps (shift, FF), power 126.95 mW in the frame's window (T17
+126.94), IR drop 1.05 / 1.00 %, mutants 27 of 30 and 17 of 20, no start
+cell removed, resized or moved.
 
 ## What is closed and what is open
 
@@ -204,8 +208,8 @@ of an ABORT and a following DERIVE_LOAD in every run.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Release 1.3's top, T18, is built and routed (0 violations), but its
-  sign-off with the locked limits has not ended in a recorded run, and its
+- Release 1.3's top, T18, is built, routed (0 violations) and signed off
+  (SIGNOFF PASS greiz_cdp_handshake), but its
   scripts on T18 with R7 (flat timing, capture timing, the whole-hierarchy
   switch simulation, four-state simulation of both netlists, scan shift,
   IR, SLVT share and floorplan), the top's whole-run sign-off and release
@@ -367,7 +371,7 @@ configurations, every project script on the handshake layouts, the
 hand-off views and `make handoff-shift-check`. Of these, the partition's
 ECO R7, its sign-off and the partition's own scripts have run (section
 5 of `runs/handshake_eco.rst`), and the top's ECO T18 to GDS (section 6);
-T18's sign-off and scripts have not ended in a recorded run. `make signoff-1.2`
+T18's sign-off passed; its scripts and hand-off views have not run. `make signoff-1.2`
 is release 1.2's target.
 
 Release 1.2 is commit 19944fc, made by `make signoff` (at that commit)
