@@ -56,7 +56,7 @@ the abandoned transfer. The shift SDC of the hand-off held scan_en at 1,
 which leaves every register behind a clock gate untimed in OpenSTA; it now
 leaves scan_en free and holds each gate's SE at 0, as the project's own
 shift timing does. The patches and stages are under `eco/handshake/`.
-Release 1.3 is not yet signed off: see the release section for what ran.
+Release 1.3 is not yet made: R7 and T18 pass sign-off, but the project's scripts on T18 and the hand-off views have not run; see the release section.
 
 Release 1.0 is commit 99c17d9, recorded in `runs/release_1_0.rst` (run
 RL1): SIGNOFF PASS at both levels from a clean checkout, with the ring scan
