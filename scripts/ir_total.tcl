@@ -43,7 +43,8 @@ dict for {level path} $reports {
     continue
   }
   # A level's report comes from its own configuration or from an ECO's.
-  if {![dict exists $report name] || [dict get $report name] ni [list $level ${level}_ring_mux ${level}_power]} {
+  if {![dict exists $report name] ||
+      [dict get $report name] ni [list $level ${level}_ring_mux ${level}_power ${level}_handshake]} {
     fail "$level: $path is the report of another design"
     continue
   }
