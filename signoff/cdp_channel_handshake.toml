@@ -255,11 +255,10 @@ except = [
   "u_ring_node.u_sync_busy.g_bit[0].u_stage2",
 
   # Logic changed: the request's input, and the scan inputs of the flops
-  # that the new scan flops stand before (the swap names them in its log)
+  # that the new scan flops stand before
   "u_ring_node.req$_SDFF_PN0_",
+  "u_ring_node.ack$_SDFF_PN0_",
   "u_ring_node.u_sync_ack.g_bit[0].u_stage2",
-  "u_ring_node.ring_out_data[25]$_SDFF_PN0_",
-  "u_correct.g_lane[0].coarse_m2[2]$_DFF_P_",
 ]
 
 # ----------------------------------------------------------------------------

@@ -243,10 +243,10 @@ except = [
   "u_ring_node.u_sync_busy.g_bit[0].u_stage2",
 
   # Logic changed: the request's input, and the scan inputs of the flops
-  # that the new scan flops stand before (the swap names them in its log)
+  # that the new scan flops stand before
   "u_ring_node.req$_SDFF_PN0_",
-  "u_ring_node.ring_out_data[19]$_SDFF_PN0_",
-  "u_cal_regs.hist_address[11]$_SDFFE_PN0P_",
+  "u_ring_node.ack$_SDFF_PN0_",
+  "u_ring_node.u_sync_ack.g_bit[0].u_stage2",
 
   # Logic changed: the read data register of each CAL_STATUS flag, whose
   # read mux takes the flag with its event (the frozen check names the

@@ -177,15 +177,9 @@ puts "new registers: [dict keys $new_registers]"
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# A new scan flop goes into a chain just ahead of a flop of its own clock
-# root: it takes that flop's scan input, and its output becomes that
-# flop's scan input. The chain order file gets the same change. The chains
-# of a level differ by at most one flop, and stay so: each new flop goes
-# into the shortest chain that holds a flop of its clock root. In that
-# chain it stands before the flop whose link is safest for hold in shift:
-# the one with the least clock skew against the new flop (the next flop's
-# clock later, or the previous flop's earlier, than the new flop's, both
-# from the release's propagated clocks in mode shift), then the nearest.
+# A new scan flop goes into the chain just ahead of a flop of its own
+# clock root: it takes that flop's scan input, and its output becomes
+# that flop's scan input. The chain order file gets the same change.
 set order_file $::env(SCAN_ORDER)
 set chain_order {}
 set handle [open $order_file]
@@ -212,118 +206,6 @@ proc splice_before {next flops} {
   set chain [lindex $::chain_order $index 0]
   set entries [lmap flop $flops {list $chain [$flop getName]}]
   set ::chain_order [linsert $::chain_order $index {*}$entries]
-  foreach flop $flops {
-    puts "scan: [$flop getName] spliced into chain $chain ahead of [$next getName]"
-  }
-}
-
-# The net at the root of a clock pin's tree: the first net, back from the
-# pin through buffers, inverters and clock gates, that one of them does
-# not drive.
-proc clock_root {inst} {
-  set net [pin_net $inst CLK]
-  while 1 {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return [$net getName]
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [pin_net $driver CLK]
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      set net [pin_net $driver A]
-    } else {
-      return [$net getName]
-    }
-  }
-}
-
-proc chain_lengths {} {
-  set lengths [dict create]
-  foreach entry $::chain_order {
-    dict incr lengths [lindex $entry 0]
-  }
-  return $lengths
-}
-
-# Clock arrival at a flop's clock pin in ps, from the release's clocks in
-# mode shift with scan_en free, as the repair times it. A new flop has its
-# anchor's clock net.
-set ::clock_tree_built 1
-read_constraints shift
-unset_case_analysis [get_ports scan_en]
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
-set arrivals [dict create]
-proc clock_arrival {name} {
-  if {![dict exists $::arrivals $name]} {
-    set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      error "no clock arrival at $name/CLK ($arrival)"
-    }
-    dict set ::arrivals $name $arrival
-  }
-  return [dict get $::arrivals $name]
-}
-
-# The flop that a new scan flop with this anchor stands before
-proc splice_point {anchor} {
-  set root [clock_root $anchor]
-  set own [clock_arrival [$anchor getName]]
-  lassign [$anchor getLocation] x y
-  set lengths [chain_lengths]
-  set best {}
-  set previous {}
-  foreach entry $::chain_order {
-    lassign $entry chain name
-    set before $previous
-    set previous $entry
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} {
-      continue
-    }
-    if {[clock_root $inst] ne $root} {
-      continue
-    }
-    # hold cost: the next flop's clock after the new flop's, and the new
-    # flop's after the previous flop's (none before a chain's first flop)
-    set skew [expr {max(0.0, [clock_arrival $name] - $own)}]
-    if {[lindex $before 0] eq $chain} {
-      set skew [expr {$skew + max(0.0, $own - [clock_arrival [lindex $before 1]])}]
-    }
-    lassign [$inst getLocation] ix iy
-    # shortest chain first, then the least skew to the ps, then the
-    # nearest flop; the chain order breaks a tie
-    set key [list [dict get $lengths $chain] [expr {round($skew)}] [expr {abs($ix - $x) + abs($iy - $y)}] $name]
-    if {$best eq {} || [key_less $key $best]} {
-      set best $key
-    }
-  }
-  if {$best eq {}} {
-    error "no chain holds a flop of the clock root $root of [$anchor getName]"
-  }
-  lassign $best length skew distance name
-  puts [format "scan: splice for %s: chain of %d flops, hold skew %d ps, %.2f um from the anchor" \
-    [$anchor getName] $length $skew [expr {$distance / 1000.0}]]
-  return [find_inst $name]
-}
-
-# Lexical order of the first three numbers of two keys
-proc key_less {a b} {
-  foreach u [lrange $a 0 2] v [lrange $b 0 2] {
-    if {$u < $v} {
-      return 1
-    }
-    if {$u > $v} {
-      return 0
-    }
-  }
-  return 0
 }
 
 # ----------------------------------------------------------------------------
@@ -366,6 +248,7 @@ proc ring_node_busy {node} {
   connect $busy QN [new_net "$node/busy_n"]
   connect $true A [pin_net $busy QN]
   connect $true Y [new_net "$node/busy"]
+  splice_before $ack [list $busy]
 
   # Ring side synchronizer
   set stage1 [new_cell $stage1_name [dict get $::new_registers $stage1_name] $ack_synced]
@@ -378,14 +261,7 @@ proc ring_node_busy {node} {
   connect $stage1 QN [new_net "$node/u_sync_busy/stage1_n"]
   connect $stage2 D [pin_net $stage1 QN]
   connect $stage2 QN [new_net "$node/busy_synced"]
-
-  # The synchronizer's flops are placed first, since fewer chains hold
-  # flops of the ring clock.
-  foreach flop [list $stage1 $stage2 $busy] anchor [list $ack_synced $ack_synced $ack] {
-    dict set ::arrivals [$flop getName] [clock_arrival [$anchor getName]]
-    splice_before [splice_point $anchor] [list $flop]
-  }
-  puts "scan: chain lengths [dict values [lsort -stride 2 -integer -index 0 [chain_lengths]]]"
+  splice_before $ack_synced [list $stage1 $stage2]
 
   # The request rises only while busy_synced is 0, and stays once risen:
   # its input gains the term req | ~busy_synced, a NAND of the flop's QN
