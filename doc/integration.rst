@@ -411,6 +411,23 @@ Chains    Top (T15)       Partitions (R4)    Total
 others    87 scan flops   4 x 197            875
 ========  ==============  =================  ===============
 
+Release 1.3 adds three scan flops at each level, the ring node's busy flop
+and the two stages of its synchronizer, all in one chain of the level (the
+chain order files that the handshake ECO writes for T18 and R7):
+
+========  ==============  =================  ===============
+Chains    Top (T18)       Partitions (R7)    Total
+========  ==============  =================  ===============
+0         86 scan flops   4 x 197            874
+1         90 scan flops   4 x 197            878
+4         86 scan flops   4 x 200            886
+others    87 scan flops   4 x 197            875
+========  ==============  =================  ===============
+
+A level's chains then differ by up to four flops, where the project's
+floorplan check asks for one at most; a pattern then needs 886 shift cycles
+for the longest chain where release 1.2 had 875.
+
 Fifty flops are on no chain in release 1.0, ten at each level: the enable
 synchronizers of the clock mux and the reset synchronizers, which use
 DFFASRHQNx1. The ring scan mux of release 1.1 adds four enable synchronizer

@@ -24,7 +24,9 @@ ECO rebuilt from a clean checkout to the layouts of R5 and T16. R6 and T17
 are the SRAM clock gate ECO of release 1.2 on R5 and T16, and RL3 is
 release 1.2, releases 1.0 and 1.1 and the power ECO rebuilt from a clean
 checkout to the layouts of R6 and T17. R7 is the handshake ECO of release
-1.3 on R6, and T18 its top on T17 (SIGNOFF PASS; its project scripts not yet run). T13 to T15 are the top with upright histogram banks. The figures of the
+1.3 on R6, and T18 its top on T17. R8 is a second handshake ECO on R6 with
+the new scan flops spread over the chains, which failed sign-off and is not
+part of a release. T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -589,6 +591,19 @@ at FF, the worst of the three modes in the hold column.
      - 0
      - 0
      - 61222
+     - handshake_eco.rst
+   * - R8
+     - cdp_channel
+     - 6
+     - handshake ECO on R6 with the new scan flops in three chains, GDS, sign-off (FAIL: output setup at ring_out_data[16])
+     - -0.3
+     - -0.3
+     - see record
+     - -0.3
+     - +8.4
+     - 0
+     - 0
+     - 6125
      - handshake_eco.rst
 
 2. Other records

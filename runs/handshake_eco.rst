@@ -321,11 +321,142 @@ added, none removed, resized or moved, 5,090 nets rerouted, mutants 27 of
 the command reports), bench 18 of 18, frozen 8 of 8 with the corrected
 list.
 
-8. Not run
-----------
+8. Scripts on T18 with R7, and the scan chains
+-----------------------------------------------
 
-Not run on T18: flat timing with insertion and skew, capture
-timing of the top, the whole-hierarchy switch simulation, the four-state
-simulation of both netlists, the scan shift of both levels, summed IR,
-SLVT share, the floorplan check, the top's whole-run sign-off, release
-1.3's hand-off views and ``make handoff-shift-check`` on them.
+The project's scripts ran on T18 with R7 (commit 9597fb0, this machine).
+Five passed: the four-state simulation of both netlists (XCHECK PASS), the
+scan shift of both levels through every chain (SCAN SHIFT PASS), the SLVT
+share (23.6 % partition, 25.4 % top's own cells, 23.8 % whole design, SLVT
+SHARE PASS), flat timing (FLAT TIMING PASS greiz_cdp: setup +104.50 /
++259.56 / +367.89 ps in fast / standard / shift at SS, hold +8.09 ps at FF
+in fast and standard and +6.65 ps in shift; insertion at most 529.1 ps,
+skew 45.4 ps in a partition and 40.5 ps in the top) and capture timing
+(partition +3.80 / +8.09 ps, flat top +367.89 / +6.65 ps, setup at SS /
+hold at FF). Two failed::
+
+    FAIL scan: chain lengths 197 197 197 197 200 197 197 197 differ by 3
+    CHECK FLOORPLAN FAIL: cdp_channel 12_final, 1 failures
+    FAIL scan: chain lengths 86 90 87 87 86 87 87 87 differ by 4
+    CHECK FLOORPLAN FAIL: greiz_cdp 12_final, 1 failures
+
+    FAIL cdp_channel: build/signoff/cdp_channel_handshake/report.json is the report of another design
+    FAIL greiz_cdp: build/signoff/greiz_cdp_handshake/report.json is the report of another design
+    IR TOTAL FAIL: 3 failures
+
+Every other item of the floorplan check passed at both levels. The summed
+IR check accepted the reports of the level's own, ring mux and power
+configurations only; it now accepts the handshake configurations' too
+(commit 0ffd5c5).
+
+The swap puts each level's three new scan flops into one chain, the one
+that holds ack and u_sync_ack (chain 4 of the partition, chain 1 of the
+top), and the floorplan check holds a level's chains within one flop of
+each other. Two versions of a swap that spreads them were tried (commit
+9295440); each puts a new flop into the shortest chain of its level that
+holds a flop of its clock root, the synchronizer's stages first:
+
+* Before the nearest flop of that root: R8's repair stopped in mode shift
+  with RSZ-3009. busy stood before ``u_correct/g_lane[2].word_held[18]`` on
+  another leaf of the core tree, its hold at FF read +4.2 ps on the
+  placement estimate, and the only buffer the repair could add stood before
+  that release 1.2 cell, which the repair keeps untouched.
+* Before the flop of least clock skew in shift (from the release's
+  propagated clocks), then the nearest: every splice came out at 0 ps of
+  skew, the chains at 197 / 198 flops (partition) and 87 / 88 (top), and
+  the repair added no cell at the partition. R8 routed with 0 violations
+  (16,681 nets, 34 min 41 s) and its sign-off passed 28 checks, hold +8.35
+  ps, but failed slack::
+
+      fail output_setup/shift/SS: -0.002949 ns (at least 0), u_ring_node/ring_out_data[16]$_SDFF_PN0_/QN to ring_out_data[16]; 1 of 166 endpoints miss
+      fail output_setup/fast/SS: -0.0003 ns (at least 0), u_ring_node/ring_out_data[16]$_SDFF_PN0_/QN to ring_out_data[16]; 1 of 166 endpoints miss
+      SIGNOFF FAIL cdp_channel_handshake (not signed off): 28 passed; failed: slack
+
+  ring_out_data[16]'s chain link did not change. The full reroute of every
+  signal net moved its port path: the net after its hold buffer hold4043
+  reads 7.83 fF against R7's 7.29 fF, and flat shift timing of R8 gives
+  -2.83 ps there where R7's worst port is +3.80 ps (ring_out_data[3]).
+
+A third build of both levels did not fit the time left, so the swap was
+reverted (commit bdc0520) and release 1.3 stays on R7 and T18, with the
+chain lengths above listed as a miss of the project's floorplan check. The
+chains still shift (SCAN SHIFT PASS); the longest full chain, chain 4,
+runs through 86 + 4 x 200 = 886 flops where release 1.2's longest ran
+through 875, and chain 1 through 90 + 4 x 197 = 878.
+
+9. Sign-off and scripts of release 1.3 (R7 and T18)
+----------------------------------------------------
+
+With the balanced swap reverted (commit bdc0520), R7 and T18 as signed off
+in sections 5 and 7 were put back in place, and the remaining runs made on
+them, side by side on this machine:
+
+* ``signoff run signoff/cdp_channel_handshake.toml -j 4``, with the record
+  compared: ``SIGNOFF PASS cdp_channel_handshake: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults``, record 17 of 17 items,
+  setup +3.75 ps, hold +8.09 ps, 26.16 mW.
+* the partition's whole workload run (``-D window=run -D name_suffix=_run
+  --out build/signoff/cdp_channel_handshake_run``), with the record
+  compared: ``SIGNOFF PASS cdp_channel_handshake_run: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults``, record 17 of 17 items,
+  17.48 mW over the run.
+* the top's whole workload run (``signoff run
+  signoff/greiz_cdp_handshake.toml -j 4 -D window=run -D name_suffix=_run
+  -D partition_name=cdp_channel_handshake_run --out
+  build/signoff/greiz_cdp_handshake_run --record``): not ended at this
+  commit.
+* T18's sign-off again, with the record compared: not ended at this
+  commit.
+* ``make handshake-ir-total`` on R7's report and T18's of section 7:
+  IR TOTAL PASS, 0.486 + 1.054 = 1.541 % (VDD) and 0.519 + 1.005 = 1.524 %
+  (VSS), limit 2.5 %.
+* ``make handshake-switch-sim-top`` (T18 with R7's netlist at each
+  partition, SDF at SS and FF): SWITCH TOP PASS, with the rows of the
+  three pending sequences outside the specification's conditions listed
+  as before (switch_sim_stopped_high, switch_sim_scan_stopped_high,
+  switch_sim_ring_mux). Every switch ends within 4.5 cycles (core) and 5.3
+  cycles (ring) of the slower clock; no core_clk phase is under 456 ps at
+  SS or 471 ps at FF, and no ring_core_clk phase under 4964 / 4979 ps
+  (T17 with R6: 456 / 470 ps and 4965 / 4981 ps). Each corner ran about 61
+  minutes beside the sign-off runs.
+* ``make handoff`` wrote the hand-off views of both levels from R7 and T18,
+  and ``make handoff-shift-check`` timed the delivered shift SDC on them
+  against flat timing of the same netlists (HANDOFF SHIFT CHECK PASS at
+  both levels and both corners):
+
+===========  ===========  =================================  ======================================
+Level        Check        Hand-off shift SDC                 Flat timing
+===========  ===========  =================================  ======================================
+partition    setup at SS  +2.80 ps (ring_out_data[3])        +3.80 ps (ring_out_data[3])
+partition    hold at FF   +8.09 ps (u_clock_mux/u_ring_mux/  +8.09 ps (same pin)
+                          u_sync_ring/u_stage2/D)
+top, flat    setup at SS  +380.46 ps (scan_out[7])           +367.89 ps (scan_out[7])
+top, flat    hold at FF   +8.09 ps (u_channel1/u_clock_mux/  +6.65 ps (u_ring_node/in_frame[25]/D)
+                          u_ring_mux/u_sync_ring/u_stage2/D)
+===========  ===========  =================================  ======================================
+
+Every register has a setup check in both files (check_setup names 4
+objects at the partition and 12 in the flat top, each also named by flat
+timing). The differences are those of the port budgets' reference pins,
+which the check allows: 1.01 ps apart at the partition and 15.71 ps at the
+top at SS, 0.75 ps and 2.43 ps at FF. The top's file counts its budgets
+from the mean arrival at the top's own registers, flat timing from every
+register of the flat design.
+
+``runs/greiz_cdp_units_1_3.png`` is T18 with R7 as routed, cells coloured
+by unit, drawn by ``scripts/unit_picture.py`` (the generator of ``make
+unit-picture``) from the two final DEFs of ``build/eco_handshake``, with
+``--out runs/greiz_cdp_units_1_3.png --width 1600``. The eleven cells of
+the swap stand in the ring node and register file west of P0.
+
+10. Open
+--------
+
+* The chains of both levels differ by more than one flop (section 8);
+  ``make handshake-check-floorplan`` fails, so release 1.3 is not made.
+  R8's miss came from the full reroute of every signal net, not from a
+  chain link it changed, so a next build with the balanced swap needs
+  routing that keeps the wires of untouched nets, or a repair of that port
+  path within the ECO's goals, and both levels built again.
+* The release run of ``make signoff`` from a clean checkout has not been
+  made for release 1.3.

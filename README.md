@@ -56,7 +56,11 @@ the abandoned transfer. The shift SDC of the hand-off held scan_en at 1,
 which leaves every register behind a clock gate untimed in OpenSTA; it now
 leaves scan_en free and holds each gate's SE at 0, as the project's own
 shift timing does. The patches and stages are under `eco/handshake/`.
-Release 1.3 is not yet made: R7 and T18 pass sign-off, but the project's scripts on T18 and the hand-off views have not run; see the release section.
+Release 1.3's layouts, R7 and T18, pass sign-off at both levels and every
+project script but one: the ECO puts each level's three new scan flops into
+one chain, and the floorplan check's chain balance fails. Release 1.3 is
+therefore not made, and release 1.2 stays the release; see the release
+section.
 
 Release 1.0 is commit 99c17d9, recorded in `runs/release_1_0.rst` (run
 RL1): SIGNOFF PASS at both levels from a clean checkout, with the ring scan
@@ -137,31 +141,39 @@ closed one (Greiz-CDP interface, section 2.5).
 
 ### Release 1.3 figures (runs R7 and T18)
 
-The partition's handshake ECO R7, on R6 as rebuilt from the committed
-files, signed off by `signoff/cdp_channel_handshake.toml` with the locked
-limits compared (`runs/handshake_eco.rst`, section 5). Every locked limit
-and every ECO goal of the configuration holds.
+Release 1.3's layouts are the handshake ECO of the partition, R7 on R6, and
+of the top, T18 on T17 with R7's views, made by the stages and patches
+under `eco/handshake/` (commit 8d6c93c, unchanged since) and signed off by
+`signoff/cdp_channel_handshake.toml` and `signoff/greiz_cdp_handshake.toml`
+(`runs/handshake_eco.rst`). Every locked limit of the specification and
+every ECO goal of the configurations holds; the project's floorplan check
+fails on the chain lengths, listed below. Power figures are estimates, as
+in release 1.2.
 
-| figure | R6 (release 1.2) | R7 | run | status |
+| figure | R6 / T17 (release 1.2) | R7 / T18 | run | status |
 |---|---|---|---|---|
-| setup, SS, functional / shift | +4.4 / +1.9 ps | +5.5 / +3.8 ps (ring_out_data[3]) | signoff R7 | met |
-| hold, FF | +5.7 ps | +8.1 ps | signoff R7 | met, goal of +5 ps held |
-| power, frame window, TT, estimate | 26.16 mW | 26.16 mW | signoff R7 | met |
-| capture-mode timing, setup SS / hold FF | +1.9 / +5.9 ps | +3.8 / +8.1 ps | scripts/run_flat_timing.sh --level cdp_channel --modes capture on R7 | met |
-| bench, coverage, mutants | met | 18 of 18 runs, pass, 28/30 and 19/20 | signoff R7 | met; mutant 105 listed |
-| scan shift, switch simulation on the partition | met | SCAN SHIFT PASS; SWITCH SIMULATION PASS at SS and FF, channel and cdp benches, the three sequences outside the specification's conditions listed as before | run_scan_shift.sh --level cdp_channel; make handshake-switch-sim-layout | met |
-| sign-off with the record compared, and over the whole run | SIGNOFF PASS (R6) | SIGNOFF PASS cdp_channel_handshake, 30 passed (record 17 of 17); cdp_channel_handshake_run, 29 passed, 17.48 mW over the run (R6 17.47) | signoff R7, commit 8d6c93c | met |
+| sign-off, locked limits compared | SIGNOFF PASS | SIGNOFF PASS cdp_channel_handshake, 30 passed (record 17 of 17); SIGNOFF PASS greiz_cdp_handshake, 30 passed | signoff R7, T18 | met |
+| setup, SS, partition functional / shift | +4.4 / +1.9 ps | +5.5 / +3.8 ps (ring_out_data[3]) | signoff R7 | met |
+| setup, SS, top, fast / standard / shift | +154.5 / +267.3 / +395.7 ps | +150.5 / +267.1 / +397.4 ps | signoff T18 | met |
+| hold, partition / top | +5.7 / +6.5 ps | +8.1 / +8.1 ps (top: shift at FF; +10.7 ps in fast and standard) | signoff R7, T18 | met, goal of +5 ps held |
+| block power, frame window, TT, estimate | 126.94 mW | 126.95 mW (partition 26.16 mW) | signoff T18, R7 | met |
+| block power, whole workload run, TT, estimate | 92.02 mW | not yet measured: the top's whole-run sign-off had not ended at this commit | signoff T18 and R7, window open | open |
+| partition power, whole workload run, TT, estimate | 17.47 mW | 17.48 mW | signoff R7, window open | met |
+| cells added / removed, resized or moved | 4 / 4 / 24 (partition) | partition 7 / 0; top 14 (goal at most 15) / 0 | signoff R7, T18 | met |
+| static IR drop, summed | 1.540 / 1.524 % | 1.541 / 1.524 % (VDD / VSS) | make handshake-ir-total | met |
+| flat timing, setup at SS, fast / standard / shift | +109.4 / +262.0 / +369.0 ps | +104.5 / +259.6 / +367.9 ps (fast at u_channel2/u_correct/g_lane[0].product_sum[15]) | make handshake-flat-timing | met |
+| flat timing, hold at FF | +6.5 ps | +8.09 ps (fast, standard), +6.65 ps (shift) | make handshake-flat-timing | met |
+| insertion, skew | at most 542.6 ps; 46.0 / 51.1 ps | at most 529.1 ps; 45.4 ps (partition), 40.5 ps (top) | make handshake-flat-timing | met |
+| capture timing, setup SS / hold FF | +1.9 / +5.9 ps (partition), +369.0 / +6.5 ps (flat) | +3.80 / +8.09 ps (partition), +367.89 / +6.65 ps (flat) | make handshake-capture-timing | met |
+| hand-off shift SDC against flat timing | not checked at the top | partition setup +2.80 ps (flat +3.80), hold +8.09 ps (flat +8.09); flat top setup +380.46 ps (flat +367.89), hold +8.09 ps (flat +6.65); 0 registers without a setup check | make handoff-shift-check | met |
+| four-state simulation, scan shift | XCHECK PASS; SCAN SHIFT PASS | XCHECK PASS (patched RTL, both netlists); SCAN SHIFT PASS (both levels, every chain) | make handshake-xcheck, handshake-xcheck-final, handshake-scan-shift-final | met |
+| clock switch | SWITCH TOP PASS | SWITCH SIMULATION PASS on the patched RTL and on R7 at SS and FF; SWITCH TOP PASS on T18 with R7: switches within 4.5 cycles (core) and 5.3 cycles (ring) of the slower clock, no core_clk phase under 456 ps (SS) or 471 ps (FF), no ring_core_clk phase under 4964 / 4979 ps | make handshake-switch-sim, handshake-switch-sim-layout, handshake-switch-sim-top | met; the three rows outside the specification's conditions stay listed |
+| SLVT share | 23.6 / 25.4 / 23.8 % | 23.6 / 25.4 / 23.8 % (partition / top's own / whole) | make handshake-slvt-share | met |
+| floorplan | CHECK FLOORPLAN PASS | every item passes but the chains: partition 197 x 7 and 200 (chain 4), top 86 / 90 / 87 (chain 1 of 90) | make handshake-check-floorplan | missed, open |
 
-T18, the top's ECO on T17 with R7's views (commit 8d6c93c), placed the
-swap's 11 cells and 3 hold buffers (14 cells added, goal at most 15),
-rerouted 11,283 signal wires and routed with 0 violations; structure,
-equiv and crossings of the sign-off command pass on its repaired database
-before routing (`runs/handshake_eco.rst`, section 6). `signoff run
-signoff/greiz_cdp_handshake.toml -j 8 --record` on T18 with R7 gave
-SIGNOFF PASS greiz_cdp_handshake, 30 passed (section 7): setup +150.5 ps,
-hold +8.1 ps (shift, FF), power 126.95 mW in the frame's window (T17
-126.94), IR drop 1.05 / 1.00 %, mutants 27 of 30 and 17 of 20, no start
-cell removed, resized or moved.
+The hand-off shift SDC differs from flat timing within the check's
+tolerance, the distance between the two reference pins of the port
+budgets (1.02 ps at the partition, 15.72 ps at the top for setup).
 
 ## What is closed and what is open
 
@@ -178,7 +190,7 @@ gate ECO of release 1.2 (R6, T17) and release 1.2 from a clean checkout
 views (`make handoff`), and the project's scripts for flat timing, insertion and skew, capture timing, summed IR, SLVT
 share, the floorplan on the routed layout, scan shift and the clock switch.
 
-Changed from release 1.2 in release 1.3 (R7, and T18 once it is built): the
+Changed from release 1.2 in release 1.3 (R7 and T18): the
 ring node of every level has a core-side busy flop with its synchronizer,
 and its ring side raises a request only while the core side is idle
 (Greiz-CDP interface, section 3.3); a CAL_STATUS read returns each flag
@@ -208,16 +220,19 @@ of an ABORT and a following DERIVE_LOAD in every run.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Release 1.3's top, T18, is built, routed (0 violations) and signed off
-  (SIGNOFF PASS greiz_cdp_handshake), but its
-  scripts on T18 with R7 (flat timing, capture timing, the whole-hierarchy
-  switch simulation, four-state simulation of both netlists, scan shift,
-  IR, SLVT share and floorplan), the top's whole-run sign-off and release
-  1.3's hand-off views with `make handoff-shift-check` have not run.
-  Release 1.2 is therefore the release. The top's repair needs
-  `eco/handshake/repair_top.tcl`, which holds the touched nets into
-  release 1.2 cells during repair_timing (`runs/handshake_eco.rst`,
-  section 6).
+- Release 1.3's chains are not balanced: the handshake ECO puts each
+  level's three new scan flops into one chain (partition chain 4 of 200
+  flops against 197, top chain 1 of 90 against 86 and 87), and the
+  project's floorplan check, which asks for chains within one flop, fails
+  at both levels (`make handshake-check-floorplan`). The chains shift, and
+  the longest full chain needs 886 shift cycles where release 1.2's needed
+  875. Two swaps that spread the new flops were tried
+  (`runs/handshake_eco.rst`, section 8); the second built a partition with
+  balanced chains that missed output setup at ring_out_data[16] by 2.9 ps
+  after the full reroute, and a third build of both levels has not been
+  made. The top's repair needs `eco/handshake/repair_top.tcl`, which holds
+  the touched nets into release 1.2 cells during repair_timing
+  (`runs/handshake_eco.rst`, section 6).
 - The handshake ECO's draw at the partition holds a new control mutant
   that survives: mutant 105, 'ring_ready & req_synced' stuck at 1 in the
   input of u_ring_node.busy, so that busy stays 1 for one more core cycle
@@ -351,12 +366,6 @@ Open, each listed in `signoff/pending` where it is a miss:
   sequence (run abort_spacing, standard mode) gives at least 47 core cycles by
   the ports' bound. The bound is weak in scan capture, where the core and the
   ring share scan_clk.
-- Release 1.2's layouts keep the two faults that release 1.3 mends: a
-  CAL_STATUS read in the core cycle in which a command ends returns BUSY 0
-  with DONE 0, and after a timeout with the core clock stopped inside the
-  handshake the next frame returns done without being performed (bench
-  tests status_done and ring_restart fail on release 1.2's copy). They
-  stand until release 1.3's top, T18, is built and signed off.
 - Some bench checks (load collisions, a STATUS write racing a FORMAT event,
   a mode write with clk_std stopped after five edges) use the RTL's own
   cycle timing, which the specification leaves free, so they must be
@@ -364,15 +373,33 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 ## Release
 
-Release 1.3 is not yet made. `make signoff` now runs release 1.3's target
+Release 1.3 is not made. `make signoff` runs release 1.3's target
 (`eco/handshake/release.sh`): the steps of release 1.2's, then the
 handshake ECO of both levels, the sign-off command on the handshake
 configurations, every project script on the handshake layouts, the
-hand-off views and `make handoff-shift-check`. Of these, the partition's
-ECO R7, its sign-off and the partition's own scripts have run (section
-5 of `runs/handshake_eco.rst`), and the top's ECO T18 to GDS (section 6);
-T18's sign-off passed; its scripts and hand-off views have not run. `make signoff-1.2`
-is release 1.2's target.
+hand-off views and `make handoff-shift-check`. Its steps have run on this
+machine one by one, not as one run from a clean checkout: R7 and T18 were
+built from the committed files on release 1.2's rebuilt databases, R7 twice
+with the same database, netlist, views and chain order byte for byte. Each
+passes (sections 5 to 9 of `runs/handshake_eco.rst`) but
+`make handshake-check-floorplan`, which fails on the chain lengths, so the
+target would end with RELEASE 1.3 FAIL. The verdicts on R7 and T18:
+
+    SIGNOFF PASS cdp_channel_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS greiz_cdp_handshake: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS cdp_channel_handshake_run: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    (the top's whole-run sign-off had not ended at this commit)
+    XCHECK PASS, XCHECK PASS          (patched RTL; both handshake netlists)
+    SWITCH SIMULATION PASS            (patched RTL; R7 at SS and FF)
+    SWITCH TOP PASS                   (whole routed hierarchy T18 with R7 at SS and FF)
+    SCAN SHIFT PASS, FLAT TIMING PASS (every mode and capture), IR TOTAL PASS
+    SLVT SHARE PASS, HANDOFF SHIFT CHECK PASS (both levels, SS and FF)
+    CHECK FLOORPLAN FAIL              (both levels: scan chain lengths differ by 3 and 4)
+
+`make handoff` wrote release 1.3's hand-off views from R7 and T18. Release
+1.2's layouts keep the two faults that release 1.3 mends (bench tests
+status_done and ring_restart fail on release 1.2's copy). `make
+signoff-1.2` is release 1.2's target.
 
 Release 1.2 is commit 19944fc, made by `make signoff` (at that commit)
 from a clean checkout in an empty environment (run RL3,
