@@ -403,13 +403,21 @@ them, side by side on this machine:
 * the top's whole workload run (``signoff run
   signoff/greiz_cdp_handshake.toml -j 4 -D window=run -D name_suffix=_run
   -D partition_name=cdp_channel_handshake_run --out
-  build/signoff/greiz_cdp_handshake_run --record``): not ended at this
-  commit.
-* T18's sign-off again, with the record compared: not ended at this
-  commit.
-* ``make handshake-ir-total`` on R7's report and T18's of section 7:
-  IR TOTAL PASS, 0.486 + 1.054 = 1.541 % (VDD) and 0.519 + 1.005 = 1.524 %
+  build/signoff/greiz_cdp_handshake_run --record``): ``SIGNOFF PASS
+  greiz_cdp_handshake_run: 30 passed; not applicable: antenna, rebuilt,
+  faults, record``, the record not applicable in the run that wrote its
+  figures; block power 92.03 mW at TT over the whole run (T17 92.02 mW,
+  release 1.2's goal at most 110 mW), setup +150.5 ps, hold +8.1 ps.
+* T18's sign-off again, with the record compared: ``SIGNOFF PASS
+  greiz_cdp_handshake: 31 passed; not applicable: antenna, rebuilt,
+  faults`` (record 17 of 17 items, frozen 8 of 8, goals 18 of 18), the
+  same figures as section 7. The two top runs took 61 minutes side by
+  side, as long as their mutant checks.
+* ``make handshake-ir-total`` on the reports of this run and R7's: IR
+  TOTAL PASS, 0.486 + 1.054 = 1.541 % (VDD) and 0.519 + 1.005 = 1.524 %
   (VSS), limit 2.5 %.
+* ``make handshake-check-floorplan``: CHECK FLOORPLAN FAIL at both levels
+  on the chain lengths of section 8, every other item passing.
 * ``make handshake-switch-sim-top`` (T18 with R7's netlist at each
   partition, SDF at SS and FF): SWITCH TOP PASS, with the rows of the
   three pending sequences outside the specification's conditions listed

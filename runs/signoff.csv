@@ -119,6 +119,21 @@ greiz_cdp_handshake,setup_slack_ns,0.150498
 greiz_cdp_handshake,synth_cells,7763
 greiz_cdp_handshake,timed_endpoints,7789
 greiz_cdp_handshake,wire_length_um,137774
+greiz_cdp_handshake_run,bench_gpixel_per_s,11.985
+greiz_cdp_handshake_run,bench_latency_cycles,10
+greiz_cdp_handshake_run,cell_area_um2,1186.9
+greiz_cdp_handshake_run,core_area_um2,59526.1
+greiz_cdp_handshake_run,die_area_um2,61222
+greiz_cdp_handshake_run,excepted_endpoints,822
+greiz_cdp_handshake_run,exceptions,51
+greiz_cdp_handshake_run,hold_slack_ns,0.008115
+greiz_cdp_handshake_run,max_delays_ns,12.25
+greiz_cdp_handshake_run,period_ns,1
+greiz_cdp_handshake_run,power_mw,92.0285
+greiz_cdp_handshake_run,setup_slack_ns,0.150498
+greiz_cdp_handshake_run,synth_cells,7763
+greiz_cdp_handshake_run,timed_endpoints,7789
+greiz_cdp_handshake_run,wire_length_um,137774
 greiz_cdp_power,bench_gpixel_per_s,11.985
 greiz_cdp_power,bench_latency_cycles,10
 greiz_cdp_power,cell_area_um2,1184.93

@@ -148,17 +148,23 @@ under `eco/handshake/` (commit 8d6c93c, unchanged since) and signed off by
 (`runs/handshake_eco.rst`). Every locked limit of the specification and
 every ECO goal of the configurations holds; the project's floorplan check
 fails on the chain lengths, listed below. Power figures are estimates, as
-in release 1.2.
+in release 1.2. The first sign-off runs of R7 and T18 and the partition's
+own scripts ran at commit 8d6c93c, the flat timing, capture timing,
+four-state, scan shift, SLVT share and floorplan scripts at 9597fb0, and
+the sign-off runs with the record compared, the whole-run sign-offs, the
+switch simulation of the whole hierarchy, summed IR and the hand-off with
+its shift check at bdc0520, each on the same two layouts.
 
 | figure | R6 / T17 (release 1.2) | R7 / T18 | run | status |
 |---|---|---|---|---|
-| sign-off, locked limits compared | SIGNOFF PASS | SIGNOFF PASS cdp_channel_handshake, 30 passed (record 17 of 17); SIGNOFF PASS greiz_cdp_handshake, 30 passed | signoff R7, T18 | met |
+| sign-off, locked limits compared | SIGNOFF PASS | SIGNOFF PASS cdp_channel_handshake, 30 passed; SIGNOFF PASS greiz_cdp_handshake, 31 passed; the record 17 of 17 at each | signoff R7, T18 | met |
 | setup, SS, partition functional / shift | +4.4 / +1.9 ps | +5.5 / +3.8 ps (ring_out_data[3]) | signoff R7 | met |
 | setup, SS, top, fast / standard / shift | +154.5 / +267.3 / +395.7 ps | +150.5 / +267.1 / +397.4 ps | signoff T18 | met |
 | hold, partition / top | +5.7 / +6.5 ps | +8.1 / +8.1 ps (top: shift at FF; +10.7 ps in fast and standard) | signoff R7, T18 | met, goal of +5 ps held |
 | block power, frame window, TT, estimate | 126.94 mW | 126.95 mW (partition 26.16 mW) | signoff T18, R7 | met |
-| block power, whole workload run, TT, estimate | 92.02 mW | not yet measured: the top's whole-run sign-off had not ended at this commit | signoff T18 and R7, window open | open |
+| block power, whole workload run, TT, estimate | 92.02 mW | 92.03 mW (goal at most 110) | signoff T18 and R7, window open | met |
 | partition power, whole workload run, TT, estimate | 17.47 mW | 17.48 mW | signoff R7, window open | met |
+| bench, coverage, mutants (limits 90 %, 26 of 30 and 14 of 20 in control) | met | partition 18 of 18 runs, pass, 28/30 and 19/20; top 18 of 18 runs, pass, 27/30 and 17/20 | signoff R7, T18 | met; mutant 105 of the partition listed |
 | cells added / removed, resized or moved | 4 / 4 / 24 (partition) | partition 7 / 0; top 14 (goal at most 15) / 0 | signoff R7, T18 | met |
 | static IR drop, summed | 1.540 / 1.524 % | 1.541 / 1.524 % (VDD / VSS) | make handshake-ir-total | met |
 | flat timing, setup at SS, fast / standard / shift | +109.4 / +262.0 / +369.0 ps | +104.5 / +259.6 / +367.9 ps (fast at u_channel2/u_correct/g_lane[0].product_sum[15]) | make handshake-flat-timing | met |
@@ -386,9 +392,9 @@ passes (sections 5 to 9 of `runs/handshake_eco.rst`) but
 target would end with RELEASE 1.3 FAIL. The verdicts on R7 and T18:
 
     SIGNOFF PASS cdp_channel_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS greiz_cdp_handshake: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS greiz_cdp_handshake: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS cdp_channel_handshake_run: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    (the top's whole-run sign-off had not ended at this commit)
+    SIGNOFF PASS greiz_cdp_handshake_run: 30 passed; not applicable: antenna, rebuilt, faults, record
     XCHECK PASS, XCHECK PASS          (patched RTL; both handshake netlists)
     SWITCH SIMULATION PASS            (patched RTL; R7 at SS and FF)
     SWITCH TOP PASS                   (whole routed hierarchy T18 with R7 at SS and FF)
