@@ -377,8 +377,8 @@ holds a flop of its clock root, the synchronizer's stages first:
   reads 7.83 fF against R7's 7.29 fF, and flat shift timing of R8 gives
   -2.83 ps there where R7's worst port is +3.80 ps (ring_out_data[3]).
 
-A third build of both levels did not fit the time left, so the swap was
-reverted (commit bdc0520) and release 1.3 stays on R7 and T18, with the
+A third build of both levels, about three hours of runs, was not made;
+the swap was reverted (commit bdc0520) and release 1.3 stays on R7 and T18, with the
 chain lengths above listed as a miss of the project's floorplan check. The
 chains still shift (SCAN SHIFT PASS); the longest full chain, chain 4,
 runs through 86 + 4 x 200 = 886 flops where release 1.2's longest ran
