@@ -83,8 +83,8 @@
       "+test=transfer +cases=build/eco_handshake/src/tests/cases",
       "+test=errors +cases=build/eco_handshake/src/tests/cases",
       "+test=directed +cases=build/eco_handshake/src/tests/cases",
-      "+test=ring_mux,abort_spacing,status_done +cases=build/eco_handshake/src/tests/cases",
-      "+test=ring_restart +cases=build/eco_handshake/src/tests/cases"
+      "+test=ring_mux,abort_spacing,status_done,reset_access_standard +cases=build/eco_handshake/src/tests/cases",
+      "+test=ring_restart,reset_access_fast +cases=build/eco_handshake/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

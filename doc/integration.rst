@@ -380,7 +380,9 @@ Case                                                  Returned frame
 ====================================================  ===============================================
 access made                                           done 1, error 0, with the read data or the
                                                       written data
-level's core in reset, or rst_n during the access     done 1, error 1, no access made
+level's core in reset, or rst_n before the access     done 1, error 1, no access made
+rst_n after the core has made the access              done 1, error 0, the reset stops any command
+                                                      that the access started
 no acknowledge within 64 ring_clk cycles              done 1, error 1, the access may or may not have
                                                       been made
 frame for a node that holds another frame             done 1, error 1 at once, and the held frame
@@ -412,21 +414,20 @@ others    87 scan flops   4 x 197            875
 ========  ==============  =================  ===============
 
 Release 1.3 adds three scan flops at each level, the ring node's busy flop
-and the two stages of its synchronizer, all in one chain of the level (the
-chain order files that the handshake ECO writes for T18 and R7):
+and the two stages of its synchronizer. Each goes into the shortest chain
+of the level that holds a flop of its own clock, which gives the lengths
+of the following table (the chain order files that the handshake ECO
+writes for T19 and R9). A pattern needs 879 shift cycles for the longest
+chain.
 
 ========  ==============  =================  ===============
-Chains    Top (T18)       Partitions (R7)    Total
+Chains    Top (T19)       Partitions (R9)    Total
 ========  ==============  =================  ===============
-0         86 scan flops   4 x 197            874
-1         90 scan flops   4 x 197            878
-4         86 scan flops   4 x 200            886
+0         88 scan flops   4 x 197            876
+1         87 scan flops   4 x 197            875
+2, 3, 4   87 scan flops   4 x 198            879
 others    87 scan flops   4 x 197            875
 ========  ==============  =================  ===============
-
-A level's chains then differ by up to four flops, where the project's
-floorplan check asks for one at most; a pattern then needs 886 shift cycles
-for the longest chain where release 1.2 had 875.
 
 Fifty flops are on no chain in release 1.0, ten at each level: the enable
 synchronizers of the clock mux and the reset synchronizers, which use

@@ -468,6 +468,9 @@ address or resource, or states that their order is free.
        made.
    * - rst_n during an access in flight
      - The access is dropped and the frame returns with done and error set.
+       An access counts as made once the core cycle that follows it has
+       ended out of reset. Such an access returns with done and without
+       error, and the reset then stops any command that it started.
        After the reset the core performs no request it has not seen fall
        first.
    * - ring_rst_n during an access in flight

@@ -468,8 +468,8 @@ SRAM contents               kept                                    kept
 ring nodes                  keep passing frames                     emptied, frames in them lost
 frame arriving              returned with done and error when its   ignored, no response
                             level is in reset, else passed
-access in flight            dropped, frame returned with error      not performed if not yet performed,
-                                                                    response lost
+access in flight            dropped, frame returned with error;     not performed if not yet performed,
+                            an access already made returns done     response lost
 ==========================  ======================================  =========================================
 
 After rst_n, a ring read returns the reset values, except HIST_DATA, which

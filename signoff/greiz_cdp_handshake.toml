@@ -238,15 +238,21 @@ except = [
   # Added: busy and its synchronizer, as scan flops in the chains. The new
   # logic cells (the OR of the three handshake flops' inputs, the inverter
   # to the synchronizer and the request's NAND and AND) change no start cell.
-  "u_ring_node.busy$_SDFF_PN0_",
+  "u_ring_node.busy$_DFF_P_",
   "u_ring_node.u_sync_busy.g_bit[0].u_stage1",
   "u_ring_node.u_sync_busy.g_bit[0].u_stage2",
 
   # Logic changed: the request's input, and the scan inputs of the flops
-  # that the new scan flops stand before
+  # that the new scan flops stand before (the swap names them in its log)
   "u_ring_node.req$_SDFF_PN0_",
-  "u_ring_node.ack$_SDFF_PN0_",
-  "u_ring_node.u_sync_ack.g_bit[0].u_stage2",
+  "u_ring_node.ring_out_data[19]$_SDFF_PN0_",
+  "u_cal_regs.hist_address[11]$_SDFFE_PN0P_",
+
+  # Logic changed: ack without the core reset, and the held fields and
+  # flags behind the clock gate that finish opens, since a frame aborts
+  # only once busy_synced is 0
+  "u_ring_node.ack",
+  "u_ring_node.hold_*",
 
   # Logic changed: the read data register of each CAL_STATUS flag, whose
   # read mux takes the flag with its event (the frozen check names the

@@ -1,6 +1,6 @@
 diff -ruN a/tb/greiz_cdp_tb.sv b/tb/greiz_cdp_tb.sv
---- a/tb/greiz_cdp_tb.sv	2026-12-28 01:52:51.228198354 +0000
-+++ b/tb/greiz_cdp_tb.sv	2026-12-28 01:52:51.230750485 +0000
+--- a/tb/greiz_cdp_tb.sv	2026-12-28 22:15:57.778203401 +0000
++++ b/tb/greiz_cdp_tb.sv	2026-12-28 22:25:26.293067826 +0000
 @@ -133,6 +133,8 @@
    logic hold_std;
    logic hold_scan;
@@ -31,7 +31,7 @@ diff -ruN a/tb/greiz_cdp_tb.sv b/tb/greiz_cdp_tb.sv
      end
    end
  
-@@ -1016,6 +1025,586 @@
+@@ -1016,6 +1025,840 @@
    endtask
  
    // ==========================================================================
@@ -562,12 +562,263 @@ diff -ruN a/tb/greiz_cdp_tb.sv b/tb/greiz_cdp_tb.sv
 +    ring_realign();
 +    $display("ring_restart: %0d trials, %0d hits", restart_trials, restart_hits);
 +  endtask
++
++  // ==========================================================================
++  // Test: rst_n during a ring access
++  // ==========================================================================
++
++  // The histogram holds counts in lane columns 0 and 1, a CLEAR write goes to
++  // the top, and rst_n is asserted a number of ns after the ring_clk edge at
++  // which ring_in samples the frame. The step is 0.5 ns over the first 60 ns,
++  // which hold the top's handshake, and 5 ns from there to the frame's
++  // return. A frame returned with error must leave every counted bin as it
++  // was, and one returned without error must have started the CLEAR, so at
++  // least one bin reads 0.
++  //
++  // A frame that passes every node shows how long a frame takes without an
++  // access. A trial whose rst_n came earlier than the extra time of its own
++  // frame met the frame in the top's node, and one that also cleared bins met
++  // an access already made. Each mode needs such trials.
++  localparam logic [7:0] REG_HIST_ADDR = 8'h17;
++  localparam logic [7:0] REG_HIST_DATA = 8'h18;
++  localparam real        RESET_FINE    = 0.5;
++  localparam real        RESET_COARSE  = 5.0;
++  localparam real        RESET_HELD    = 60.0;
++  localparam int         MAX_BINS      = 16;
++
++  logic        reset_busy;
++  int          bin_count;
++  int          bin_columns [MAX_BINS];
++  int          bin_numbers [MAX_BINS];
++  logic [15:0] bin_values  [MAX_BINS];
++
++  // HIST_ADDR holds the word address, then the bank (bin bits 4:3), then the
++  // field (bin bits 2:0).
++  task automatic read_bin(input int column, input int bin, output logic [15:0] value);
++    logic [31:0] frame;
++    logic [31:0] want;
++    logic [31:0] answer;
++    logic        received;
++    ring_write(0, REG_HIST_ADDR, {3'd0, 3'(bin), 2'(bin >> 3), 8'(column)});
++    frame = ring_frame(1'b0, 0, REG_HIST_DATA, 16'd0);
++    want  = served(frame);
++    ring_send(frame, 1'b0);
++    ring_receive(400, answer, received);
++    value = answer[15:0];
++    if (!received || answer[31:16] != want[31:16])
++      fail($sformatf("HIST_DATA of column %0d bin %0d answered %h", column, bin, answer));
++  endtask
++
++  // One frame of one line of two columns on P0 lane 0, counted by an
++  // ACCUMULATE of one frame. The CLEAR is left out when both columns already
++  // read 0, since no other column is ever counted.
++  task automatic fill_histogram(input logic clear);
++    ring_write(0, REG_CAL_SELECT, 16'h0100);
++    ring_write(0, REG_CAL_FRAMES, 16'd1);
++    if (clear) begin
++      ring_write(0, REG_CAL_CTRL, CAL_CLEAR);
++      poll_idle();
++    end
++    ring_write(0, REG_CAL_CTRL, CAL_ACCUMULATE);
++    status_frames(2, 20);
++    poll_idle();
++  endtask
++
++  // Every bin of columns 0 and 1 is read, and the ones that count are kept
++  task automatic find_bins(input string name);
++    logic [15:0] value;
++    bin_count = 0;
++    for (int column = 0; column < 2; column++) begin
++      for (int bin = 0; bin < 32; bin++) begin
++        read_bin(column, bin, value);
++        if (value != 0 && bin_count < MAX_BINS) begin
++          bin_columns[bin_count] = column;
++          bin_numbers[bin_count] = bin;
++          bin_values[bin_count]  = value;
++          bin_count++;
++        end
++      end
++    end
++    if (bin_count == 0) fail($sformatf("reset_access, %s mode: no bin of columns 0 and 1 counts", name));
++  endtask
++
++  // Each counted bin must read its count (kept) or 0 (cleared)
++  task automatic check_bins(input string where, output logic kept, output logic cleared, output logic all_clear);
++    logic [15:0] value;
++    kept      = 1'b1;
++    cleared   = 1'b0;
++    all_clear = 1'b1;
++    for (int i = 0; i < bin_count; i++) begin
++      read_bin(bin_columns[i], bin_numbers[i], value);
++      if (value != bin_values[i]) kept = 1'b0;
++      if (value == 0) cleared = 1'b1;
++      else all_clear = 1'b0;
++      if (value != 0 && value != bin_values[i])
++        fail($sformatf("%s: column %0d bin %0d reads %h, neither its count %h nor 0", where, bin_columns[i],
++                       bin_numbers[i], value, bin_values[i]));
++    end
++  endtask
++
++  task automatic select_standard();
++    for (int level = 4; level >= 0; level--) ring_write(level, REG_MODE, 16'd1);
++    #200.0;
++    tick_std = 1'b1;
++  endtask
++
++  // Ring time of a frame that passes every node, from ring_in to ring_out
++  task automatic pass_time(output real pass_ns);
++    logic [31:0] answer;
++    logic        received;
++    realtime     sampled;
++    @(negedge ring_clk);
++    ring_in_valid = 1'b1;
++    ring_in_data  = ring_frame(1'b0, 7, REG_ID, 16'd0);
++    @(posedge ring_clk);
++    sampled = $realtime;
++    @(negedge ring_clk);
++    ring_in_valid = 1'b0;
++    ring_in_data  = '0;
++    ring_receive(400, answer, received);
++    pass_ns = $realtime - sampled;
++    if (!received) fail("reset_access: the passing frame did not return");
++  endtask
++
++  // Outcome 0: returned with error, bins kept; 1: returned done, CLEAR made.
++  // rst_n is held 40 to 45 ns and released between core edges, which are
++  // clk_fast edges in reset in both modes.
++  task automatic reset_access_trial(input real delay, input real hold, output int outcome, output real returned_ns,
++                                    output logic all_clear);
++    logic [31:0] frame;
++    logic [31:0] want;
++    logic [31:0] answer;
++    logic        received;
++    logic        error;
++    logic        kept;
++    logic        cleared;
++    realtime     sampled;
++    string       where;
++
++    frame   = ring_frame(1'b1, 0, REG_CAL_CTRL, CAL_CLEAR);
++    want    = served(frame);
++    where   = $sformatf("reset_access, %s mode, rst_n %0.1f ns after the CLEAR frame is sampled", mode_name(), delay);
++    outcome = -1;
++
++    @(negedge ring_clk);
++    ring_in_valid = 1'b1;
++    ring_in_data  = frame;
++    @(posedge ring_clk);
++    sampled    = $realtime;
++    reset_busy = 1'b1;
++    fork
++      begin
++        #(delay);
++        rst_n    = 1'b0;
++        tick_std = 1'b0;
++        #(hold);
++        @(negedge clk_fast);
++        rst_n      = 1'b1;
++        reset_busy = 1'b0;
++      end
++    join_none
++    @(negedge ring_clk);
++    ring_in_valid = 1'b0;
++    ring_in_data  = '0;
++
++    ring_receive(400, answer, received);
++    returned_ns = $realtime - sampled;
++    while (reset_busy) @(negedge ring_clk);
++    repeat (4) @(negedge ring_clk);
++    poll_idle();
++    check_bins(where, kept, cleared, all_clear);
++    error = answer[31];
++    if (verbose)
++      $display("%0t ps: %s: answer %h after %0.1f ns, bins kept %b, cleared %b", $time, where, answer, returned_ns,
++               kept, cleared);
++
++    if (!received)
++      fail($sformatf("%s: no answer", where));
++    else if (answer[30:16] != want[30:16] || (!error && answer[15:0] != want[15:0]))
++      fail($sformatf("%s: answer %h", where, answer));
++    else if (error && !kept)
++      fail($sformatf("%s: frame returned with error, yet the CLEAR ran (bins cleared)", where));
++    else if (!error && !cleared)
++      fail($sformatf("%s: frame returned done without error, yet no bin was cleared", where));
++    else
++      outcome = error ? 0 : 1;
++  endtask
++
++  task automatic reset_access_mode(input logic standard);
++    string name;
++    real   delay;
++    real   hold;
++    real   pass_ns;
++    real   latest;
++    real   returned_ns;
++    int    outcome;
++    int    trials;
++    int    error_kept;
++    int    done_cleared;
++    int    in_handshake;
++    int    failed;
++    logic  refill;
++    logic  all_clear;
++
++    name         = standard ? "standard" : "fast";
++    failed       = errors;
++    trials       = 0;
++    error_kept   = 0;
++    done_cleared = 0;
++    in_handshake = 0;
++    latest       = 0.0;
++    delay        = 0.0;
++    refill       = 1'b0;
++    all_clear    = 1'b0;
++
++    // rst_n returns every level to fast mode
++    if (standard) select_standard();
++    pass_time(pass_ns);
++    fill_histogram(1'b1);
++    find_bins(name);
++
++    while (delay < RESET_HELD || delay < latest) begin
++      deadline = $realtime + 100000.0;
++      if (standard && !tick_std) select_standard();
++      if (refill) fill_histogram(!all_clear);
++      hold = 40.0 + RESET_FINE * real'(trials % 8);
++      reset_access_trial(delay, hold, outcome, returned_ns, all_clear);
++      trials++;
++      if (returned_ns > latest) latest = returned_ns;
++      if (outcome == 0) error_kept++;
++      if (outcome == 1) done_cleared++;
++      if (outcome == 1 && delay < returned_ns - pass_ns) in_handshake++;
++      refill = outcome != 0;
++      delay += delay < RESET_HELD ? RESET_FINE : RESET_COARSE;
++    end
++
++    $display("reset_access %s mode: %0d trials to %0.1f ns, %0d returned with error and kept the bins, %0d returned done and cleared, %0d of them with rst_n while the top held the frame, %0d errors",
++             name, trials, latest, error_kept, done_cleared, in_handshake, errors - failed);
++    if (error_kept == 0) fail($sformatf("reset_access, %s mode: no trial returned with error", name));
++    if (done_cleared == 0) fail($sformatf("reset_access, %s mode: no trial returned done", name));
++    if (in_handshake == 0) fail($sformatf("reset_access, %s mode: rst_n met no access already made", name));
++  endtask
++
++  // reset_access runs both modes, and reset_access_fast and
++  // reset_access_standard one each, to share the run time out.
++  task automatic test_reset_access(input logic fast, input logic standard);
++    release_resets();
++    reset_busy = 1'b0;
++    if (fast) reset_access_mode(1'b0);
++    if (standard) reset_access_mode(1'b1);
++    deadline = $realtime + 1.0e6;
++  endtask
++
 +  // ==========================================================================
 +  // Built-in test lists
 +  // ==========================================================================
 +
 +  function automatic logic built_in(input string name);
-+    return name == "ring_mux" || name == "abort_spacing" || name == "status_done" || name == "ring_restart";
++    return name == "ring_mux" || name == "abort_spacing" || name == "status_done" || name == "ring_restart" ||
++           name == "reset_access" || name == "reset_access_fast" || name == "reset_access_standard";
 +  endfunction
 +
 +  // Tests named in one list, separated by commas, run in order. Each later
@@ -592,11 +843,14 @@ diff -ruN a/tb/greiz_cdp_tb.sv b/tb/greiz_cdp_tb.sv
 +        end
 +        from = i + 1;
 +        case (name)
-+          "ring_mux":      test_ring_mux();
-+          "abort_spacing": test_abort_spacing();
-+          "status_done":   test_status_done();
-+          "ring_restart":  test_ring_restart();
-+          default:         fail($sformatf("no built-in test %s", name));
++          "ring_mux":              test_ring_mux();
++          "abort_spacing":         test_abort_spacing();
++          "status_done":           test_status_done();
++          "ring_restart":          test_ring_restart();
++          "reset_access":          test_reset_access(1'b1, 1'b1);
++          "reset_access_fast":     test_reset_access(1'b1, 1'b0);
++          "reset_access_standard": test_reset_access(1'b0, 1'b1);
++          default:                 fail($sformatf("no built-in test %s", name));
 +        endcase
 +      end
 +    end
@@ -618,7 +872,7 @@ diff -ruN a/tb/greiz_cdp_tb.sv b/tb/greiz_cdp_tb.sv
    // Command loop
    // ==========================================================================
  
-@@ -1126,6 +1715,9 @@
+@@ -1126,6 +1969,9 @@
      hold_std      = 1'b0;
      hold_scan     = 1'b0;
      tick_std      = 1'b0;
@@ -628,7 +882,7 @@ diff -ruN a/tb/greiz_cdp_tb.sv b/tb/greiz_cdp_tb.sv
      quiet_check   = 1'b0;
      monitor_on    = 1'b0;
      play_busy     = 1'b0;
-@@ -1172,19 +1764,17 @@
+@@ -1172,19 +2018,17 @@
      end
  
      monitor_on = 1'b1;

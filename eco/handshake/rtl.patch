@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cal_engine.sv b/rtl/cal_engine.sv
---- a/rtl/cal_engine.sv	2026-12-28 01:10:14.245095932 +0000
-+++ b/rtl/cal_engine.sv	2026-12-28 01:10:14.466654012 +0000
+--- a/rtl/cal_engine.sv	2026-12-28 22:15:57.716421909 +0000
++++ b/rtl/cal_engine.sv	2026-12-28 22:15:57.845683353 +0000
 @@ -94,8 +94,9 @@
    assign column_start = (cal_base[15:10] != 6'd0) ? 13'h1000 : 13'(LANES * cal_base[9:0]) + 13'(select_lane);
    assign column_end   = address[8] | (column[12:10] != 3'd0);
@@ -14,8 +14,8 @@ diff -ruN a/rtl/cal_engine.sv b/rtl/cal_engine.sv
  
    // --------------------------------------------------------------------------
 diff -ruN a/rtl/cal_regs.sv b/rtl/cal_regs.sv
---- a/rtl/cal_regs.sv	2026-12-28 00:59:13.878885993 +0000
-+++ b/rtl/cal_regs.sv	2026-12-28 00:59:14.162372444 +0000
+--- a/rtl/cal_regs.sv	2026-12-28 22:15:57.716610976 +0000
++++ b/rtl/cal_regs.sv	2026-12-28 22:15:57.846045450 +0000
 @@ -134,7 +134,8 @@
    // --------------------------------------------------------------------------
  
@@ -36,8 +36,8 @@ diff -ruN a/rtl/cal_regs.sv b/rtl/cal_regs.sv
        REG_HIST_ADDR:       read_value = {3'd0, hist_address};
        REG_HIST_DATA:       read_value = hist_data_valid ? hist_data : 16'd0;
 diff -ruN a/rtl/cdp_ring_node.sv b/rtl/cdp_ring_node.sv
---- a/rtl/cdp_ring_node.sv	2026-12-28 00:59:13.878772803 +0000
-+++ b/rtl/cdp_ring_node.sv	2026-12-28 02:19:05.494332655 +0000
+--- a/rtl/cdp_ring_node.sv	2026-12-28 22:15:57.716895571 +0000
++++ b/rtl/cdp_ring_node.sv	2026-12-28 22:43:06.250747292 +0000
 @@ -28,6 +28,8 @@
    logic                      req_synced;
    logic                      ack;
@@ -60,7 +60,23 @@ diff -ruN a/rtl/cdp_ring_node.sv b/rtl/cdp_ring_node.sv
    cdp_sync u_sync_core_reset (
      .clk (ring_clk),
      .d   (core_rst_n),
-@@ -160,13 +168,15 @@
+@@ -112,11 +120,13 @@
+   assign in_hop    = in_frame[RING_HOP_LSB +: RING_HOP_BITS];
+   assign in_target = in_valid & ~in_done & (in_hop == '0);
+ 
+-  // Frame for this node
++  // Frame for this node. A core reset aborts the frame only while the core
++  // side holds no access, since an access made before the reset keeps its
++  // acknowledge and the frame returns done.
+   assign waiting      = hold_valid & ~hold_done;
+   assign take         = in_target & ~hold_valid & core_ready;
+   assign served       = waiting & req & ack_synced;
+-  assign aborted      = waiting & ~core_ready;
++  assign aborted      = waiting & ~core_ready & ~busy_synced;
+   assign timeout      = waiting & (wait_count == COUNT_BITS'(RING_TIMEOUT - 1));
+   assign finish       = served | aborted | timeout;
+   assign finish_error = aborted | (timeout & ~served);
+@@ -160,13 +170,15 @@
    end
  
    // Request to the core. It rises a cycle after the frame is taken, so the
@@ -79,7 +95,7 @@ diff -ruN a/rtl/cdp_ring_node.sv b/rtl/cdp_ring_node.sv
      end
    end
  
-@@ -209,7 +219,9 @@
+@@ -209,7 +221,9 @@
    // ==========================================================================
  
    // Handshake states, one flop each: reg_req, capture and ack. A request is
@@ -90,16 +106,27 @@ diff -ruN a/rtl/cdp_ring_node.sv b/rtl/cdp_ring_node.sv
    assign idle  = ~reg_req & ~capture & ~ack;
    assign start = idle & req_synced & ring_ready;
  
-@@ -218,10 +230,12 @@
+@@ -217,14 +231,21 @@
+     if (!core_rst_n) begin
        reg_req <= 1'b0;
        capture <= 1'b0;
-       ack     <= 1'b0;
-+      busy    <= 1'b0;
+-      ack     <= 1'b0;
      end else begin
        reg_req <= start;
        capture <= reg_req;
-       ack     <= ring_ready & req_synced & (capture | ack);
-+      busy    <= start | reg_req | (ring_ready & req_synced & (capture | ack));
+-      ack     <= ring_ready & req_synced & (capture | ack);
      end
    end
  
++  // An access counts as made once the cycle after reg_req has ended out of
++  // the core reset, so that any command it starts has begun. ack then
++  // stays, with busy, until the request falls, whatever the core reset
++  // does, and the frame returns done. A reset before that drops it.
++  always_ff @(posedge core_clk) begin
++    ack  <= ring_ready & req_synced & ((capture & core_rst_n) | ack);
++    busy <= (core_rst_n & (start | reg_req)) | (ring_ready & req_synced & ((capture & core_rst_n) | ack));
++  end
++
+   // Request fields, held by the ring side while req is high
+   always_ff @(posedge core_clk) begin
+     if (start) begin
