@@ -26,7 +26,10 @@ release 1.2, releases 1.0 and 1.1 and the power ECO rebuilt from a clean
 checkout to the layouts of R6 and T17. R7 is the handshake ECO of release
 1.3 on R6, and T18 its top on T17. R8 is a second handshake ECO on R6 with
 the new scan flops spread over the chains, which failed sign-off and is not
-part of a release. T13 to T15 are the top with upright histogram banks. The figures of the
+part of a release. R9 and T19 are release 1.3's handshake ECO with the
+reset mend and the new scan flops spread over the chains, and R10 the same
+partition with the flops in one chain, built beside R9 as a fallback and
+not signed off. T13 to T15 are the top with upright histogram banks. The figures of the
 routed runs come from the sign-off run of each, with extracted parasitics and propagated clocks, setup at SS and hold
 at FF, the worst of the three modes in the hold column.
 
@@ -604,6 +607,45 @@ at FF, the worst of the three modes in the hold column.
      - 0
      - 0
      - 6125
+     - handshake_eco.rst
+   * - R9
+     - cdp_channel
+     - 6
+     - handshake ECO with the reset mend on R6, chains 197 / 198, GDS, views, sign-off
+     - +5.7
+     - +5.8
+     - see record
+     - 0.0
+     - +8.3
+     - 0
+     - 0
+     - 6125
+     - handshake_eco.rst
+   * - R10
+     - cdp_channel
+     - 6
+     - as R9 with the new scan flops in one chain, GDS, views (not signed off)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 6125
+     - handshake_eco.rst
+   * - T19
+     - greiz_cdp
+     - 6
+     - handshake ECO with the reset mend on T17 with R9's views, chains 87 / 88, GDS, sign-off
+     - +151.1 (worst mode)
+     - +266.8
+     - see record
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 61222
      - handshake_eco.rst
 
 2. Other records

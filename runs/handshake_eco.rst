@@ -1,13 +1,17 @@
 .. ============================================================================
-.. handshake_eco.rst : ring node and CAL_STATUS ECO of both levels (R7, T18)
+.. handshake_eco.rst : ring node and CAL_STATUS ECO of both levels (R7 to T19)
 .. ============================================================================
 
-R7 and T18: ring node handshake and CAL_STATUS ECO
-==================================================
+R7 to R10, T18 and T19: ring node handshake and CAL_STATUS ECO
+==============================================================
 
-Release 1.3 mends two faults of the RTL that verification found on release
-1.2, and the hand-off constraints of mode shift. R7 is the partition's ECO
-on R6, and T18 the top's on T17, timed with R7's views. The patches are
+Release 1.3 mends three faults of the RTL that verification found on
+release 1.2, and the hand-off constraints of mode shift. R7 is the
+partition's first ECO on R6, and T18 the top's on T17, timed with R7's
+views; both mend the first two faults (sections 1 to 9). R9 and T19 add
+the third fault's mend and spread the new scan flops over the chains, and
+they are release 1.3's layouts (section 10). R8 and R10 are partitions
+built on the way, and no release uses them. The patches are
 ``eco/handshake/rtl.patch``, ``constraints.patch`` and ``bench.patch``,
 which ``make handshake-src`` applies after the power ECO's patches to a
 copy. The stages are the rules of ``eco/handshake/eco.mk`` (``make
@@ -50,6 +54,18 @@ through an ICG whose SE is held at 1, so a register behind a gate has no
 timing path in the SDC that the hand-off shipped, and check_setup does not
 name it. The project's own shift timing releases scan_en for that reason.
 
+1.4 An access made just before rst_n returns as not made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side makes a register access in the cycle in which reg_req is 1
+and raises ack two core cycles later, and rst_n cleared reg_req, capture,
+ack and busy. The ring side returns the frame with error as soon as its
+synchronized core_ready falls. rst_n could therefore land after the access
+was made and before ack_synced rose, a span of up to about one ring cycle
+plus two core cycles, and the frame returned with error, which the
+interface defines as no access made. A CLEAR written so had started and
+cleared part of the histogram by the time the reset stopped it.
+
 2. Patches
 ----------
 
@@ -59,7 +75,13 @@ file:
 * ``cdp_ring_node`` gains ``busy``, a core-side flop that is 1 in every
   cycle in which reg_req, capture or ack is (its input is the OR of their
   inputs), and its two-flop synchronizer ``u_sync_busy`` into the ring
-  side. The ring side raises its request only while busy_synced is 0, and
+  side. The core reset clears reg_req and capture but no longer ack and
+  busy: ack rises when capture was 1 out of reset, that is once the cycle
+  after the access has ended out of reset, and then holds until the
+  request falls or the ring reset is seen. The ring side aborts a frame
+  for a core in reset only while busy_synced is 0 (``aborted = waiting &
+  ~core_ready & ~busy_synced``), so an access made before rst_n returns
+  done, and one dropped by it returns with error. The ring side raises its request only while busy_synced is 0, and
   holds it once raised: ``req <= waiting & ~finish & ~ack_synced & (req |
   ~busy_synced)``. An abandoned transfer that the core side has started is
   therefore finished, and its acknowledge has fallen, before the next
@@ -78,7 +100,7 @@ side's crossings (``cdp_crossings.tcl``), bounded by one core period as the
 other synchronizers are. The sign-off configurations list ``u_ring_node.busy``
 with the handshake's synchronizer crossing.
 
-``bench.patch`` adds two tests to the top's bench, and lets ``+test=`` take
+``bench.patch`` adds three tests to the top's bench, and lets ``+test=`` take
 a list of built-in tests, each started from both resets asserted:
 
 * ``status_done`` runs CLEAR, a DERIVE_LOAD of 40 flat columns,
@@ -103,9 +125,23 @@ a list of built-in tests, each started from both resets asserted:
   SCRATCH holding B's value. A level and mode without a trial that stopped
   the clock inside the handshake fails the test.
 
+* ``reset_access`` (R9 and T19 only) fills the histogram by an
+  ACCUMULATE of one frame, reads the non-zero bins of columns 0 and 1,
+  sends a CLEAR to the top and asserts rst_n 0 to 59.5 ns after the ring
+  edge that samples the frame in 0.5 ns steps, then in 5 ns steps up to
+  the frame's return, 141 trials a mode in fast and standard mode. rst_n
+  is held 40 to 44 ns and released between core edges. A frame returned
+  with error must leave every bin as it was, and a frame returned done
+  must have cleared at least one of them; the histogram is filled again
+  after each trial that cleared it. A mode fails without a trial of each
+  outcome, and without a done trial whose reset came while the top still
+  held the frame (counted from the return time of a frame that passes
+  every node), so the test cannot pass by missing the window.
+
 The design's bench list (``designs/*_handshake.json``) runs ring_mux,
-abort_spacing and status_done in one line and ring_restart in another,
-since the sign-off command's design check allows at most 12 runs.
+abort_spacing, status_done and reset_access_standard in one line and
+ring_restart with reset_access_fast in another, since the sign-off
+command's design check allows at most 12 runs.
 
 3. Function checks on the patched RTL
 -------------------------------------
@@ -378,14 +414,15 @@ holds a flop of its clock root, the synchronizer's stages first:
   -2.83 ps there where R7's worst port is +3.80 ps (ring_out_data[3]).
 
 A third build of both levels, about three hours of runs, was not made;
-the swap was reverted (commit bdc0520) and release 1.3 stays on R7 and T18, with the
-chain lengths above listed as a miss of the project's floorplan check. The
+the swap was reverted (commit bdc0520) and R7 and T18 were kept, with the
+chain lengths above listed as a miss of the project's floorplan check,
+until the builds of section 10. The
 chains still shift (SCAN SHIFT PASS); the longest full chain, chain 4,
 runs through 86 + 4 x 200 = 886 flops where release 1.2's longest ran
 through 875, and chain 1 through 90 + 4 x 197 = 878.
 
-9. Sign-off and scripts of release 1.3 (R7 and T18)
-----------------------------------------------------
+9. Sign-off and scripts of R7 and T18
+-------------------------------------
 
 With the balanced swap reverted (commit bdc0520), R7 and T18 as signed off
 in sections 5 and 7 were put back in place, and the remaining runs made on
@@ -439,8 +476,9 @@ partition    setup at SS  +2.80 ps (ring_out_data[3])        +3.80 ps (ring_out_
 partition    hold at FF   +8.09 ps (u_clock_mux/u_ring_mux/  +8.09 ps (same pin)
                           u_sync_ring/u_stage2/D)
 top, flat    setup at SS  +380.46 ps (scan_out[7])           +367.89 ps (scan_out[7])
-top, flat    hold at FF   +8.09 ps (u_channel1/u_clock_mux/  +6.65 ps (u_ring_node/in_frame[25]/D)
-                          u_ring_mux/u_sync_ring/u_stage2/D)
+top, flat    hold at FF   +8.09 ps (u_channel1/              +6.65 ps (u_ring_node/in_frame[25]/D)
+                          u_clock_mux/u_ring_mux/
+                          u_sync_ring/u_stage2/D)
 ===========  ===========  =================================  ======================================
 
 Every register has a setup check in both files (check_setup names 4
@@ -457,14 +495,196 @@ unit-picture``) from the two final DEFs of ``build/eco_handshake``, with
 ``--out runs/greiz_cdp_units_1_3.png --width 1600``. The eleven cells of
 the swap stand in the ring node and register file west of P0.
 
-10. Open
+10. The reset mend and the balanced chains (R9, R10, T19)
+---------------------------------------------------------
+
+10.1 Patch
+~~~~~~~~~~
+
+The fault of section 1.4 is mended in ``rtl.patch`` (section 2). A first
+mend made the access count as made in the cycle of reg_req: the core reset
+left ack and busy alone and ack rose from capture whatever the reset did.
+``reset_access`` failed on it in a window of one core cycle::
+
+    ERROR 952355000 ps: reset_access, fast mode, rst_n 23.5 ns after the CLEAR frame is sampled:
+      frame returned done without error, yet no bin was cleared
+
+The CAL_CTRL write lands at the edge E that ends reg_req's cycle, the
+command pulse is registered at E, the engine starts the clear at E + 1
+and writes its first bin at E + 2. A reset first seen at E + 1 stopped the
+command before any bin was written, and the frame said done. Every
+register that such a write sets is cleared by the same reset, so the
+access left no trace. The patch as committed therefore counts an access
+as made once the cycle after reg_req has ended out of reset: ack rises
+from ``capture & core_rst_n``, and busy with it.
+
+10.2 Function checks
+~~~~~~~~~~~~~~~~~~~~
+
+``reset_access`` was written from the specification and run through the
+sign-off command's bench check (``--only design,bench``) on three copies:
+
+==========================  ============  ========================================
+Copy                        LANES         reset_access (errors fast / standard)
+==========================  ============  ========================================
+R7's patch                  6 and 4       fails, 11 / 9 (frame returned with error,
+                                          bins cleared, rst_n 24.5 to 29.5 ns)
+first mend (10.1)           6 and 4       fails, 2 / 3 (done, no bin cleared)
+committed patch             6 and 4       passes, 0 / 0
+==========================  ============  ========================================
+
+On the committed patch each mode runs 141 trials: 49 / 51 (fast /
+standard) return with error and keep every bin, 92 / 90 return done and
+cleared, 51 / 49 of these with rst_n while the top still held the frame.
+The other 16 runs pass at LANES = 6 and 4, and the bench's figures are
+unchanged (11.985 and 8.004 Gpixel/s, latency_cycles 10), and
+ring_restart reads a read's round trip of 16 ring cycles at every level in
+both modes in T19's sign-off bench. The patch touches neither the path of
+a passing frame nor the timeout count, so the 11 and 76 ring cycles of
+interface 3.3 stand by construction; no run measured them apart. The two bench
+lines that carry reset_access take 11.6 to 18.7 s, and the whole list
+about 49 s, over the 40 s at which the sign-off command notes that gate
+simulation and mutants run slowly. An earlier version of the test read
+the top's ring node through hierarchical names and failed the design
+check (six places where the bench reaches inside the design), so the
+test counts the accesses met by the reset from the ports.
+``make handshake-xcheck`` (XCHECK PASS) and ``make handshake-switch-sim``
+(SWITCH SIMULATION PASS, the two listed sequences as before) pass on the
+committed patch.
+
+10.3 Stages
+~~~~~~~~~~~
+
+``swap.tcl`` makes the mend on each level's release 1.2 database by hand:
+
+* ack's input, an AND4 of ring_ready, req_synced, the core reset and a
+  NAND of capture's and ack's QN, takes ring_ready on its reset pin, and
+  the NAND's capture input takes a new NAND2 of capture and the core
+  reset, which gives ``ring_ready & req_synced & ((capture & core_rst_n) |
+  ack)``. busy's OR reads that input, so busy follows.
+* core_ready's gates on aborted's side read a new AO21, ``core_ready |
+  (busy_synced & hold_valid)``. take's AND3 also reads ~hold_valid, which
+  would cancel the new term, and keeps core_ready.
+* synthesis now names the flop ``ack$_DFF_P_``, since it has no reset; the
+  layout keeps the release's ``ack$_SDFF_PN0_``, and the swap matches the
+  two by their signal.
+
+With the balanced splice of section 8 (shortest chain, then least skew,
+then nearest), the splice points came out as in R8. The equivalence,
+structure and frozen checks passed on the swap database before any
+repair. The frozen check then named 66 registers whose logic changed when
+take's gate also read the AO21: with take left as it was, it names ack and
+the held fields and flags behind the clock gate that finish opens, which
+the configurations list (``u_ring_node.ack``, ``u_ring_node.hold_*``).
+
+R9 (balanced chains) and R10 (the new flops in one chain, as R7) were
+built side by side from the same patches, six threads each, as a fallback
+should R9 miss timing as R8 did. R9 passed, and R10 was neither signed off
+nor used. Both routed with 0 violations.
+
+===================  ===========  ====================  ==========  ===========
+Level                Swap cells   Repair cells          Chains      Routing
+===================  ===========  ====================  ==========  ===========
+partition, R9        9            0                     197 / 198   0 markers
+top, T19             13           1 (shift)             87 / 88     0 markers
+===================  ===========  ====================  ==========  ===========
+
+10.4 Sign-off and scripts of release 1.3 (R9 and T19)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs were made on this machine from the committed files, side by side
+(partition and top sign-off four threads each, beside the top's stages
+and the scripts):
+
+==================================  ======================================  =====================================
+Figure                              R7 / T18                                R9 / T19
+==================================  ======================================  =====================================
+sign-off, record written            SIGNOFF PASS (sections 5 and 7)         SIGNOFF PASS, 29 / 30 passed
+setup at SS, partition (fast /      +5.5 / +5.5 / +3.8 ps                   +5.7 / +5.8 / +4.1 ps
+standard / shift)                                                           (load_out_data[1], ring_out_data[24])
+setup at SS, top (fast / standard   +150.5 / +267.1 / +397.4 ps             +151.1 / +266.8 / +393.1 ps
+/ shift)
+hold at FF, partition / top         +8.1 / +8.1 ps                          +8.3 / +8.5 ps (top: shift; +9.9 ps
+                                                                            in fast and standard)
+power, frame window, TT, estimate   26.16 / 126.95 mW                       26.17 / 126.98 mW
+power, whole run, TT, estimate      17.48 / 92.03 mW                        17.48 / 92.04 mW
+cells added (goal)                  7 (11) / 14 (15)                        9 (11) / 14 (15)
+mutants all / control               28/30, 19/20 / 27/30, 17/20             28/30, 20/20 / 28/30, 18/20
+==================================  ======================================  =====================================
+
+The verdicts::
+
+    SIGNOFF PASS cdp_channel_handshake: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cdp_channel_handshake_run: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS greiz_cdp_handshake: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS greiz_cdp_handshake_run: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS cdp_channel_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults   (record compared, 17 of 17)
+
+The record is not applicable in a run that writes its figures (``--record``);
+the partition's run with the record compared (``--out build/signoff/cdp_channel_handshake_recheck``, record 17 of 17 items) is the one listed
+above. The partition's draw changed with the patch's lines: its mutant 105
+is now a change of busy's new reset term, caught by test=workload, and its
+survivors are release 1.2's (2 and 10). At the top, 11, 29 and 109 (the
+engine's gain load after an ABORT) are release 1.2's, and 99 is one of the
+proofs that the check's CPU limit decides (README, open list).
+
+The project's scripts on T19 with R9:
+
+* ``make handshake-xcheck-final``: XCHECK PASS on both netlists.
+* ``make handshake-scan-shift-final``: SCAN SHIFT PASS, every chain of both
+  levels, full chains of 875 to 879 flops.
+* ``make handshake-check-floorplan``: CHECK FLOORPLAN PASS at both levels,
+  chains of 197 / 198 flops in the partition and 87 / 88 at the top.
+* ``make handshake-slvt-share``: 23.6 % / 25.4 % / 23.8 % (partition, top's
+  own cells, whole), SLVT SHARE PASS.
+* ``make handshake-flat-timing``: FLAT TIMING PASS, setup +91.58 / +262.32
+  / +366.71 ps in fast / standard / shift at SS (fast at
+  u_channel1/u_correct/g_lane[0].product_sum[15]), hold +8.29 ps at FF in
+  fast and standard and +5.79 ps in shift (u_ring_node/in_frame[25]),
+  insertion at most 528.1 ps, skew 46.0 ps in a partition and 40.4 ps in
+  the top.
+* ``make handshake-capture-timing``: partition +3.40 / +8.30 ps, flat top
+  +366.71 / +5.79 ps (setup at SS / hold at FF).
+* ``make handshake-ir-total``: IR TOTAL PASS, 0.486 + 1.054 = 1.541 % (VDD)
+  and 0.519 + 1.005 = 1.525 % (VSS), limit 2.5 %.
+* ``make handshake-switch-sim-layout`` (R9, channel and cdp benches, SS and
+  FF): SWITCH SIMULATION PASS with the listed sequences.
+* ``make handshake-switch-sim-top`` (T19 with R9's netlist at each
+  partition, SDF at SS and FF, 44 minutes a corner): SWITCH TOP PASS, with
+  the three pending sequences listed as before. Every switch ends within
+  4.5 cycles (core) and 5.3 cycles (ring) of the slower clock; no core_clk
+  phase is under 456 ps at SS or 468 ps at FF, and no ring_core_clk phase
+  under 4964 / 4979 ps.
+* ``make handoff`` wrote release 1.3's hand-off views from R9 and T19, and
+  ``make handoff-shift-check`` gave HANDOFF SHIFT CHECK PASS at both levels
+  and corners:
+
+===========  ===========  =================================  ======================================
+Level        Check        Hand-off shift SDC                 Flat timing
+===========  ===========  =================================  ======================================
+partition    setup at SS  +2.51 ps (ring_out_data[24])       +3.40 ps (ring_out_data[24])
+partition    hold at FF   +8.30 ps (u_clock_mux/u_ring_mux/  +8.30 ps (same pin)
+                          u_sync_ring/u_stage2/D)
+top, flat    setup at SS  +374.07 ps (scan_out[7])           +366.71 ps (scan_out[7])
+top, flat    hold at FF   +5.96 ps (u_ring_node/             +5.79 ps (same pin)
+                          in_frame[25]/D)
+===========  ===========  =================================  ======================================
+
+The differences are within the check's tolerance, the distance of the
+port budgets' reference pins (0.73 and 10.31 ps at SS, 1.08 ps at the
+top at FF), and every register has a setup check in both files.
+
+``runs/greiz_cdp_units_1_3.png`` is T19 with R9 as routed, drawn by
+``scripts/unit_picture.py`` from the two final DEFs of
+``build/eco_handshake`` with ``--out runs/greiz_cdp_units_1_3.png --width
+1600``.
+
+11. Open
 --------
 
-* The chains of both levels differ by more than one flop (section 8);
-  ``make handshake-check-floorplan`` fails, so release 1.3 is not made.
-  R8's miss came from the full reroute of every signal net, not from a
-  chain link it changed, so a next build with the balanced swap needs
-  routing that keeps the wires of untouched nets, or a repair of that port
-  path within the ECO's goals, and both levels built again.
 * The release run of ``make signoff`` from a clean checkout has not been
-  made for release 1.3.
+  made for release 1.3; every step ran here one by one, on release 1.2's
+  databases as rebuilt on this machine.
+* The partition's port paths in shift stay within a few picoseconds of
+  their budget (R8 -2.9 ps, R7 +3.8 ps, R9 +4.1 ps), and each full reroute
+  moves them by that much.

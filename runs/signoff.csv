@@ -16,34 +16,34 @@ cdp_channel,timed_endpoints,7446
 cdp_channel,wire_length_um,85730.5
 cdp_channel_handshake,bench_gpixel_per_s,11.985
 cdp_channel_handshake,bench_latency_cycles,10
-cdp_channel_handshake,cell_area_um2,2039.36
+cdp_channel_handshake,cell_area_um2,2039.54
 cdp_channel_handshake,core_area_um2,5784.18
 cdp_channel_handshake,die_area_um2,6124.77
 cdp_channel_handshake,excepted_endpoints,736
 cdp_channel_handshake,exceptions,43
-cdp_channel_handshake,hold_slack_ns,0.008088
+cdp_channel_handshake,hold_slack_ns,0.0083
 cdp_channel_handshake,max_delays_ns,12.25
 cdp_channel_handshake,period_ns,1
-cdp_channel_handshake,power_mw,26.1641
-cdp_channel_handshake,setup_slack_ns,0.003754
-cdp_channel_handshake,synth_cells,12147
+cdp_channel_handshake,power_mw,26.17
+cdp_channel_handshake,setup_slack_ns,0.004102
+cdp_channel_handshake,synth_cells,12158
 cdp_channel_handshake,timed_endpoints,7493
-cdp_channel_handshake,wire_length_um,86081.4
+cdp_channel_handshake,wire_length_um,86202.5
 cdp_channel_handshake_run,bench_gpixel_per_s,11.985
 cdp_channel_handshake_run,bench_latency_cycles,10
-cdp_channel_handshake_run,cell_area_um2,2039.36
+cdp_channel_handshake_run,cell_area_um2,2039.54
 cdp_channel_handshake_run,core_area_um2,5784.18
 cdp_channel_handshake_run,die_area_um2,6124.77
 cdp_channel_handshake_run,excepted_endpoints,736
 cdp_channel_handshake_run,exceptions,43
-cdp_channel_handshake_run,hold_slack_ns,0.008088
+cdp_channel_handshake_run,hold_slack_ns,0.0083
 cdp_channel_handshake_run,max_delays_ns,12.25
 cdp_channel_handshake_run,period_ns,1
-cdp_channel_handshake_run,power_mw,17.477
-cdp_channel_handshake_run,setup_slack_ns,0.003754
-cdp_channel_handshake_run,synth_cells,12147
+cdp_channel_handshake_run,power_mw,17.4783
+cdp_channel_handshake_run,setup_slack_ns,0.004102
+cdp_channel_handshake_run,synth_cells,12158
 cdp_channel_handshake_run,timed_endpoints,7493
-cdp_channel_handshake_run,wire_length_um,86081.4
+cdp_channel_handshake_run,wire_length_um,86202.5
 cdp_channel_power,bench_gpixel_per_s,11.985
 cdp_channel_power,bench_latency_cycles,10
 cdp_channel_power,cell_area_um2,2037.96
@@ -106,34 +106,34 @@ greiz_cdp,timed_endpoints,7742
 greiz_cdp,wire_length_um,137367
 greiz_cdp_handshake,bench_gpixel_per_s,11.985
 greiz_cdp_handshake,bench_latency_cycles,10
-greiz_cdp_handshake,cell_area_um2,1186.9
+greiz_cdp_handshake,cell_area_um2,1186.93
 greiz_cdp_handshake,core_area_um2,59526.1
 greiz_cdp_handshake,die_area_um2,61222
 greiz_cdp_handshake,excepted_endpoints,822
 greiz_cdp_handshake,exceptions,51
-greiz_cdp_handshake,hold_slack_ns,0.008115
+greiz_cdp_handshake,hold_slack_ns,0.008549
 greiz_cdp_handshake,max_delays_ns,12.25
 greiz_cdp_handshake,period_ns,1
-greiz_cdp_handshake,power_mw,126.951
-greiz_cdp_handshake,setup_slack_ns,0.150498
-greiz_cdp_handshake,synth_cells,7763
+greiz_cdp_handshake,power_mw,126.976
+greiz_cdp_handshake,setup_slack_ns,0.151134
+greiz_cdp_handshake,synth_cells,7787
 greiz_cdp_handshake,timed_endpoints,7789
-greiz_cdp_handshake,wire_length_um,137774
+greiz_cdp_handshake,wire_length_um,137807
 greiz_cdp_handshake_run,bench_gpixel_per_s,11.985
 greiz_cdp_handshake_run,bench_latency_cycles,10
-greiz_cdp_handshake_run,cell_area_um2,1186.9
+greiz_cdp_handshake_run,cell_area_um2,1186.93
 greiz_cdp_handshake_run,core_area_um2,59526.1
 greiz_cdp_handshake_run,die_area_um2,61222
 greiz_cdp_handshake_run,excepted_endpoints,822
 greiz_cdp_handshake_run,exceptions,51
-greiz_cdp_handshake_run,hold_slack_ns,0.008115
+greiz_cdp_handshake_run,hold_slack_ns,0.008549
 greiz_cdp_handshake_run,max_delays_ns,12.25
 greiz_cdp_handshake_run,period_ns,1
-greiz_cdp_handshake_run,power_mw,92.0285
-greiz_cdp_handshake_run,setup_slack_ns,0.150498
-greiz_cdp_handshake_run,synth_cells,7763
+greiz_cdp_handshake_run,power_mw,92.0352
+greiz_cdp_handshake_run,setup_slack_ns,0.151134
+greiz_cdp_handshake_run,synth_cells,7787
 greiz_cdp_handshake_run,timed_endpoints,7789
-greiz_cdp_handshake_run,wire_length_um,137774
+greiz_cdp_handshake_run,wire_length_um,137807
 greiz_cdp_power,bench_gpixel_per_s,11.985
 greiz_cdp_power,bench_latency_cycles,10
 greiz_cdp_power,cell_area_um2,1184.93

@@ -43,24 +43,26 @@ the whole run, with `--release` too, and every project script passed on
 the power layouts, the SRAM clock insertion goal listed as missed. Every
 power figure rests on the typical-only SRAM views and is an estimate.
 
-Release 1.3 mends two faults of the RTL that verification found in release
-1.2, and the hand-off constraints of mode shift, through a third functional
-ECO on the release 1.2 databases (runs R7 and T18,
+Release 1.3 mends three faults of the RTL that verification found in
+release 1.2, and the hand-off constraints of mode shift, through a third
+functional ECO on the release 1.2 databases (runs R9 and T19,
 `runs/handshake_eco.rst`). A CAL_STATUS read in the core cycle in which a
 command ends returned BUSY 0 with DONE 0, the pair that means an ABORT; it
 now returns the flags with their events. A ring node whose core clock
 stopped inside the handshake timed the frame out as specified, but then
 returned the next frame done without performing it, while the abandoned
 access landed; the next request now waits until the core side has ended
-the abandoned transfer. The shift SDC of the hand-off held scan_en at 1,
-which leaves every register behind a clock gate untimed in OpenSTA; it now
-leaves scan_en free and holds each gate's SE at 0, as the project's own
-shift timing does. The patches and stages are under `eco/handshake/`.
-Release 1.3's layouts, R7 and T18, pass sign-off at both levels and every
-project script but one: the ECO puts each level's three new scan flops into
-one chain, and the floorplan check's chain balance fails. Release 1.3 is
-therefore not made, and release 1.2 stays the release; see the release
-section.
+the abandoned transfer. A ring node that met rst_n after its core side had
+made an access returned the frame with error, the answer that means no
+access made; an access made before the reset now returns done, and one
+that the reset drops returns with error. The shift SDC of the hand-off
+held scan_en at 1, which leaves every register behind a clock gate untimed
+in OpenSTA; it now leaves scan_en free and holds each gate's SE at 0, as
+the project's own shift timing does. The patches and stages are under
+`eco/handshake/`. R9 and T19 pass sign-off at both levels and every
+project script, with each level's scan chains within one flop of each
+other; the run of `make signoff` from a clean checkout has not been made
+for release 1.3 (see the release section).
 
 Release 1.0 is commit 99c17d9, recorded in `runs/release_1_0.rst` (run
 RL1): SIGNOFF PASS at both levels from a clean checkout, with the ring scan
@@ -139,47 +141,43 @@ running whenever scan_mode is 0, from power-up on, because the latches of the
 muxes' scan inputs open only while scan_clk is low and no reset reaches a
 closed one (Greiz-CDP interface, section 2.5).
 
-### Release 1.3 figures (runs R7 and T18)
+### Release 1.3 figures (runs R9 and T19)
 
-Release 1.3's layouts are the handshake ECO of the partition, R7 on R6, and
-of the top, T18 on T17 with R7's views, made by the stages and patches
-under `eco/handshake/` (commit 8d6c93c, unchanged since) and signed off by
+Release 1.3's layouts are the handshake ECO of the partition, R9 on R6, and
+of the top, T19 on T17 with R9's views, made by the stages and patches
+under `eco/handshake/` at commit 5439831 and signed off by
 `signoff/cdp_channel_handshake.toml` and `signoff/greiz_cdp_handshake.toml`
-(`runs/handshake_eco.rst`). Every locked limit of the specification and
-every ECO goal of the configurations holds; the project's floorplan check
-fails on the chain lengths, listed below. Power figures are estimates, as
-in release 1.2. The first sign-off runs of R7 and T18 and the partition's
-own scripts ran at commit 8d6c93c, the flat timing, capture timing,
-four-state, scan shift, SLVT share and floorplan scripts at 9597fb0, and
-the sign-off runs with the record compared, the whole-run sign-offs, the
-switch simulation of the whole hierarchy, summed IR and the hand-off with
-its shift check at bdc0520, each on the same two layouts.
+(`runs/handshake_eco.rst`, section 10). Every locked limit of the
+specification, every ECO goal of the configurations and every project
+script holds. Power figures are estimates, as in release 1.2. Every run
+below was made on this machine at commit 5439831, on release 1.2's
+databases as rebuilt here.
 
-| figure | R6 / T17 (release 1.2) | R7 / T18 | run | status |
+| figure | R6 / T17 (release 1.2) | R9 / T19 | run | status |
 |---|---|---|---|---|
-| sign-off, locked limits compared | SIGNOFF PASS | SIGNOFF PASS cdp_channel_handshake, 30 passed; SIGNOFF PASS greiz_cdp_handshake, 31 passed; the record 17 of 17 at each | signoff R7, T18 | met |
-| setup, SS, partition functional / shift | +4.4 / +1.9 ps | +5.5 / +3.8 ps (ring_out_data[3]) | signoff R7 | met |
-| setup, SS, top, fast / standard / shift | +154.5 / +267.3 / +395.7 ps | +150.5 / +267.1 / +397.4 ps | signoff T18 | met |
-| hold, partition / top | +5.7 / +6.5 ps | +8.1 / +8.1 ps (top: shift at FF; +10.7 ps in fast and standard) | signoff R7, T18 | met, goal of +5 ps held |
-| block power, frame window, TT, estimate | 126.94 mW | 126.95 mW (partition 26.16 mW) | signoff T18, R7 | met |
-| block power, whole workload run, TT, estimate | 92.02 mW | 92.03 mW (goal at most 110) | signoff T18 and R7, window open | met |
-| partition power, whole workload run, TT, estimate | 17.47 mW | 17.48 mW | signoff R7, window open | met |
-| bench, coverage, mutants (limits 90 %, 26 of 30 and 14 of 20 in control) | met | partition 18 of 18 runs, pass, 28/30 and 19/20; top 18 of 18 runs, pass, 27/30 and 17/20 | signoff R7, T18 | met; mutant 105 of the partition listed |
-| cells added / removed, resized or moved | 4 / 4 / 24 (partition) | partition 7 / 0; top 14 (goal at most 15) / 0 | signoff R7, T18 | met |
-| static IR drop, summed | 1.540 / 1.524 % | 1.541 / 1.524 % (VDD / VSS) | make handshake-ir-total | met |
-| flat timing, setup at SS, fast / standard / shift | +109.4 / +262.0 / +369.0 ps | +104.5 / +259.6 / +367.9 ps (fast at u_channel2/u_correct/g_lane[0].product_sum[15]) | make handshake-flat-timing | met |
-| flat timing, hold at FF | +6.5 ps | +8.09 ps (fast, standard), +6.65 ps (shift) | make handshake-flat-timing | met |
-| insertion, skew | at most 542.6 ps; 46.0 / 51.1 ps | at most 529.1 ps; 45.4 ps (partition), 40.5 ps (top) | make handshake-flat-timing | met |
-| capture timing, setup SS / hold FF | +1.9 / +5.9 ps (partition), +369.0 / +6.5 ps (flat) | +3.80 / +8.09 ps (partition), +367.89 / +6.65 ps (flat) | make handshake-capture-timing | met |
-| hand-off shift SDC against flat timing | not checked at the top | partition setup +2.80 ps (flat +3.80), hold +8.09 ps (flat +8.09); flat top setup +380.46 ps (flat +367.89), hold +8.09 ps (flat +6.65); 0 registers without a setup check | make handoff-shift-check | met |
+| sign-off, locked limits | SIGNOFF PASS | SIGNOFF PASS cdp_channel_handshake, 29 passed; SIGNOFF PASS greiz_cdp_handshake, 30 passed (record written) | signoff R9, T19 | met |
+| setup, SS, partition fast / standard / shift | +4.4 / +4.4 / +1.9 ps | +5.7 / +5.8 / +4.1 ps (load_out_data[1], ring_out_data[24]) | signoff R9 | met |
+| setup, SS, top, fast / standard / shift | +154.5 / +267.3 / +395.7 ps | +151.1 / +266.8 / +393.1 ps | signoff T19 | met |
+| hold, partition / top | +5.7 / +6.5 ps | +8.3 / +8.5 ps (top: shift at FF; +9.9 ps in fast and standard) | signoff R9, T19 | met, goal of +5 ps held |
+| block power, frame window, TT, estimate | 126.94 mW | 126.98 mW (partition 26.17 mW) | signoff T19, R9 | met |
+| block power, whole workload run, TT, estimate | 92.02 mW | 92.04 mW (goal at most 110) | signoff T19 and R9, window open | met |
+| partition power, whole workload run, TT, estimate | 17.47 mW | 17.48 mW | signoff R9, window open | met |
+| bench, coverage, mutants (limits 90 %, 26 of 30 and 14 of 20 in control) | met | 18 of 18 runs pass at each level (LANES 6; also at 4); partition 28/30 and 20/20, top 28/30 and 18/20 | signoff R9, T19 | met |
+| cells added / removed, resized or moved | 4 / 4 / 24 (partition) | partition 9 (goal at most 11) / 0; top 14 (goal at most 15) / 0 | signoff R9, T19 | met |
+| static IR drop, summed | 1.540 / 1.524 % | 1.541 / 1.525 % (VDD / VSS) | make handshake-ir-total | met |
+| flat timing, setup at SS, fast / standard / shift | +109.4 / +262.0 / +369.0 ps | +91.6 / +262.3 / +366.7 ps (fast at u_channel1/u_correct/g_lane[0].product_sum[15]) | make handshake-flat-timing | met |
+| flat timing, hold at FF | +6.5 ps | +8.29 ps (fast, standard), +5.79 ps (shift) | make handshake-flat-timing | met |
+| insertion, skew | at most 542.6 ps; 46.0 / 51.1 ps | at most 528.1 ps; 46.0 ps (partition), 40.4 ps (top) | make handshake-flat-timing | met |
+| capture timing, setup SS / hold FF | +1.9 / +5.9 ps (partition), +369.0 / +6.5 ps (flat) | +3.40 / +8.30 ps (partition), +366.71 / +5.79 ps (flat) | make handshake-capture-timing | met |
+| hand-off shift SDC against flat timing | not checked at the top | partition setup +2.51 ps (flat +3.40), hold +8.30 ps (flat +8.30); flat top setup +374.07 ps (flat +366.71), hold +5.96 ps (flat +5.79); 0 registers without a setup check | make handoff-shift-check | met |
 | four-state simulation, scan shift | XCHECK PASS; SCAN SHIFT PASS | XCHECK PASS (patched RTL, both netlists); SCAN SHIFT PASS (both levels, every chain) | make handshake-xcheck, handshake-xcheck-final, handshake-scan-shift-final | met |
-| clock switch | SWITCH TOP PASS | SWITCH SIMULATION PASS on the patched RTL and on R7 at SS and FF; SWITCH TOP PASS on T18 with R7: switches within 4.5 cycles (core) and 5.3 cycles (ring) of the slower clock, no core_clk phase under 456 ps (SS) or 471 ps (FF), no ring_core_clk phase under 4964 / 4979 ps | make handshake-switch-sim, handshake-switch-sim-layout, handshake-switch-sim-top | met; the three rows outside the specification's conditions stay listed |
+| clock switch | SWITCH TOP PASS | SWITCH SIMULATION PASS on the patched RTL and on R9 at SS and FF; SWITCH TOP PASS on T19 with R9: switches within 4.5 cycles (core) and 5.3 cycles (ring) of the slower clock, no core_clk phase under 456 ps (SS) or 468 ps (FF), no ring_core_clk phase under 4964 / 4979 ps | make handshake-switch-sim, handshake-switch-sim-layout, handshake-switch-sim-top | met; the three rows outside the specification's conditions stay listed |
 | SLVT share | 23.6 / 25.4 / 23.8 % | 23.6 / 25.4 / 23.8 % (partition / top's own / whole) | make handshake-slvt-share | met |
-| floorplan | CHECK FLOORPLAN PASS | every item passes but the chains: partition 197 x 7 and 200 (chain 4), top 86 / 90 / 87 (chain 1 of 90) | make handshake-check-floorplan | missed, open |
+| floorplan | CHECK FLOORPLAN PASS | CHECK FLOORPLAN PASS at both levels, chains of 197 / 198 and 87 / 88 flops | make handshake-check-floorplan | met |
 
 The hand-off shift SDC differs from flat timing within the check's
 tolerance, the distance between the two reference pins of the port
-budgets (1.02 ps at the partition, 15.72 ps at the top for setup).
+budgets (0.73 ps at the partition, 10.31 ps at the top for setup).
 
 ## What is closed and what is open
 
@@ -192,20 +190,25 @@ flow from synthesis to GDS with a timing ECO at both levels, release 1.0
 on the release 1.0 databases (R5, T16), with its own sign-off
 configurations, release 1.1 from a clean checkout (RL2), the SRAM clock
 gate ECO of release 1.2 (R6, T17) and release 1.2 from a clean checkout
-(RL3), the hand-off
+(RL3), the handshake ECO of release 1.3 (R9, T19), signed off step by step
+on this machine, the hand-off
 views (`make handoff`), and the project's scripts for flat timing, insertion and skew, capture timing, summed IR, SLVT
 share, the floorplan on the routed layout, scan shift and the clock switch.
 
-Changed from release 1.2 in release 1.3 (R7 and T18): the
-ring node of every level has a core-side busy flop with its synchronizer,
-and its ring side raises a request only while the core side is idle
-(Greiz-CDP interface, section 3.3); a CAL_STATUS read returns each flag
-with its event, so DONE reads 1 from the cycle in which BUSY falls
-(block specification, section 7.3); the three new flops are scan flops,
-each spliced into a chain ahead of a flop of its own clock (chain 4 of
-the partition); the hand-off shift SDC leaves scan_en free and
-holds each clock gate's SE at 0 (Greiz-CDP integration notes, the
-hand-off views), checked by `make handoff-shift-check`.
+Changed from release 1.2 in release 1.3 (R9 and T19): the ring node of
+every level has a core-side busy flop with its synchronizer, and its ring
+side raises a request only while the core side is idle (Greiz-CDP
+interface, section 3.3); the core reset no longer clears ack and busy once
+an access is made, and the ring side aborts a frame for a core in reset
+only while busy_synced is 0, so an access made before rst_n returns done
+and one dropped by it returns with error (interface, section 6); a
+CAL_STATUS read returns each flag with its event, so DONE reads 1 from the
+cycle in which BUSY falls (block specification, section 7.3); the three
+new flops are scan flops, each spliced into the shortest chain that holds
+a flop of its clock, so each level's chains stay within one flop; the
+hand-off shift SDC leaves scan_en free and holds each clock gate's SE at 0
+(Greiz-CDP integration notes, the hand-off views), checked by `make
+handoff-shift-check`.
 
 Changed from release 1.1 in release 1.2 (R6 and T17): each SRAM wrapper gates its
 macro's clock with an ICGx5 clock gate enabled by the macro's own enable and
@@ -226,27 +229,9 @@ of an ABORT and a following DERIVE_LOAD in every run.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Release 1.3's chains are not balanced: the handshake ECO puts each
-  level's three new scan flops into one chain (partition chain 4 of 200
-  flops against 197, top chain 1 of 90 against 86 and 87), and the
-  project's floorplan check, which asks for chains within one flop, fails
-  at both levels (`make handshake-check-floorplan`). The chains shift, and
-  the longest full chain needs 886 shift cycles where release 1.2's needed
-  875. Two swaps that spread the new flops were tried
-  (`runs/handshake_eco.rst`, section 8); the second built a partition with
-  balanced chains that missed output setup at ring_out_data[16] by 2.9 ps
-  after the full reroute, and a third build of both levels has not been
-  made. The top's repair needs `eco/handshake/repair_top.tcl`, which holds
-  the touched nets into release 1.2 cells during repair_timing
-  (`runs/handshake_eco.rst`, section 6).
-- The handshake ECO's draw at the partition holds a new control mutant
-  that survives: mutant 105, 'ring_ready & req_synced' stuck at 1 in the
-  input of u_ring_node.busy, so that busy stays 1 for one more core cycle
-  after the transfer ends with the request gone. It only delays busy's
-  fall, and the next request's rise with it, by one core cycle, which
-  moves a frame's return by at most one ring cycle in some clock phases.
-  The specification sets no bound on that latency, so the bench, which
-  checks the specification, does not judge it, and no test was added.
+- Release 1.3's run of `make signoff` from a clean checkout has not been
+  made. Its steps ran on this machine one by one (see the release
+  section).
 - The 40 ns minimum of the power-up reset (block specification, section
   8.3) does not count the up to three ring_clk edges, after scan_clk's
   first low phase, before the first ring_core_clk edge, so the ring node's
@@ -379,33 +364,39 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 ## Release
 
-Release 1.3 is not made. `make signoff` runs release 1.3's target
-(`eco/handshake/release.sh`): the steps of release 1.2's, then the
-handshake ECO of both levels, the sign-off command on the handshake
-configurations, every project script on the handshake layouts, the
-hand-off views and `make handoff-shift-check`. Its steps have run on this
-machine one by one, not as one run from a clean checkout: R7 and T18 were
-built from the committed files on release 1.2's rebuilt databases, R7 twice
-with the same database, netlist, views and chain order byte for byte. Each
-passes (sections 5 to 9 of `runs/handshake_eco.rst`) but
-`make handshake-check-floorplan`, which fails on the chain lengths, so the
-target would end with RELEASE 1.3 FAIL. The verdicts on R7 and T18:
+Release 1.3 is R9 and T19, built and signed off at commit 5439831. `make
+signoff` runs release 1.3's target (`eco/handshake/release.sh`): the steps
+of release 1.2's, then the handshake ECO of both levels, the sign-off
+command on the handshake configurations, every project script on the
+handshake layouts, the hand-off views and `make handoff-shift-check`. Its
+steps have run on this machine one by one, not yet as one run from a clean
+checkout: R9 and T19 were built from the committed files on release 1.2's
+databases as rebuilt here, and every step passes
+(`runs/handshake_eco.rst`, section 10). The verdicts on R9 and T19:
 
-    SIGNOFF PASS cdp_channel_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS greiz_cdp_handshake: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF PASS cdp_channel_handshake_run: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cdp_channel_handshake: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS greiz_cdp_handshake: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS cdp_channel_handshake_run: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS greiz_cdp_handshake_run: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS cdp_channel_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults   (record compared, 17 of 17)
     XCHECK PASS, XCHECK PASS          (patched RTL; both handshake netlists)
-    SWITCH SIMULATION PASS            (patched RTL; R7 at SS and FF)
-    SWITCH TOP PASS                   (whole routed hierarchy T18 with R7 at SS and FF)
+    SWITCH SIMULATION PASS            (patched RTL; R9 at SS and FF)
+    SWITCH TOP PASS                   (whole routed hierarchy T19 with R9 at SS and FF)
     SCAN SHIFT PASS, FLAT TIMING PASS (every mode and capture), IR TOTAL PASS
-    SLVT SHARE PASS, HANDOFF SHIFT CHECK PASS (both levels, SS and FF)
-    CHECK FLOORPLAN FAIL              (both levels: scan chain lengths differ by 3 and 4)
+    SLVT SHARE PASS, CHECK FLOORPLAN PASS, HANDOFF SHIFT CHECK PASS (both levels, SS and FF)
 
-`make handoff` wrote release 1.3's hand-off views from R7 and T18. Release
-1.2's layouts keep the two faults that release 1.3 mends (bench tests
-status_done and ring_restart fail on release 1.2's copy). `make
-signoff-1.2` is release 1.2's target.
+The runs that wrote the records (`--record`) cannot compare them; the
+partition's run with the record compared is listed above. `make handoff`
+wrote release 1.3's hand-off views from R9 and T19. Release 1.2's layouts
+keep the three faults that release 1.3 mends: status_done and
+ring_restart fail on release 1.2's copy, and reset_access fails on the
+copy with R7's patch, whose ring node resets as release 1.2's does (it
+was not run on release 1.2's copy). `make
+signoff-1.2` is release 1.2's target. Every script and patch under `eco/`
+is part of release 1.3's build, which stacks the three ECOs on release
+1.0; none is left out of the build or CI. The first layouts of the
+handshake ECO, R7 and T18, were built at commit 8d6c93c with the scripts
+of that commit, and R8 at commit 9295440.
 
 Release 1.2 is commit 19944fc, made by `make signoff` (at that commit)
 from a clean checkout in an empty environment (run RL3,
